@@ -21,6 +21,11 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(FLOW_LIB)
 FLOORPLAN_INPUTS := flow/recon_tile/floorplan.tcl flow/recon_tile/pdn.tcl $(FUNC_SDC) $(FLOW_LIB)
 GPL_INPUTS := flow/recon_tile/gpl.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/layout_image.py $(FUNC_SDC) $(FLOW_LIB)
 PLACE_INPUTS := flow/recon_tile/place.tcl flow/layout_image.py $(FUNC_SDC) $(FLOW_LIB)
+CTS_INPUTS := flow/recon_tile/cts.tcl flow/scan_restitch.tcl flow/report_units.tcl flow/layout_image.py $(FUNC_SDC) $(FLOW_LIB)
+GRT_INPUTS := flow/recon_tile/grt.tcl flow/report_units.tcl $(FUNC_SDC) $(FLOW_LIB)
+ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
+FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
+VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 
 OPENROAD := openroad -exit -no_init -no_splash
 # stage name, command, log
@@ -28,13 +33,18 @@ STAGE = start=$$(date +%s); echo "$(1)"; $(2) > $(3) 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	if [ $$status -ne 0 ]; then tail -30 $(3); echo "$(1) failed, see $(3)"; fi; exit $$status
 
-.PHONY: all synth floorplan gpl place ci check_floorplan clean FORCE
-all: place
+.PHONY: all synth floorplan gpl place cts grt route final views signoff ci check_floorplan check_layout clock_report clean FORCE
+all: final
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/3_gpl.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.gds
+views: $(BUILD)/views/recon_tile.lef
 
 # a stage reruns when the content of its inputs changes, never for a date alone
 $(STAMPS)/%.sha256: FORCE
@@ -56,15 +66,50 @@ $(BUILD)/3_place.odb: $(BUILD)/3_gpl.odb $(STAMPS)/place.sha256
 	@$(call STAGE,place,$(OPENROAD) flow/recon_tile/place.tcl,$(LOGS)/3_place.log)
 	$(PYTHON) flow/layout_image.py $(BUILD)/3_place.boxes $(BUILD)/3_place.png 1000
 
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.sha256
+	@$(call STAGE,cts,$(OPENROAD) flow/recon_tile/cts.tcl,$(LOGS)/4_cts.log)
+	$(PYTHON) flow/layout_image.py $(BUILD)/4_cts.boxes $(BUILD)/4_cts.png 1000
+
+$(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.sha256
+	@$(call STAGE,grt,$(OPENROAD) flow/recon_tile/grt.tcl,$(LOGS)/5_grt.log)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.sha256
+	@$(call STAGE,route,$(OPENROAD) flow/recon_tile/route.tcl,$(LOGS)/5_route.log)
+
+$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.sha256
+	@$(call STAGE,final,$(OPENROAD) flow/recon_tile/final.tcl,$(LOGS)/6_final.log)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	@$(call STAGE,gds,flow/gds.sh $(BUILD),$(LOGS)/6_gds.log)
+
+# hand-off views: abstract, timing models at SS and FF, each corner in a session of its own
+$(BUILD)/views/recon_tile.lef: $(BUILD)/final.odb $(STAMPS)/views.sha256
+	@mkdir -p $(BUILD)/views
+	@$(call STAGE,views ss,env VIEW_CORNER=ss $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ss.log)
+	@$(call STAGE,views ff,env VIEW_CORNER=ff $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ff.log)
+
 # the floorplan and scan targets are held on the globally placed database, which CI reaches
 check_floorplan: $(BUILD)/3_gpl.odb
 	PLACE_DB=$(BUILD)/3_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
 	$(MAKE) gpl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_gpl.odb --out build/signoff/$(DESIGN).early
 	$(MAKE) check_floorplan
 
+# every result from the sources, then the whole sign-off and the project's own checks
+signoff: final views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) --record
+	scripts/scan_shift.sh $(BUILD)/final.v
+	$(MAKE) check_layout clock_report
+	tests/fourstate/run.sh
+
+# utilization, outline, pin sides and Vt mix of the final database; clock latency and skew at SS and FF
+check_layout: $(BUILD)/final.odb
+	LAYOUT_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_layout.tcl
+clock_report: $(BUILD)/final.odb
+	CLOCK_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl
+
 clean:
-	rm -rf $(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb $(BUILD)/3_gpl.odb $(BUILD)/3_place.odb $(STAMPS)
+	rm -rf $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/views $(STAMPS)

@@ -33,7 +33,3 @@ report_placement $report_dir 3_place
 write_layout_boxes $out_dir/3_place.boxes
 save_stage 3_place.odb
 
-# congestion estimate from a global route that is not kept
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/3_place_congestion.rpt

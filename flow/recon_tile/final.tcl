@@ -1,0 +1,35 @@
+source [file dirname [info script]]/setup.tcl
+foreach script [lsort [glob [file dirname [info script]]/../lib/*.tcl]] {
+  source $script
+}
+source [file dirname [info script]]/../report_units.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+open_stage 5_route.odb ss
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+global_connect
+check_placement -verbose
+check_supply
+if {![design_is_routed]} {
+  utl::error FLW 80 "some nets are not routed"
+}
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+save_stage final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# extraction and reports, in mode func
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+report_placement $report_dir 6_final
+report_unit_paths $report_dir/6_final_units.txt
+report_clock_skew -digits 1 > $report_dir/6_final_skew.txt
+
+write_spef $out_dir/final.spef

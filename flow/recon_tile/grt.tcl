@@ -1,0 +1,37 @@
+source [file dirname [info script]]/setup.tcl
+foreach script [lsort [glob [file dirname [info script]]/../lib/*.tcl]] {
+  source $script
+}
+source [file dirname [info script]]/../report_units.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+open_stage 4_cts.odb ss
+set ::clock_tree_built 1
+read_flow_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# global route
+# signals on M2 to M7, the clock from M4; M8 and M9 carry only the grid
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_grt_congestion.rpt
+
+# antennas
+# the kit's technology LEF states no antenna rules, so the check finds nothing and repair runs only if it does
+set antenna_nets [check_antennas -report_file $report_dir/5_grt_antennas.txt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_antennas -report_file $report_dir/5_grt_antennas.txt
+}
+
+# reports
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_placement $report_dir 5_grt
+report_unit_paths $report_dir/5_grt_units.txt
+save_stage 5_grt.odb
