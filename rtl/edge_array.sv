@@ -36,11 +36,17 @@ module edge_array
   logic [3:0][SAMPLE_W-1:0] raw_previous;
   logic [1:0][SAMPLE_W-1:0] raw_older;
 
-  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use
+  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use; a lane is filtered only
+  // when its centre is at or before the last filtered sample, so only taps 3 to 7 are ever clamped, and
+  // only to one of the samples 2 to 6
   logic signed [9:0] arriving_reach;
-  logic [2:0] clamp_tap;
-  logic [7:0] clamp_mask;
-  logic [3:0] lane_filtered;
+  logic raw_after_corner;
+  logic [6:2] clamp_at;
+  logic [7:3] clamp_mask;
+  logic [3:0] lane_unfiltered;
+  logic [3:0] lane_weak;
+  logic [3:0] lane_medium;
+  logic [3:0] lane_strong;
 
   assign arriving_reach = $signed({3'd0, last_filtered}) + 10'sd6 - $signed({2'd0, raw_group, 2'b00});
 
@@ -55,15 +61,23 @@ module edge_array
   always_ff @(posedge clk) begin
     if (raw_valid) begin
       raw_index <= raw_group;
+      raw_after_corner <= raw_group == 6'd1;
       raw_current <= raw_sample;
       raw_previous <= raw_current;
       raw_older <= raw_previous[3:2];
-      clamp_tap <= (arriving_reach > 10'sd7) ? 3'd7 : arriving_reach[2:0];
-      for (int p = 0; p < 8; p++) begin
-        clamp_mask[p] <= arriving_reach < 10'sd7 && $signed(10'(p)) > arriving_reach;
+      for (int p = 2; p <= 6; p++) begin
+        clamp_at[p] <= arriving_reach == 10'(p);
+      end
+      for (int p = 3; p <= 7; p++) begin
+        clamp_mask[p] <= $signed(10'(p)) > arriving_reach;
       end
       for (int j = 0; j < 4; j++) begin
-        lane_filtered[j] <= strength != 2'd0 && $signed(10'(j + 2)) <= arriving_reach;
+        logic filtered_lane;
+        filtered_lane = $signed(10'(j + 2)) <= arriving_reach;
+        lane_unfiltered[j] <= strength == 2'd0 || !filtered_lane;
+        lane_weak[j] <= strength == 2'd1 && filtered_lane;
+        lane_medium[j] <= strength == 2'd2 && filtered_lane;
+        lane_strong[j] <= strength == 2'd3 && filtered_lane;
       end
     end
   end
@@ -79,32 +93,35 @@ module edge_array
   assign filter_index = raw_index - 6'd1;
 
   always_comb begin
-    window[0] = raw_older[0];
-    window[1] = raw_older[1];
+    window[0] = raw_after_corner ? corner : raw_older[0];
+    window[1] = raw_after_corner ? corner : raw_older[1];
     window[5:2] = raw_previous;
     window[6] = raw_current[0];
     window[7] = raw_current[1];
-    if (raw_index == 6'd1) begin
-      window[0] = corner;
-      window[1] = corner;
-    end
   end
 
   // taps past the last filtered sample repeat it
-  assign clamp_value = window[clamp_tap];
-
   always_comb begin
+    clamp_value = '0;
+    for (int p = 2; p <= 6; p++) begin
+      clamp_value = clamp_value | (clamp_at[p] ? window[p] : '0);
+    end
     for (int p = 0; p < 8; p++) begin
-      tap[p] = clamp_mask[p] ? clamp_value : window[p];
+      tap[p] = (p >= 3 && clamp_mask[p]) ? clamp_value : window[p];
     end
   end
 
+  // filter sums as six addends: 4t1 + 8t2 + 4t3 (strength 1), 4t1 + t1 + 4t2 + 2t2 + 4t3 + t3 (strength 2),
+  // 4t1 + 2t0 + 4t2 + 4t3 + 2t4 (strength 3) and 16t2 for a lane left unfiltered, taken by one-hot
+  // lane strengths and reduced to two before the pair register; the centre is never clamped
+  function automatic logic [1:0][13:0] reduce(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
+    reduce[0] = first ^ second ^ third;
+    reduce[1] = {(first[12:0] & second[12:0]) | (first[12:0] & third[12:0]) | (second[12:0] & third[12:0]), 1'b0};
+  endfunction
+
   logic pair_fresh;
   logic [5:0] pair_index;
-  logic [3:0][SAMPLE_W:0] pair_outer;
-  logic [3:0][SAMPLE_W:0] pair_inner;
-  logic [3:0][SAMPLE_W-1:0] pair_centre;
-  logic [3:0] pair_filtered;
+  logic [3:0][1:0][13:0] pair_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,36 +131,46 @@ module edge_array
     end
   end
 
-  // a filtered lane never has its own centre clamped; the pair stage is read only in the cycle
-  // after a fire, so it loads every cycle without an enable
+  // read only in the cycle after a fire, so loaded every cycle without an enable
   always_ff @(posedge clk) begin
     pair_index <= filter_index;
-    pair_filtered <= lane_filtered;
     for (int j = 0; j < 4; j++) begin
-      pair_outer[j] <= {1'b0, tap[j]} + {1'b0, tap[j+4]};
-      pair_inner[j] <= {1'b0, tap[j+1]} + {1'b0, tap[j+3]};
-      pair_centre[j] <= window[j+2];
+      logic [13:0] near_left;
+      logic [13:0] near_right;
+      logic [13:0] centre_term;
+      logic [13:0] far_left;
+      logic [13:0] far_right;
+      logic [13:0] centre_extra;
+      logic [1:0][13:0] near_pair;
+      logic [1:0][13:0] far_pair;
+      logic [1:0][13:0] merged;
+      logic [13:0] filtering;
+      filtering = {14{!lane_unfiltered[j]}};
+      near_left = {2'b00, tap[j+1], 2'b00} & filtering;
+      near_right = {2'b00, tap[j+3], 2'b00} & filtering;
+      centre_term = ({window[j+2], 4'b0000} & {14{lane_unfiltered[j]}}) | ({1'b0, window[j+2], 3'b000} & {14{lane_weak[j]}}) | ({2'b00, window[j+2], 2'b00} & {14{lane_medium[j] || lane_strong[j]}});
+      far_left = ({4'd0, tap[j+1]} & {14{lane_medium[j]}}) | ({3'd0, tap[j], 1'b0} & {14{lane_strong[j]}});
+      far_right = ({4'd0, tap[j+3]} & {14{lane_medium[j]}}) | ({3'd0, tap[j+4], 1'b0} & {14{lane_strong[j]}});
+      centre_extra = {3'd0, window[j+2], 1'b0} & {14{lane_medium[j]}};
+      near_pair = reduce(near_left, near_right, centre_term);
+      far_pair = reduce(far_left, far_right, centre_extra);
+      merged = reduce(near_pair[0], near_pair[1], far_pair[0]);
+      pair_sum[j] <= reduce(merged[0], merged[1], far_pair[1]);
     end
   end
 
+  // the rounding and the carry-propagating add, in two halves
   logic [3:0][SAMPLE_W-1:0] filtered;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [SAMPLE_W:0] outer;
-      logic [SAMPLE_W:0] inner;
-      logic [SAMPLE_W-1:0] centre;
-      logic [SAMPLE_W+3:0] sum;
-      outer = pair_outer[j];
-      inner = pair_inner[j];
-      centre = pair_centre[j];
-      case (strength)
-        2'd1: sum = {1'b0, inner, 2'b00} + {1'b0, centre, 3'b000};
-        2'd2: sum = {1'b0, inner, 2'b00} + {3'b000, inner} + {2'b00, centre, 2'b00} + {3'b000, centre, 1'b0};
-        default: sum = {2'b00, outer, 1'b0} + {1'b0, inner, 2'b00} + {2'b00, centre, 2'b00};
-      endcase
-      sum = sum + 14'd8;
-      filtered[j] = pair_filtered[j] ? sum[SAMPLE_W+3:4] : centre;
+      logic [7:0] low;
+      logic [7:0] high_carry;
+      logic [7:0] high_plain;
+      low = {1'b0, pair_sum[j][0][6:0]} + {1'b0, pair_sum[j][1][6:0]} + 8'd8;
+      high_plain = {pair_sum[j][0][13:7], 1'b0} + {pair_sum[j][1][13:7], 1'b0};
+      high_carry = {pair_sum[j][0][13:7], 1'b1} + {pair_sum[j][1][13:7], 1'b1};
+      filtered[j] = {(low[7] ? high_carry[7:1] : high_plain[7:1]), low[6:4]};
     end
   end
 
@@ -168,14 +195,11 @@ module edge_array
     end
   end
 
+  // plain edges never see a pair fire, so the source is chosen by the edge kind alone
   always_ff @(posedge clk) begin
-    if (plain_fire) begin
-      filtered_index <= raw_group;
-      filtered_current <= raw_sample;
-      upsample_due <= 1'b0;
-    end else if (pair_fresh) begin
-      filtered_index <= pair_index;
-      filtered_current <= filtered;
+    if (plain_fire || pair_fresh) begin
+      filtered_index <= plain ? raw_group : pair_index;
+      filtered_current <= plain ? raw_sample : filtered;
       filtered_previous <= filtered_current;
       filtered_older <= filtered_previous[3:2];
       upsample_due <= upsample && pair_index != 6'd0 && pair_index <= {3'd0, upsample_groups};
@@ -225,22 +249,37 @@ module edge_array
   end
 
   logic [3:0][SAMPLE_W-1:0] between;
-  logic [SAMPLE_W-1:0] sample_max;
 
-  assign sample_max = bd10 ? 10'h3ff : 10'h0ff;
+  // 9i - o + 8 as 8i + i + ~o + 9, reduced to two addends and added in two halves; both candidate
+  // high halves are clamped before the low half's carry picks one
+  function automatic logic [SAMPLE_W-1:0] clamped(input logic [7:0] high, input logic [3:0] low, input logic wide);
+    if (high[7]) begin
+      return '0;
+    end else if (wide ? high[6] : high[6:4] != 3'd0) begin
+      return wide ? 10'h3ff : 10'h0ff;
+    end
+    return {high[5:0], low};
+  endfunction
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [SAMPLE_W+5:0] sum;
-      sum = $signed({2'd0, upsample_inner[j], 3'b000}) + $signed({5'd0, upsample_inner[j]});
-      sum = sum - $signed({5'd0, upsample_outer[j]}) + 16'sd8;
-      if (sum < 0) begin
-        between[j] = '0;
-      end else if (sum[SAMPLE_W+4:4] > {1'b0, sample_max}) begin
-        between[j] = sample_max;
-      end else begin
-        between[j] = sum[SAMPLE_W+3:4];
-      end
+      logic [15:0] eight_inner;
+      logic [15:0] one_inner;
+      logic [15:0] outer_negated;
+      logic [15:0] sum_bits;
+      logic [15:0] carry_bits;
+      logic [8:0] low;
+      logic [8:0] high_plain;
+      logic [8:0] high_carry;
+      eight_inner = {2'd0, upsample_inner[j], 3'b000};
+      one_inner = {5'd0, upsample_inner[j]};
+      outer_negated = ~{5'd0, upsample_outer[j]};
+      sum_bits = eight_inner ^ one_inner ^ outer_negated;
+      carry_bits = {(eight_inner[14:0] & one_inner[14:0]) | (eight_inner[14:0] & outer_negated[14:0]) | (one_inner[14:0] & outer_negated[14:0]), 1'b0};
+      low = {1'b0, sum_bits[7:0]} + {1'b0, carry_bits[7:0]} + 9'd9;
+      high_plain = {sum_bits[15:8], 1'b0} + {carry_bits[15:8], 1'b0};
+      high_carry = {sum_bits[15:8], 1'b1} + {carry_bits[15:8], 1'b1};
+      between[j] = low[8] ? clamped(high_carry[8:1], low[7:4], bd10) : clamped(high_plain[8:1], low[7:4], bd10);
     end
   end
 
@@ -254,12 +293,16 @@ module edge_array
     localparam int LANE = (POS >= 0) ? POS % 4 : 0;
     logic up_write;
     logic direct_write;
+    logic upsampled;
 
     if (POS >= 0 && POS <= 30) begin : g_shared
-      assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4) && !(upsample && 5'(POS) <= upsample_last);
+      assign upsampled = upsample && 5'(POS) <= upsample_last;
+      assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4) && !upsampled;
     end else if (POS > 30) begin : g_direct
+      assign upsampled = 1'b0;
       assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4);
     end else begin : g_corner
+      assign upsampled = 1'b1;
       assign direct_write = 1'b0;
     end
 
@@ -269,15 +312,17 @@ module edge_array
       assign up_write = 1'b0;
     end
 
+    // an entry is written only by upsampling or only directly within one block, so the source
+    // follows from the block's values and not from the write strobes
     always_ff @(posedge clk) begin
-      if (up_write) begin
-        if (UP_LANE % 2 == 0) begin
+      if (up_write || direct_write) begin
+        if (!upsampled) begin
+          build[k] <= filtered_current[LANE];
+        end else if (UP_LANE % 2 == 0) begin
           build[k] <= between[UP_LANE / 2];
         end else begin
           build[k] <= upsample_centre[UP_LANE / 2];
         end
-      end else if (direct_write) begin
-        build[k] <= filtered_current[LANE];
       end
     end
   end

@@ -73,6 +73,54 @@ module edge_builder
 
   cfg_t cfg_seen;
 
+
+  // angle classes and distances from the vertical and horizontal, tabulated over mode and delta
+  // so that the descriptor slot loads them with a few gates of decode
+  typedef struct packed {
+    logic before_vertical;
+    logic after_horizontal;
+    logic between_axes;
+    logic on_axis;
+    logic [7:0] above_delta;
+    logic [7:0] left_delta;
+  } angle_t;
+
+  typedef logic [127:0][$bits(angle_t)-1:0] angle_table_t;
+
+  function automatic angle_t angle_of(input logic [3:0] mode, input logic signed [2:0] delta);
+    logic [7:0] base;
+    logic signed [9:0] angle;
+    angle_t result;
+    case (mode)
+      MODE_V: base = 8'd90;
+      MODE_H: base = 8'd180;
+      MODE_D45: base = 8'd45;
+      MODE_D135: base = 8'd135;
+      MODE_D113: base = 8'd113;
+      MODE_D157: base = 8'd157;
+      MODE_D203: base = 8'd203;
+      default: base = 8'd67;
+    endcase
+    angle = $signed({2'd0, base}) + 10'sd3 * 10'(delta);
+    result.before_vertical = angle < 10'sd90;
+    result.after_horizontal = angle > 10'sd180;
+    result.between_axes = angle > 10'sd90 && angle < 10'sd180;
+    result.on_axis = angle == 10'sd90 || angle == 10'sd180;
+    result.above_delta = (angle >= 10'sd90) ? 8'(angle - 10'sd90) : 8'(10'sd90 - angle);
+    result.left_delta = (angle >= 10'sd180) ? 8'(angle - 10'sd180) : 8'(10'sd180 - angle);
+    return result;
+  endfunction
+
+  function automatic angle_table_t angle_table();
+    angle_table_t angles;
+    for (int i = 0; i < 128; i++) begin
+      angles[i] = angle_of(4'(i >> 3), 3'(i));
+    end
+    return angles;
+  endfunction
+
+  localparam angle_table_t ANGLES = angle_table();
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_seen <= '{bd10: 1'b0, mono: 1'b0, tile_width_m1: 12'hfff};
@@ -83,8 +131,12 @@ module edge_builder
 
   // descriptor slot
   logic slot_valid;
+  logic settling;
   logic settled;
   desc_t slot;
+  angle_t slot_angle;
+  logic [7:0] above_wanted;
+  logic [7:0] left_wanted;
 
   assign desc_ready = !slot_valid;
 
@@ -110,27 +162,12 @@ module edge_builder
     end
   end
 
-  // the prediction angle is registered with the descriptor to shorten the parameter paths
-  logic [7:0] base_angle;
-  logic signed [9:0] angle;
-
-  always_comb begin
-    case (desc.mode)
-      MODE_V: base_angle = 8'd90;
-      MODE_H: base_angle = 8'd180;
-      MODE_D45: base_angle = 8'd45;
-      MODE_D135: base_angle = 8'd135;
-      MODE_D113: base_angle = 8'd113;
-      MODE_D157: base_angle = 8'd157;
-      MODE_D203: base_angle = 8'd203;
-      default: base_angle = 8'd67;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) begin
       slot <= desc;
-      angle <= $signed({2'd0, base_angle}) + 10'sd3 * 10'(desc.angle_delta);
+      slot_angle <= ANGLES[{desc.mode, desc.angle_delta}];
+      above_wanted <= 8'd4 << (desc.log2w_m2 + 3'(desc.have_above_right));
+      left_wanted <= 8'd4 << (desc.log2h_m2 + 3'(desc.have_below_left));
     end
   end
 
@@ -155,25 +192,25 @@ module edge_builder
   assign size = {1'b0, width} + {1'b0, height};
   assign directional = !slot.filter_intra && slot.mode >= MODE_V && slot.mode <= MODE_D67;
   assign filter_on = directional && slot.edge_filter;
-  assign edge_apply = filter_on && angle != 10'sd90 && angle != 10'sd180;
-  assign above_delta = (angle >= 10'sd90) ? 8'(angle - 10'sd90) : 8'(10'sd90 - angle);
-  assign left_delta = (angle >= 10'sd180) ? 8'(angle - 10'sd180) : 8'(10'sd180 - angle);
+  assign edge_apply = filter_on && !slot_angle.on_axis;
+  assign above_delta = slot_angle.above_delta;
+  assign left_delta = slot_angle.left_delta;
 
   // samples the edge filter and upsampling reach, counted from index 0
   assign above_reach = (slot.cols_to_edge < {1'b0, width}) ? slot.cols_to_edge[6:0] : width;
   assign left_reach = (slot.rows_to_edge < {1'b0, height}) ? slot.rows_to_edge[6:0] : height;
-  assign above_count = width + ((angle < 10'sd90) ? height : 7'd0);
-  assign left_count = height + ((angle > 10'sd180) ? width : 7'd0);
+  assign above_count = width + (slot_angle.before_vertical ? height : 7'd0);
+  assign left_count = height + (slot_angle.after_horizontal ? width : 7'd0);
 
-  // samples read before replication, counted from index 0
-  always_comb begin
-    logic [7:0] above_wanted;
-    logic [7:0] left_wanted;
-    above_wanted = slot.have_above_right ? {width, 1'b0} : {1'b0, width};
-    left_wanted = slot.have_below_left ? {height, 1'b0} : {1'b0, height};
-    above_span = (slot.cols_to_edge < above_wanted) ? slot.cols_to_edge : above_wanted;
-    left_span = (slot.rows_to_edge < left_wanted) ? slot.rows_to_edge : left_wanted;
-  end
+  // samples read before replication, counted from index 0, with the wanted counts decoded as the slot
+  // loads; the end column is summed for both candidate spans while they are compared
+  logic above_short;
+  logic [12:0] above_end;
+
+  assign above_short = slot.cols_to_edge < above_wanted;
+  assign above_span = above_short ? slot.cols_to_edge : above_wanted;
+  assign left_span = (slot.rows_to_edge < left_wanted) ? slot.rows_to_edge : left_wanted;
+  assign above_end = above_short ? {1'b0, slot.x} + {5'd0, slot.cols_to_edge} : {1'b0, slot.x} + {5'd0, above_wanted};
 
   // the left edge is built on its own when the corner needs no filter, so that
   // the above row can be read while the left neighbour is still being written back
@@ -184,10 +221,10 @@ module edge_builder
   logic [1:0] slot_above_strength;
   logic [1:0] slot_left_strength;
   logic [5:0] slot_groups;
-  logic [5:0] slot_above_final;
-  logic [5:0] slot_left_final;
+  logic [1:0] slot_above_extra;
+  logic [1:0] slot_left_extra;
 
-  assign slot_corner_filter = edge_apply && angle > 10'sd90 && angle < 10'sd180 && size >= 8'd24;
+  assign slot_corner_filter = edge_apply && slot_angle.between_axes && size >= 8'd24;
   assign slot_split = slot.have_above && slot.have_left && !slot_corner_filter;
   assign slot_above_upsample = filter_on && use_upsample(size, slot.edge_smooth, above_delta);
   assign slot_left_upsample = filter_on && use_upsample(size, slot.edge_smooth, left_delta);
@@ -195,21 +232,22 @@ module edge_builder
   assign slot_left_strength = (edge_apply && slot.have_left) ? filter_strength(size, slot.edge_smooth, left_delta) : 2'd0;
   assign slot_groups = 6'(size >> 2);
 
-  // last group fed to each array: the filter looks one group ahead, upsampling two
+  // groups fed to each array beyond the last one read: the filter looks one group ahead, upsampling two,
+  // and an edge without either stops a group early
   always_comb begin
     if (slot_above_upsample && 6'(above_count >> 2) == slot_groups) begin
-      slot_above_final = slot_groups + 6'd1;
+      slot_above_extra = 2'd2;
     end else if (slot_above_upsample || slot_above_strength != 2'd0) begin
-      slot_above_final = slot_groups;
+      slot_above_extra = 2'd1;
     end else begin
-      slot_above_final = slot_groups - 6'd1;
+      slot_above_extra = 2'd0;
     end
     if (slot_left_upsample && 6'(left_count >> 2) == slot_groups) begin
-      slot_left_final = slot_groups + 6'd1;
+      slot_left_extra = 2'd2;
     end else if (slot_left_upsample || slot_left_strength != 2'd0) begin
-      slot_left_final = slot_groups;
+      slot_left_extra = 2'd1;
     end else begin
-      slot_left_final = slot_groups - 6'd1;
+      slot_left_extra = 2'd0;
     end
   end
 
@@ -220,8 +258,8 @@ module edge_builder
     logic have_left;
     logic split;
     logic [5:0] groups;
-    logic [5:0] above_final;
-    logic [5:0] left_final;
+    logic [1:0] above_extra;
+    logic [1:0] left_extra;
     logic [4:0] capture_group;
     logic [9:0] column_group;
     logic [4:0] row_group;
@@ -255,8 +293,8 @@ module edge_builder
     prepared.have_left <= slot.have_left;
     prepared.split <= slot_split;
     prepared.groups <= slot_groups;
-    prepared.above_final <= slot_above_final;
-    prepared.left_final <= slot_left_final;
+    prepared.above_extra <= slot_above_extra;
+    prepared.left_extra <= slot_left_extra;
     prepared.capture_group <= 5'(width >> 2) - 5'd1;
     prepared.column_group <= slot.x[11:2];
     prepared.row_group <= slot.y[6:2];
@@ -266,26 +304,30 @@ module edge_builder
     prepared.corner_filter <= slot_corner_filter;
     prepared.above_strength <= slot_above_strength;
     prepared.left_strength <= slot_left_strength;
-    prepared.above_last <= above_reach - 7'd1 + ((angle < 10'sd90) ? height : 7'd0);
-    prepared.left_last <= left_reach - 7'd1 + ((angle > 10'sd180) ? width : 7'd0);
+    prepared.above_last <= above_reach - 7'd1 + (slot_angle.before_vertical ? height : 7'd0);
+    prepared.left_last <= left_reach - 7'd1 + (slot_angle.after_horizontal ? width : 7'd0);
     prepared.above_upsample <= slot_above_upsample;
     prepared.left_upsample <= slot_left_upsample;
     prepared.above_upsample_groups <= 3'(above_count >> 2);
     prepared.left_upsample_groups <= 3'(left_count >> 2);
     prepared.above_upsample_last <= 5'({above_count, 1'b0} - 8'd2);
     prepared.left_upsample_last <= 5'({left_count, 1'b0} - 8'd2);
-    prepared.above_end <= {1'b0, slot.x} + {5'd0, above_span};
+    prepared.above_end <= above_end;
     prepared.corner_index <= (slot.plane == 2'd0) ? slot.x[6:2] : {1'b0, slot.x[5:2]};
     prepared.left_capture_group <= 5'(height >> 2) - 5'd1;
     prepared.store_end <= ({1'b0, slot.y} + {1'b0, height}) == ((slot.plane == 2'd0) ? 8'd128 : 8'd64);
     prepared.cfl <= slot.mode == MODE_CFL;
   end
 
+  // the write-back compares the prepared above range with its entries in the cycle after, so a build
+  // starts no earlier than two cycles after the slot loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settling <= 1'b0;
       settled <= 1'b0;
     end else begin
-      settled <= slot_valid && !start;
+      settling <= slot_valid && !start;
+      settled <= settling && !start;
     end
   end
 
@@ -296,13 +338,12 @@ module edge_builder
   logic [5:0] groups;
   logic [5:0] above_final;
   logic [5:0] left_final;
-  logic [5:0] shared_final;
+  logic [5:0] issue_final;
   logic [4:0] capture_group;
   logic [9:0] column_group;
   logic [4:0] row_group;
   logic [6:0] above_limit;
   logic [6:0] left_limit;
-  logic [7:0] left_end;
   logic corner_filter;
   logic [1:0] above_strength;
   logic [1:0] left_strength;
@@ -320,14 +361,11 @@ module edge_builder
   assign have_left = current.have_left;
   assign split = current.split;
   assign groups = current.groups;
-  assign above_final = current.above_final;
-  assign left_final = current.left_final;
   assign capture_group = current.capture_group;
   assign column_group = current.column_group;
   assign row_group = current.row_group;
   assign above_limit = current.above_limit;
   assign left_limit = current.left_limit;
-  assign left_end = current.left_end;
   assign corner_filter = current.corner_filter;
   assign above_strength = current.above_strength;
   assign left_strength = current.left_strength;
@@ -340,35 +378,44 @@ module edge_builder
   assign above_upsample_last = current.above_upsample_last;
   assign left_upsample_last = current.left_upsample_last;
 
-  logic [SAMPLE_W-1:0] corner_stored;
   logic [SAMPLE_W-1:0] corner_lookup;
   logic corner_found;
-  logic [$clog2(BLOCKS_OWED)-1:0] entry;
-  logic [$clog2(BLOCKS_OWED)-1:0] push_entry;
+  logic started;
   desc_t block;
 
+  // last group fed to each array, and to the shared issue of a block that is not split
   always_ff @(posedge clk) begin
     if (start) begin
       block <= slot;
       current <= prepared;
-      shared_final <= (prepared.above_final > prepared.left_final) ? prepared.above_final : prepared.left_final;
-      corner_stored <= corner_lookup;
-      entry <= push_entry;
+      above_final <= prepared.groups - 6'd1 + 6'(prepared.above_extra);
+      left_final <= prepared.groups - 6'd1 + 6'(prepared.left_extra);
+      if (prepared.split || prepared.above_extra > prepared.left_extra) begin
+        issue_final <= prepared.groups - 6'd1 + 6'(prepared.above_extra);
+      end else begin
+        issue_final <= prepared.groups - 6'd1 + 6'(prepared.left_extra);
+      end
     end
   end
 
-  // group issue, one stream for the above row and one for the left column
+  // group issue, one stream for the above row and one for the left column; whether a stream has
+  // groups left, and where its next group reads, are kept in registers that advance with each issue
   logic [5:0] token;
   logic [5:0] left_token;
+  logic above_more;
+  logic left_more;
   logic need_read;
   logic port_free;
   logic issue;
   logic left_issue;
-  logic above_more;
-  logic left_more;
-  logic [4:0] above_limit_group;
   logic [9:0] issue_column_group;
+  logic above_at_limit;
+  logic above_past_limit;
   logic [4:0] issue_row_group;
+  logic left_at_limit;
+  logic left_past_limit;
+  logic left_token_final;
+  logic left_token_capture;
   logic [3:0][1:0] issue_above_lane;
   logic [3:0][1:0] issue_left_lane;
   logic [1:0] issue_quarter;
@@ -377,57 +424,27 @@ module edge_builder
   logic luma_busy;
   logic chroma_busy;
 
-  assign need_read = have_above && token < groups;
   assign port_free = (plane == 2'd0) ? !luma_busy : !chroma_busy;
-  assign above_more = building && token <= (split ? above_final : shared_final);
-  assign left_more = building && left_token <= left_final;
   assign issue = above_more && (!need_read || port_free) && (split || !left_wait);
   assign left_issue = split ? left_more && !left_wait : issue;
-  assign above_limit_group = above_limit[6:2];
 
-  // lanes past the read limit repeat the last sample read
-  function automatic logic [12:0] left_position(input logic [5:0] next, input logic [4:0] first, input logic [6:0] limit);
-    logic [4:0] group;
-    logic [3:0][1:0] lane;
-    group = first + 5'((next > {1'b0, limit[6:2]}) ? {1'b0, limit[6:2]} : next);
-    for (int j = 0; j < 4; j++) begin
-      if (next > {1'b0, limit[6:2]}) begin
-        lane[j] = limit[1:0];
-      end else if (next == {1'b0, limit[6:2]} && 2'(j) > limit[1:0]) begin
-        lane[j] = limit[1:0];
-      end else begin
-        lane[j] = 2'(j);
-      end
-    end
-    return {group, lane};
-  endfunction
-
-  // the left position of the next group is registered, so that a split column reads the store straight away
   always_ff @(posedge clk) begin
-    if (start) begin
-      {issue_row_group, issue_left_lane} <= left_position(6'd0, prepared.row_group, prepared.left_limit);
-    end else if (left_issue) begin
-      {issue_row_group, issue_left_lane} <= left_position(left_token + 6'd1, row_group, left_limit);
-    end
-  end
-
-  always_comb begin
-    issue_column_group = column_group + 10'((token > {1'b0, above_limit_group}) ? {1'b0, above_limit_group} : token);
-    for (int j = 0; j < 4; j++) begin
-      if (token > {1'b0, above_limit_group}) begin
-        issue_above_lane[j] = above_limit[1:0];
-      end else if (token == {1'b0, above_limit_group} && 2'(j) > above_limit[1:0]) begin
-        issue_above_lane[j] = above_limit[1:0];
-      end else begin
-        issue_above_lane[j] = 2'(j);
-      end
-    end
-    if (plane == 2'd0) begin
-      issue_word = issue_column_group[9:2];
-      issue_quarter = issue_column_group[1:0];
+    if (!rst_n) begin
+      above_more <= 1'b0;
+      left_more <= 1'b0;
+      need_read <= 1'b0;
+    end else if (start) begin
+      above_more <= 1'b1;
+      left_more <= 1'b1;
+      need_read <= prepared.have_above;
     end else begin
-      issue_word = issue_column_group[8:1];
-      issue_quarter = {plane == 2'd2, issue_column_group[0]};
+      if (issue) begin
+        above_more <= token != issue_final;
+        need_read <= need_read && 6'(token + 6'd1) != groups;
+      end
+      if (left_issue) begin
+        left_more <= left_token != left_final;
+      end
     end
   end
 
@@ -445,6 +462,88 @@ module edge_builder
     end
   end
 
+  // above position: the column group stops at the read limit, lanes past the limit repeat the last sample
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_column_group <= prepared.column_group;
+      above_at_limit <= prepared.above_limit[6:2] == 5'd0;
+      above_past_limit <= 1'b0;
+    end else if (issue) begin
+      if (!above_at_limit && !above_past_limit) begin
+        issue_column_group <= issue_column_group + 10'd1;
+      end
+      above_at_limit <= 6'(token + 6'd1) == {1'b0, above_limit[6:2]};
+      above_past_limit <= above_past_limit || above_at_limit;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (above_past_limit || (above_at_limit && 2'(j) > above_limit[1:0])) begin
+        issue_above_lane[j] = above_limit[1:0];
+      end else begin
+        issue_above_lane[j] = 2'(j);
+      end
+    end
+    if (plane == 2'd0) begin
+      issue_word = issue_column_group[9:2];
+      issue_quarter = issue_column_group[1:0];
+    end else begin
+      issue_word = issue_column_group[8:1];
+      issue_quarter = {plane == 2'd2, issue_column_group[0]};
+    end
+  end
+
+  // left position in the same way; the final and capture groups of a split column are flagged ahead
+  logic [4:0] next_row_group;
+  logic next_left_at_limit;
+  logic next_left_past_limit;
+  logic [1:0] next_left_limit_lane;
+  logic [3:0][1:0] next_left_lane;
+
+  always_comb begin
+    next_row_group = issue_row_group;
+    next_left_at_limit = left_at_limit;
+    next_left_past_limit = left_past_limit;
+    next_left_limit_lane = left_limit[1:0];
+    if (start) begin
+      next_row_group = prepared.row_group;
+      next_left_at_limit = prepared.left_limit[6:2] == 5'd0;
+      next_left_past_limit = 1'b0;
+      next_left_limit_lane = prepared.left_limit[1:0];
+    end else if (left_issue) begin
+      if (!left_at_limit && !left_past_limit) begin
+        next_row_group = issue_row_group + 5'd1;
+      end
+      next_left_at_limit = 6'(left_token + 6'd1) == {1'b0, left_limit[6:2]};
+      next_left_past_limit = left_past_limit || left_at_limit;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (next_left_past_limit || (next_left_at_limit && 2'(j) > next_left_limit_lane)) begin
+        next_left_lane[j] = next_left_limit_lane;
+      end else begin
+        next_left_lane[j] = 2'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_row_group <= next_row_group;
+    left_at_limit <= next_left_at_limit;
+    left_past_limit <= next_left_past_limit;
+    issue_left_lane <= next_left_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      left_token_final <= prepared.groups - 6'd1 + 6'(prepared.left_extra) == 6'd0;
+      left_token_capture <= prepared.left_capture_group == 5'd0;
+    end else if (left_issue) begin
+      left_token_final <= 6'(left_token + 6'd1) == left_final;
+      left_token_capture <= 6'(left_token + 6'd1) == {1'b0, current.left_capture_group};
+    end
+  end
+
   // every group reads its own word, so the word is in rdata exactly three cycles after issue
   // even when a write-back read follows
   logic [2:0] stage_valid;
@@ -453,6 +552,11 @@ module edge_builder
   logic [2:0][4:0] stage_row_group;
   logic [2:0][3:0][1:0] stage_above_lane;
   logic [2:0][3:0][1:0] stage_left_lane;
+  logic stage_first;
+  logic stage_capture;
+  logic stage_above_final;
+  logic stage_left_final;
+  logic stage_left_capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,6 +572,37 @@ module edge_builder
     stage_row_group <= {stage_row_group[1:0], issue_row_group};
     stage_above_lane <= {stage_above_lane[1:0], issue_above_lane};
     stage_left_lane <= {stage_left_lane[1:0], issue_left_lane};
+    stage_first <= stage_token[1] == 6'd0;
+    stage_capture <= stage_token[1] == {1'b0, capture_group};
+    stage_above_final <= stage_token[1] == above_final;
+    stage_left_final <= stage_token[1] == left_final;
+    stage_left_capture <= stage_token[1] == {1'b0, current.left_capture_group};
+  end
+
+  // the left store is read through a one-hot select registered a cycle ahead: at the issue of a split
+  // column, otherwise with the group arriving from the stages
+  logic split_next;
+  logic [1:0] plane_next;
+  logic [4:0] read_group_next;
+  logic [5:0] read_entry_next;
+  logic [63:0] left_read_select;
+  logic [3:0][1:0] left_read_lane;
+
+  assign split_next = start ? prepared.split : split;
+  assign plane_next = start ? prepared.plane : plane;
+  assign read_group_next = split_next ? next_row_group : stage_row_group[1];
+
+  always_comb begin
+    case (plane_next)
+      2'd1: read_entry_next = {2'b10, read_group_next[3:0]};
+      2'd2: read_entry_next = {2'b11, read_group_next[3:0]};
+      default: read_entry_next = {1'b0, read_group_next};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    left_read_select <= 64'd1 << read_entry_next;
+    left_read_lane <= split_next ? next_left_lane : stage_left_lane[1];
   end
 
   // source samples, availability and the corner
@@ -485,22 +620,23 @@ module edge_builder
   logic arrive;
   logic left_arrive;
   logic [5:0] left_arrive_token;
-  logic [4:0] left_read_group;
-  logic [3:0][1:0] left_read_lane;
+  logic left_arrive_final;
+  logic left_arrive_capture;
   logic first;
   logic [SAMPLE_W-1:0] above_first;
   logic [SAMPLE_W-1:0] left_first;
+  logic [SAMPLE_W-1:0] corner;
 
   assign base = cfg_seen.bd10 ? 10'd512 : 10'd128;
   assign arrive = stage_valid[2];
-  assign first = stage_token[2] == 6'd0;
+  assign first = stage_first;
   assign word_data = (plane == 2'd0) ? luma_rdata : chroma_rdata;
 
   // a split left column is read from the store in its issue cycle
   assign left_arrive = split ? left_issue : arrive;
   assign left_arrive_token = split ? left_token : stage_token[2];
-  assign left_read_group = split ? issue_row_group : stage_row_group[2];
-  assign left_read_lane = split ? issue_left_lane : stage_left_lane[2];
+  assign left_arrive_final = split ? left_token_final : stage_left_final;
+  assign left_arrive_capture = split ? left_token_capture : stage_left_capture;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -527,7 +663,7 @@ module edge_builder
       end
     end
     if (have_above && have_left) begin
-      corner_raw = corner_stored;
+      corner_raw = corner;
     end else if (have_above) begin
       corner_raw = above_source[0];
     end else if (have_left) begin
@@ -542,17 +678,21 @@ module edge_builder
   logic capture;
   logic left_capture;
 
-  assign capture = arrive && have_above && stage_token[2] == {1'b0, capture_group};
-  assign left_capture = left_arrive && have_left && !current.store_end && left_arrive_token == {1'b0, current.left_capture_group};
+  assign capture = arrive && have_above && stage_capture;
+  assign left_capture = left_arrive && have_left && !current.store_end && left_arrive_capture;
 
-  // corner filter on the cycle after the first group
+  // corner filter on the cycle after the first group: 5a + 5l + 6u + 8 when the filter applies and both
+  // neighbours exist, otherwise 16u + 8 with a and l held at zero, which returns u; the filter changes
+  // the corner only in the first case, and then u is the looked-up corner, so its weighted term is
+  // ready before the first group arrives; the lookup at the start passes through in the same way
   logic corner_next;
-  logic [SAMPLE_W-1:0] corner_unfiltered;
-  logic [SAMPLE_W-1:0] corner_above;
+  logic corner_blend;
+  logic [1:0][13:0] corner_sides;
   logic [SAMPLE_W-1:0] corner_left;
-  logic [SAMPLE_W-1:0] corner;
-  logic [SAMPLE_W+3:0] corner_sum;
+  logic [13:0] corner_weight;
   logic [SAMPLE_W-1:0] corner_rounded;
+
+  assign corner_blend = corner_filter && have_above && have_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -569,22 +709,56 @@ module edge_builder
     end
   end
 
-  // read only in the cycle after the first group, so loaded every cycle
+  // 4a + a + 4l + l in a three-to-two step and a four-to-two step, the first as the samples arrive
+  function automatic logic [1:0][13:0] reduce(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
+    reduce[0] = first ^ second ^ third;
+    reduce[1] = {(first[12:0] & second[12:0]) | (first[12:0] & third[12:0]) | (second[12:0] & third[12:0]), 1'b0};
+  endfunction
+
+  function automatic logic [1:0][13:0] reduce_four(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third, input logic [13:0] fourth);
+    logic [13:0] majority;
+    logic [13:0] carry_in;
+    logic [13:0] parity;
+    majority = (first & second) | (first & third) | (second & third);
+    carry_in = {majority[12:0], 1'b0};
+    parity = (first ^ second) ^ (third ^ fourth);
+    reduce_four[0] = parity ^ carry_in;
+    reduce_four[1] = {(parity[12:0] & carry_in[12:0]) | (~parity[12:0] & fourth[12:0]), 1'b0};
+  endfunction
+
+  // read only in the cycle after they load, so loaded every cycle
   always_ff @(posedge clk) begin
-    corner_unfiltered <= corner_raw;
-    corner_above <= above_raw[0];
-    corner_left <= left_raw[0];
+    logic [SAMPLE_W-1:0] above_sample;
+    logic [SAMPLE_W-1:0] left_sample;
+    above_sample = (corner_blend && !start) ? above_raw[0] : '0;
+    left_sample = (corner_blend && !start) ? left_raw[0] : '0;
+    corner_sides <= reduce({2'd0, above_sample, 2'b00}, {4'd0, above_sample}, {2'd0, left_sample, 2'b00});
+    corner_left <= left_sample;
+    if (start) begin
+      corner_weight <= {corner_lookup, 4'd8};
+    end else if (corner_blend) begin
+      corner_weight <= {2'd0, corner, 2'b00} + {3'd0, corner, 1'b0} + 14'd8;
+    end else begin
+      corner_weight <= {corner_raw, 4'd8};
+    end
   end
 
-  assign corner_sum = 14'd5 * ({4'd0, corner_above} + {4'd0, corner_left}) + 14'd6 * {4'd0, corner_unfiltered} + 14'd8;
-  assign corner_rounded = corner_sum[SAMPLE_W+3:4];
+  always_comb begin
+    logic [1:0][13:0] pair;
+    logic [7:0] low;
+    logic [7:0] high_plain;
+    logic [7:0] high_carry;
+    pair = reduce_four(corner_sides[0], corner_sides[1], {4'd0, corner_left}, corner_weight);
+    low = {1'b0, pair[0][6:0]} + {1'b0, pair[1][6:0]};
+    high_plain = {pair[0][13:7], 1'b0} + {pair[1][13:7], 1'b0};
+    high_carry = {pair[0][13:7], 1'b1} + {pair[1][13:7], 1'b1};
+    corner_rounded = {(low[7] ? high_carry[7:1] : high_plain[7:1]), low[6:4]};
+  end
 
   // a split block has both neighbours, so its corner comes from the corner stores
   always_ff @(posedge clk) begin
-    if (start) begin
-      corner <= corner_lookup;
-    end else if (corner_next) begin
-      corner <= corner_filter ? corner_rounded : corner_unfiltered;
+    if (started || corner_next) begin
+      corner <= corner_rounded;
     end
   end
 
@@ -605,7 +779,7 @@ module edge_builder
     .upsample_last(above_upsample_last),
     .corner(corner),
     .raw_valid(arrive),
-    .raw_final(arrive && stage_token[2] == above_final),
+    .raw_final(arrive && stage_above_final),
     .raw_group(stage_token[2]),
     .raw_sample(above_raw),
     .finished(above_finished),
@@ -624,7 +798,7 @@ module edge_builder
     .upsample_last(left_upsample_last),
     .corner(corner),
     .raw_valid(left_arrive),
-    .raw_final(left_arrive && left_arrive_token == left_final),
+    .raw_final(left_arrive && left_arrive_final),
     .raw_group(left_arrive_token),
     .raw_sample(left_raw),
     .finished(left_finished),
@@ -703,18 +877,14 @@ module edge_builder
     .push_log2h_m2(slot.log2h_m2),
     .push_left_to_right(slot.filter_intra),
     .push_free(entry_free),
-    .push_entry(push_entry),
     .above_plane(slot.plane),
     .above_have(slot.have_above),
     .above_first(slot.x),
     .above_end(prepared.above_end),
     .above_cfl(prepared.cfl),
     .above_wait(above_wait),
-    .left_plane(plane),
-    .left_have(have_left && building),
-    .left_first(block.y),
-    .left_end(left_end),
-    .left_self(entry),
+    .left_have(slot.have_left),
+    .left_end(prepared.left_end),
     .left_wait(left_wait),
     .left_write(left_write),
     .left_write_plane(left_write_plane),
@@ -739,15 +909,12 @@ module edge_builder
     .write_plane(left_write_plane),
     .write_group(left_group),
     .write_sample(left_sample),
-    .read_plane(plane),
-    .read_group(left_read_group),
+    .read_select(left_read_select),
     .read_sample(stored_left)
   );
 
   // the corner clear follows the start by a cycle for timing; the block's own corner writes come
   // no earlier and take priority over the clear
-  logic started;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;

@@ -59,15 +59,39 @@ module edge_corner_store
     span16 = doubled[31:16] | doubled[15:0];
   endfunction
 
+  // writes land a cycle after they are requested, so that the entry decode starts from registers
+  logic a_pending;
+  logic b_pending;
   logic [5:0] a_entry;
   logic [5:0] b_entry;
+  logic [SAMPLE_W-1:0] a_pending_value;
+  logic [SAMPLE_W-1:0] b_pending_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_pending <= 1'b0;
+      b_pending <= 1'b0;
+    end else begin
+      a_pending <= a_write;
+      b_pending <= b_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_entry <= entry(a_plane, a_index);
+    b_entry <= entry(b_plane, b_index);
+    a_pending_value <= a_value;
+    b_pending_value <= b_value;
+  end
+
+  // the lookup entries are registered from the waiting descriptor
   logic [5:0] look_a_entry;
   logic [5:0] look_b_entry;
 
-  assign a_entry = entry(a_plane, a_index);
-  assign b_entry = entry(b_plane, b_index);
-  assign look_a_entry = entry(look_plane, look_a_index);
-  assign look_b_entry = entry(look_plane, look_b_index);
+  always_ff @(posedge clk) begin
+    look_a_entry <= entry(look_plane, look_a_index);
+    look_b_entry <= entry(look_plane, look_b_index);
+  end
 
   // clear masks of a block's rows and columns
   logic [63:0] a_clear;
@@ -100,12 +124,12 @@ module edge_corner_store
       b_valid <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (a_write && a_entry == 6'(i)) begin
+        if (a_pending && a_entry == 6'(i)) begin
           a_valid[i] <= 1'b1;
         end else if (a_clear[i]) begin
           a_valid[i] <= 1'b0;
         end
-        if (b_write && b_entry == 6'(i)) begin
+        if (b_pending && b_entry == 6'(i)) begin
           b_valid[i] <= 1'b1;
         end else if (b_clear[i]) begin
           b_valid[i] <= 1'b0;
@@ -116,11 +140,11 @@ module edge_corner_store
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (a_write && a_entry == 6'(i)) begin
-        a_sample[i] <= a_value;
+      if (a_pending && a_entry == 6'(i)) begin
+        a_sample[i] <= a_pending_value;
       end
-      if (b_write && b_entry == 6'(i)) begin
-        b_sample[i] <= b_value;
+      if (b_pending && b_entry == 6'(i)) begin
+        b_sample[i] <= b_pending_value;
       end
     end
   end

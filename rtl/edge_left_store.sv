@@ -8,8 +8,7 @@ module edge_left_store
   input  logic [4:0] write_group,
   input  logic [3:0][SAMPLE_W-1:0] write_sample,
 
-  input  logic [1:0] read_plane,
-  input  logic [4:0] read_group,
+  input  logic [63:0] read_select,
   output logic [3:0][SAMPLE_W-1:0] read_sample
 );
 
@@ -34,13 +33,16 @@ module edge_left_store
     end
   end
 
-  // edge read
+  // edge read, one select bit an entry: luma groups first, then cb and cr
   always_comb begin
-    case (read_plane)
-      2'd1: read_sample = cb[read_group[3:0]];
-      2'd2: read_sample = cr[read_group[3:0]];
-      default: read_sample = luma[read_group];
-    endcase
+    read_sample = '0;
+    for (int i = 0; i < 32; i++) begin
+      read_sample = read_sample | (read_select[i] ? luma[i] : '0);
+    end
+    for (int i = 0; i < 16; i++) begin
+      read_sample = read_sample | (read_select[32 + i] ? cb[i] : '0);
+      read_sample = read_sample | (read_select[48 + i] ? cr[i] : '0);
+    end
   end
 
 endmodule

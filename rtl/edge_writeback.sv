@@ -19,7 +19,6 @@ module edge_writeback
   input  logic [2:0] push_log2h_m2,
   input  logic push_left_to_right,
   output logic push_free,
-  output logic [$clog2(ENTRIES)-1:0] push_entry,
 
   input  logic [1:0] above_plane,
   input  logic above_have,
@@ -28,11 +27,8 @@ module edge_writeback
   input  logic above_cfl,
   output logic above_wait,
 
-  input  logic [1:0] left_plane,
   input  logic left_have,
-  input  logic [6:0] left_first,
   input  logic [7:0] left_end,
-  input  logic [$clog2(ENTRIES)-1:0] left_self,
   output logic left_wait,
 
   output logic left_write,
@@ -57,39 +53,6 @@ module edge_writeback
 
   localparam int INDEX_W = $clog2(ENTRIES);
 
-  // input queue, two groups
-  group_t fifo [2];
-  logic [1:0] fifo_count;
-  logic fifo_read;
-  logic fifo_write_slot;
-  logic fifo_read_slot;
-  group_t group;
-
-  assign wb_ready = fifo_count != 2'd2;
-  assign group = fifo[fifo_read_slot];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_count <= '0;
-      fifo_write_slot <= 1'b0;
-      fifo_read_slot <= 1'b0;
-    end else begin
-      fifo_count <= fifo_count + 2'(wb_valid && wb_ready) - 2'(fifo_read);
-      if (wb_valid && wb_ready) begin
-        fifo_write_slot <= ~fifo_write_slot;
-      end
-      if (fifo_read) begin
-        fifo_read_slot <= ~fifo_read_slot;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wb_valid && wb_ready) begin
-      fifo[fifo_write_slot] <= wb_group;
-    end
-  end
-
   // blocks handed on whose writes are still owed
   typedef struct packed {
     logic [1:0] plane;
@@ -101,23 +64,48 @@ module edge_writeback
     logic left_to_right;
   } block_t;
 
+  // place of a group in its block
+  typedef struct packed {
+    logic is_right;
+    logic is_bottom;
+    logic is_last;
+    logic completes;
+  } place_t;
+
+  function automatic place_t place_in(input group_t group, input block_t block);
+    logic luma;
+    logic is_left;
+    place_t place;
+    luma = group.plane == 2'd0;
+    is_left = group.x == block.x;
+    place.is_right = group.x == block.right_x;
+    place.is_bottom = group.y == block.bottom_y;
+    place.is_last = place.is_bottom && (block.left_to_right ? place.is_right : is_left);
+    if (block.left_to_right) begin
+      place.completes = place.is_right || (luma ? group.x[3:0] == 4'hf : group.x[2:0] == 3'h7);
+    end else begin
+      place.completes = is_left || (luma ? group.x[3:0] == 4'h0 : group.x[2:0] == 3'h0);
+    end
+    place.completes = place.completes && place.is_bottom;
+    return place;
+  endfunction
+
   block_t blocks [ENTRIES];
   logic [ENTRIES-1:0] owes_bottom;
   logic [ENTRIES-1:0] owes_right;
+  logic [ENTRIES-1:0] owes_bottom_next;
+  logic [ENTRIES-1:0] owes_right_next;
   logic [INDEX_W-1:0] write_slot;
+  logic [INDEX_W-1:0] write_slot_next;
   logic [INDEX_W-1:0] head;
+  logic [INDEX_W-1:0] head_next;
   logic [INDEX_W:0] unwritten;
   logic block_pop;
   logic right_done;
   logic [1:0] merge_done;
   logic [1:0][INDEX_W-1:0] merge_entry;
-  block_t block;
   block_t pushed;
-  logic [7:0] pushed_end;
 
-  assign block = blocks[head];
-  assign push_free = !owes_bottom[write_slot];
-  assign push_entry = write_slot;
 
   always_comb begin
     pushed.plane = push_plane;
@@ -125,8 +113,7 @@ module edge_writeback
     pushed.right_x = push_x + (12'd4 << push_log2w_m2) - 12'd1;
     pushed.y = push_y;
     pushed.bottom_y = push_y + (7'd4 << push_log2h_m2) - 7'd4;
-    pushed_end = {1'b0, push_y} + (8'd4 << push_log2h_m2);
-    pushed.end_y = pushed_end;
+    pushed.end_y = {1'b0, push_y} + (8'd4 << push_log2h_m2);
     pushed.left_to_right = push_left_to_right;
   end
 
@@ -134,14 +121,14 @@ module edge_writeback
     if (!rst_n) begin
       write_slot <= '0;
       head <= '0;
+      head_next <= INDEX_W'(1);
       unwritten <= '0;
     end else begin
       unwritten <= unwritten + (INDEX_W + 1)'(push) - (INDEX_W + 1)'(block_pop);
-      if (push) begin
-        write_slot <= (write_slot == INDEX_W'(ENTRIES - 1)) ? '0 : write_slot + 1'b1;
-      end
+      write_slot <= write_slot_next;
       if (block_pop) begin
-        head <= (head == INDEX_W'(ENTRIES - 1)) ? '0 : head + 1'b1;
+        head <= head_next;
+        head_next <= (head_next == INDEX_W'(ENTRIES - 1)) ? '0 : head_next + 1'b1;
       end
     end
   end
@@ -152,61 +139,87 @@ module edge_writeback
     end
   end
 
-  // owed writes, set on push and cleared as the right column and the bottom merge complete
+  // input queue, two groups, each placed in its block as it enters
+  group_t fifo [2];
+  place_t fifo_place [2];
+  logic [1:0] fifo_count;
+  logic fifo_read;
+  logic fifo_write_slot;
+  logic fifo_read_slot;
+  logic accept;
+  group_t group;
+  place_t place;
+  place_t place_head;
+  place_t place_next;
+
+  assign wb_ready = fifo_count != 2'd2;
+  assign accept = wb_valid && wb_ready;
+  assign group = fifo[fifo_read_slot];
+  assign place = fifo_place[fifo_read_slot];
+
+  // an entering group belongs to the block after the head only when the group ahead of it ends the head block
+  assign place_head = place_in(wb_group, blocks[head]);
+  assign place_next = place_in(wb_group, blocks[head_next]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owes_bottom <= '0;
-      owes_right <= '0;
+      fifo_count <= '0;
+      fifo_write_slot <= 1'b0;
+      fifo_read_slot <= 1'b0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (push && write_slot == INDEX_W'(e)) begin
-          owes_bottom[e] <= 1'b1;
-          owes_right[e] <= 1'b1;
-        end else begin
-          if ((merge_done[0] && merge_entry[0] == INDEX_W'(e)) || (merge_done[1] && merge_entry[1] == INDEX_W'(e))) begin
-            owes_bottom[e] <= 1'b0;
-          end
-          if (right_done && head == INDEX_W'(e)) begin
-            owes_right[e] <= 1'b0;
-          end
-        end
+      fifo_count <= fifo_count + 2'(accept) - 2'(fifo_read);
+      if (accept) begin
+        fifo_write_slot <= ~fifo_write_slot;
+      end
+      if (fifo_read) begin
+        fifo_read_slot <= ~fifo_read_slot;
       end
     end
   end
 
-  // dependency checks against every block that still owes a write; a block whose last word is being
-  // written in this cycle no longer counts, because a read issued in the next cycle reaches the macro after the write
-  logic [ENTRIES-1:0] above_hit;
-  logic [ENTRIES-1:0] left_hit;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic finishing;
-      logic same_plane;
-      logic columns;
-      logic rows;
-      finishing = (merge_done[0] && merge_entry[0] == INDEX_W'(e)) || (merge_done[1] && merge_entry[1] == INDEX_W'(e));
-      same_plane = blocks[e].plane == above_plane;
-      columns = above_have && {1'b0, blocks[e].x} < above_end && above_first <= blocks[e].right_x;
-      above_hit[e] = owes_bottom[e] && !finishing && ((same_plane && columns) || (above_cfl && blocks[e].plane == 2'd0));
-      rows = left_have && {1'b0, blocks[e].y} < left_end && {1'b0, left_first} < blocks[e].end_y;
-      left_hit[e] = owes_right[e] && left_self != INDEX_W'(e) && blocks[e].plane == left_plane && rows;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fifo[fifo_write_slot] <= wb_group;
+      fifo_place[fifo_write_slot] <= (fifo_count == 2'd1 && place.is_last) ? place_next : place_head;
     end
   end
 
-  assign above_wait = above_hit != '0;
-  assign left_wait = left_hit != '0;
+  // owed writes, set on push and cleared as the right column and the bottom merge complete; whether
+  // the next entry is free is registered from the next state
 
-  // the group at the head
-  logic luma;
-  logic is_right;
-  logic is_bottom;
-  logic is_last;
-  logic completes;
-  logic [7:0] word;
-  logic [3:0] position;
-  logic slot_free;
-  logic take;
+  always_comb begin
+    owes_bottom_next = owes_bottom;
+    owes_right_next = owes_right;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (push && write_slot == INDEX_W'(e)) begin
+        owes_bottom_next[e] = 1'b1;
+        owes_right_next[e] = 1'b1;
+      end else begin
+        if ((merge_done[0] && merge_entry[0] == INDEX_W'(e)) || (merge_done[1] && merge_entry[1] == INDEX_W'(e))) begin
+          owes_bottom_next[e] = 1'b0;
+        end
+        if (right_done && head == INDEX_W'(e)) begin
+          owes_right_next[e] = 1'b0;
+        end
+      end
+    end
+    write_slot_next = write_slot;
+    if (push) begin
+      write_slot_next = (write_slot == INDEX_W'(ENTRIES - 1)) ? '0 : write_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owes_bottom <= '0;
+      owes_right <= '0;
+      push_free <= 1'b1;
+    end else begin
+      owes_bottom <= owes_bottom_next;
+      owes_right <= owes_right_next;
+      push_free <= !owes_bottom_next[write_slot_next];
+    end
+  end
 
   // rmw slots, one a store
   logic [1:0] slot_busy;
@@ -217,25 +230,66 @@ module edge_writeback
   logic [1:0][INDEX_W-1:0] slot_entry;
   logic [1:0] slot_done;
 
+  // dependency checks against every block that still owes a write, with the ranges compared a cycle ahead;
+  // a block whose last word is being written in this cycle no longer counts, because a read issued in the
+  // next cycle reaches the macro after the write
+  logic [ENTRIES-1:0] above_match;
+  logic [ENTRIES-1:0] left_match;
+  logic [ENTRIES-1:0] finishing;
+  logic [1:0] writing_next;
+
+  assign writing_next[0] = slot_busy[0] && slot_phase[0] == 2'd2 && slot_done[0];
+  assign writing_next[1] = slot_busy[1] && slot_phase[1] == 2'd2 && slot_done[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finishing <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        finishing[e] <= (writing_next[0] && slot_entry[0] == INDEX_W'(e)) || (writing_next[1] && slot_entry[1] == INDEX_W'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic columns;
+      columns = above_have && {1'b0, blocks[e].x} < above_end && above_first <= blocks[e].right_x;
+      above_match[e] <= (blocks[e].plane == above_plane && columns) || (above_cfl && blocks[e].plane == 2'd0);
+    end
+  end
+
+  // the left column is checked against the blocks owed when the build starts; the block's own entry is
+  // the one being pushed
+  always_ff @(posedge clk) begin
+    if (push) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic rows;
+        rows = {1'b0, blocks[e].y} < left_end && {1'b0, push_y} < blocks[e].end_y;
+        left_match[e] <= left_have && write_slot != INDEX_W'(e) && blocks[e].plane == push_plane && rows;
+      end
+    end
+  end
+
+  assign above_wait = (above_match & owes_bottom & ~finishing) != '0;
+  assign left_wait = (left_match & owes_right) != '0;
+
+  // the group at the head
+  logic luma;
+  logic filled;
+  logic [7:0] word;
+  logic [3:0] position;
+  logic slot_free;
+  logic take;
+
   // bottom row of the current word
   logic [15:0][SAMPLE_W-1:0] stage_data;
   logic [15:0] stage_mask;
 
-  assign luma = block.plane == 2'd0;
-  assign is_right = group.x == block.right_x;
-  assign is_bottom = group.y == block.bottom_y;
-  assign is_last = is_bottom && (block.left_to_right ? is_right : group.x == block.x);
+  assign luma = group.plane == 2'd0;
+  assign filled = fifo_count != 2'd0;
   assign word = luma ? group.x[11:4] : group.x[10:3];
-  assign position = luma ? group.x[3:0] : {block.plane == 2'd2, group.x[2:0]};
-
-  always_comb begin
-    if (block.left_to_right) begin
-      completes = is_right || (luma ? group.x[3:0] == 4'hf : group.x[2:0] == 3'h7);
-    end else begin
-      completes = group.x == block.x || (luma ? group.x[3:0] == 4'h0 : group.x[2:0] == 3'h0);
-    end
-    completes = completes && is_bottom;
-  end
+  assign position = luma ? group.x[3:0] : {group.plane == 2'd2, group.x[2:0]};
 
   // a slot takes a new word in the cycle of its write
   always_comb begin
@@ -246,14 +300,14 @@ module edge_writeback
     end
   end
 
-  assign take = fifo_count != 2'd0 && (!completes || slot_free);
+  assign take = filled && (!place.completes || slot_free);
   assign fifo_read = take;
-  assign block_pop = take && is_last;
-  assign right_done = take && is_right && is_bottom;
+  assign block_pop = take && place.is_last;
+  assign right_done = take && place.is_right && place.is_bottom;
 
-  // right column into the left store
-  assign left_write = take && is_right;
-  assign left_write_plane = block.plane;
+  // right column into the left store; a group held at the head writes the same samples again
+  assign left_write = filled && place.is_right;
+  assign left_write_plane = group.plane;
   assign left_group = group.y[6:2];
   assign left_sample = group.sample;
 
@@ -271,13 +325,13 @@ module edge_writeback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_mask <= '0;
-    end else if (take && is_bottom) begin
-      stage_mask <= completes ? '0 : merged_mask;
+    end else if (take && place.is_bottom) begin
+      stage_mask <= place.completes ? '0 : merged_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && is_bottom) begin
+    if (filled && place.is_bottom) begin
       stage_data <= merged_data;
     end
   end
@@ -287,8 +341,8 @@ module edge_writeback
   logic [1:0][255:0] rdata;
   logic [1:0][255:0] wdata;
 
-  assign load[0] = take && completes && luma;
-  assign load[1] = take && completes && !luma;
+  assign load[0] = take && place.completes && luma;
+  assign load[1] = take && place.completes && !luma;
   assign rdata[0] = luma_rdata;
   assign rdata[1] = chroma_rdata;
 
@@ -314,7 +368,7 @@ module edge_writeback
         slot_data[s] <= merged_data;
         slot_mask[s] <= merged_mask;
         slot_entry[s] <= head;
-        slot_done[s] <= is_last;
+        slot_done[s] <= place.is_last;
       end
     end
 
