@@ -225,10 +225,16 @@ module edge_array
     end
   end
 
+  // upsampled sample between b and c of the neighbours a b c d: 9b + 9c - a - d + 8, taken as
+  // 8b + b + 8c + c + ~a + ~d + 10 and reduced to two addends before the upsampling register
+  function automatic logic [1:0][15:0] reduce_wide(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
+    reduce_wide[0] = first ^ second ^ third;
+    reduce_wide[1] = {(first[14:0] & second[14:0]) | (first[14:0] & third[14:0]) | (second[14:0] & third[14:0]), 1'b0};
+  endfunction
+
   logic upsample_fire;
   logic [5:0] upsample_index;
-  logic [3:0][SAMPLE_W:0] upsample_inner;
-  logic [3:0][SAMPLE_W:0] upsample_outer;
+  logic [3:0][1:0][15:0] upsample_sum;
   logic [3:0][SAMPLE_W-1:0] upsample_centre;
 
   always_ff @(posedge clk) begin
@@ -242,16 +248,19 @@ module edge_array
   always_ff @(posedge clk) begin
     upsample_index <= filtered_index;
     for (int j = 0; j < 4; j++) begin
-      upsample_inner[j] <= {1'b0, near[j+1]} + {1'b0, near[j+2]};
-      upsample_outer[j] <= {1'b0, near[j]} + {1'b0, near[j+3]};
+      logic [1:0][15:0] inner_pair;
+      logic [1:0][15:0] outer_pair;
+      logic [1:0][15:0] merged;
+      inner_pair = reduce_wide({3'd0, near[j+1], 3'b000}, {6'd0, near[j+1]}, {3'd0, near[j+2], 3'b000});
+      outer_pair = reduce_wide({6'd0, near[j+2]}, ~{6'd0, near[j]}, ~{6'd0, near[j+3]});
+      merged = reduce_wide(inner_pair[0], inner_pair[1], outer_pair[0]);
+      upsample_sum[j] <= reduce_wide(merged[0], merged[1], outer_pair[1]);
       upsample_centre[j] <= near[j+2];
     end
   end
 
-  logic [3:0][SAMPLE_W-1:0] between;
-
-  // 9i - o + 8 as 8i + i + ~o + 9, reduced to two addends and added in two halves; both candidate
-  // high halves are clamped before the low half's carry picks one
+  // the sum added in two halves; both candidate high halves are clamped before the low half's carry
+  // picks one
   function automatic logic [SAMPLE_W-1:0] clamped(input logic [7:0] high, input logic [3:0] low, input logic wide);
     if (high[7]) begin
       return '0;
@@ -261,30 +270,30 @@ module edge_array
     return {high[5:0], low};
   endfunction
 
+  logic [3:0][SAMPLE_W-1:0] between;
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [15:0] eight_inner;
-      logic [15:0] one_inner;
-      logic [15:0] outer_negated;
-      logic [15:0] sum_bits;
-      logic [15:0] carry_bits;
       logic [8:0] low;
       logic [8:0] high_plain;
       logic [8:0] high_carry;
-      eight_inner = {2'd0, upsample_inner[j], 3'b000};
-      one_inner = {5'd0, upsample_inner[j]};
-      outer_negated = ~{5'd0, upsample_outer[j]};
-      sum_bits = eight_inner ^ one_inner ^ outer_negated;
-      carry_bits = {(eight_inner[14:0] & one_inner[14:0]) | (eight_inner[14:0] & outer_negated[14:0]) | (one_inner[14:0] & outer_negated[14:0]), 1'b0};
-      low = {1'b0, sum_bits[7:0]} + {1'b0, carry_bits[7:0]} + 9'd9;
-      high_plain = {sum_bits[15:8], 1'b0} + {carry_bits[15:8], 1'b0};
-      high_carry = {sum_bits[15:8], 1'b1} + {carry_bits[15:8], 1'b1};
+      low = {1'b0, upsample_sum[j][0][7:0]} + {1'b0, upsample_sum[j][1][7:0]} + 9'd10;
+      high_plain = {upsample_sum[j][0][15:8], 1'b0} + {upsample_sum[j][1][15:8], 1'b0};
+      high_carry = {upsample_sum[j][0][15:8], 1'b1} + {upsample_sum[j][1][15:8], 1'b1};
       between[j] = low[8] ? clamped(high_carry[8:1], low[7:4], bd10) : clamped(high_plain[8:1], low[7:4], bd10);
     end
   end
 
-  // build buffer, entries FIRST + 1 .. EDGE_LEN-1
+  // build buffer, entries FIRST + 1 .. EDGE_LEN-1; whether upsampling reaches each run of eight
+  // entries is registered from the block's values, so that no one register selects every entry
   logic [EDGE_LEN-1:FIRST+1][SAMPLE_W-1:0] build;
+  logic [3:0] upsample_reach;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      upsample_reach[b] <= upsample && upsample_last >= 5'(8 * b);
+    end
+  end
 
   for (genvar k = FIRST + 1; k < EDGE_LEN; k++) begin : g_entry
     localparam int POS = k - EDGE_ORIGIN;
@@ -296,7 +305,7 @@ module edge_array
     logic upsampled;
 
     if (POS >= 0 && POS <= 30) begin : g_shared
-      assign upsampled = upsample && 5'(POS) <= upsample_last;
+      assign upsampled = upsample_reach[POS / 8] && 5'(POS) <= upsample_last;
       assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4) && !upsampled;
     end else if (POS > 30) begin : g_direct
       assign upsampled = 1'b0;

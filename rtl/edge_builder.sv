@@ -552,6 +552,7 @@ module edge_builder
   logic [2:0][4:0] stage_row_group;
   logic [2:0][3:0][1:0] stage_above_lane;
   logic [2:0][3:0][1:0] stage_left_lane;
+  logic [7:0] stage_word_quarter;
   logic stage_first;
   logic stage_capture;
   logic stage_above_final;
@@ -572,6 +573,7 @@ module edge_builder
     stage_row_group <= {stage_row_group[1:0], issue_row_group};
     stage_above_lane <= {stage_above_lane[1:0], issue_above_lane};
     stage_left_lane <= {stage_left_lane[1:0], issue_left_lane};
+    stage_word_quarter <= 8'd1 << {plane != 2'd0, stage_quarter[1]};
     stage_first <= stage_token[1] == 6'd0;
     stage_capture <= stage_token[1] == {1'b0, capture_group};
     stage_above_final <= stage_token[1] == above_final;
@@ -608,7 +610,6 @@ module edge_builder
   // source samples, availability and the corner
   logic [255:0] luma_rdata;
   logic [255:0] chroma_rdata;
-  logic [255:0] word_data;
   logic [3:0][SAMPLE_W-1:0] quarter_sample;
   logic [3:0][SAMPLE_W-1:0] stored_left;
   logic [3:0][SAMPLE_W-1:0] above_source;
@@ -630,7 +631,6 @@ module edge_builder
   assign base = cfg_seen.bd10 ? 10'd512 : 10'd128;
   assign arrive = stage_valid[2];
   assign first = stage_first;
-  assign word_data = (plane == 2'd0) ? luma_rdata : chroma_rdata;
 
   // a split left column is read from the store in its issue cycle
   assign left_arrive = split ? left_issue : arrive;
@@ -640,7 +640,11 @@ module edge_builder
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      quarter_sample[j] = word_data[64*stage_quarter[2] + 16*j +: SAMPLE_W];
+      quarter_sample[j] = '0;
+      for (int q = 0; q < 4; q++) begin
+        quarter_sample[j] = quarter_sample[j] | (stage_word_quarter[q] ? luma_rdata[64*q + 16*j +: SAMPLE_W] : '0);
+        quarter_sample[j] = quarter_sample[j] | (stage_word_quarter[4 + q] ? chroma_rdata[64*q + 16*j +: SAMPLE_W] : '0);
+      end
     end
     for (int j = 0; j < 4; j++) begin
       above_source[j] = quarter_sample[stage_above_lane[2][j]];

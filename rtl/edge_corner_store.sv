@@ -84,13 +84,22 @@ module edge_corner_store
     b_pending_value <= b_value;
   end
 
-  // the lookup entries are registered from the waiting descriptor
-  logic [5:0] look_a_entry;
-  logic [5:0] look_b_entry;
+  // the lookup entries are registered from the waiting descriptor, predecoded into eighths and
+  // entries within an eighth so that no select bit drives the whole store
+  logic [7:0] look_a_eighth;
+  logic [7:0] look_a_offset;
+  logic [7:0] look_b_eighth;
+  logic [7:0] look_b_offset;
 
   always_ff @(posedge clk) begin
-    look_a_entry <= entry(look_plane, look_a_index);
-    look_b_entry <= entry(look_plane, look_b_index);
+    logic [5:0] a_look;
+    logic [5:0] b_look;
+    a_look = entry(look_plane, look_a_index);
+    b_look = entry(look_plane, look_b_index);
+    look_a_eighth <= 8'd1 << a_look[5:3];
+    look_a_offset <= 8'd1 << a_look[2:0];
+    look_b_eighth <= 8'd1 << b_look[5:3];
+    look_b_offset <= 8'd1 << b_look[2:0];
   end
 
   // clear masks of a block's rows and columns
@@ -150,7 +159,23 @@ module edge_corner_store
   end
 
   // one of the two is valid whenever both neighbours exist
-  assign look_found = a_valid[look_a_entry] || b_valid[look_b_entry];
-  assign look_value = a_valid[look_a_entry] ? a_sample[look_a_entry] : b_sample[look_b_entry];
+  logic [63:0] a_hit;
+  logic [63:0] b_pick;
+  logic [SAMPLE_W-1:0] a_found_value;
+  logic [SAMPLE_W-1:0] b_found_value;
+
+  always_comb begin
+    a_found_value = '0;
+    b_found_value = '0;
+    for (int i = 0; i < 64; i++) begin
+      a_hit[i] = look_a_eighth[i / 8] && look_a_offset[i % 8] && a_valid[i];
+      b_pick[i] = look_b_eighth[i / 8] && look_b_offset[i % 8];
+      a_found_value = a_found_value | (a_hit[i] ? a_sample[i] : '0);
+      b_found_value = b_found_value | (b_pick[i] ? b_sample[i] : '0);
+    end
+  end
+
+  assign look_found = a_hit != '0 || (b_pick & b_valid) != '0;
+  assign look_value = (a_hit != '0) ? a_found_value : b_found_value;
 
 endmodule
