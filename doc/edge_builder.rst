@@ -25,7 +25,7 @@ Each corner entry is a 10-bit sample and a valid bit. Reset and a configuration 
 Write-back
 ~~~~~~~~~~
 
-Groups from the wb stream enter a queue of two. The unit keeps an entry for every block whose edges have been built and whose writes are not all done, in block order. Each group is placed in its block as it enters the queue, by the entry at the head, or by the next entry when the group ahead of it ends the head block. Its place (right column, bottom row, last group of the block, last column of a word) is queued with it, so the group at the head is acted on from registers. A group of the block's right column is written into the left store while it is at the head of the queue. When it waits there for a merge slot, the same samples are written again.
+Groups from the wb stream enter a queue of two. The unit keeps an entry for every block whose edges have been built and whose writes are not all done, in block order. Each group is placed in its block as it enters the queue, by the entry at the head, or by the next entry when the group ahead of it ends the head block. Its place (right column, bottom row, last group of the block, last column of a word) is queued with it, and the head of the queue is a fixed register, so the group at the head is acted on from registers. A group of the block's right column is written into the left store while it is at the head of the queue. When it waits there for a merge slot, the same samples are written again.
 
 The bottom row is collected one sample a column (the last lane of the bottom group) into a staging word. When the block's last column of a word is in, the word is merged into the above SRAM by read-modify-write, because the SRAM has no write mask: read in the first cycle, data in the fourth, merged and written in the same cycle. One merge runs per SRAM, and the next word of the same SRAM is taken in the cycle of the write.
 
@@ -73,7 +73,7 @@ A CfL block (mode 13) also waits until every earlier luma block has completed it
 
 The above-row condition is checked before the build starts. The left-store condition is checked before each read of the left column, so that the above row can be read while the block to the left is still being written back.
 
-Both conditions are reduced to one bit an entry ahead of their use. The waiting descriptor's above-row range is compared with every entry in the cycle after its values are prepared, and the block's left-store rows are compared when its build starts. No entry changes in between, because entries are written only at a build start. In each cycle the bits are combined with the entries' owed flags, and an entry whose last merge write takes place in that cycle is flagged one cycle ahead.
+Both conditions are prepared a cycle ahead of their use. The above-row condition is registered whole, from the waiting descriptor's range compared with every entry and from the entries that will still owe a write in the next cycle, which leaves out an entry whose last merge write takes place in that cycle. The block's left-store rows are compared with every entry when its build starts, and the resulting bits are combined with the owed flags in each cycle. No entry changes in between, because entries are written only at a build start.
 
 The rule is safe for the following reasons. All writes to the neighbor store happen in block order, after the writing block's edges have been built, so a later block can never write a location before an earlier one reads it. A read is held back until every earlier block that writes the same location has done so, and no block after the reader can have written it yet, so the read finds exactly the value that the reader expects. The corner entry a block reads was written by the build of the block to its left or of the block above. In AV1 decoding order no block built between that build and the reader's covers the entry's rows (store A) or columns (store B) in the same superblock row, so none clears it. The left store is indexed by the row inside the superblock row, so a block may also wait for a block of the previous superblock row that owes the same rows. This only delays the block. A read requested in the cycle after a merge write reaches the macro after the write, so the last merge write releases the blocks below in its own cycle.
 
@@ -98,7 +98,7 @@ request          above word address with the clamp at x + cols_to_edge - 1, left
                  clamp at y + rows_to_edge - 1, replication lanes, left-store select of the next read
 SRAM             request, macro access, read register (three cycles, above only)
 arrive           lane select, availability, replication and base values, store A and B capture,
-                 corner filter inputs
+                 corner filter inputs, reach of the last filtered sample into the group's window
 raw              group history of each array (a left column built on its own arrives here directly),
                  clamp positions and the strength of each lane
 pair             5-tap filter addends with the clamp at the last filtered sample, reduced to two

@@ -6,7 +6,6 @@ module edge_array
 
   input  logic bd10,
   input  logic [1:0] strength,
-  input  logic [6:0] last_filtered,
   input  logic upsample,
   input  logic [2:0] upsample_groups,
   input  logic [4:0] upsample_last,
@@ -15,6 +14,7 @@ module edge_array
   input  logic raw_valid,
   input  logic raw_final,
   input  logic [5:0] raw_group,
+  input  logic signed [9:0] raw_reach,
   input  logic [3:0][SAMPLE_W-1:0] raw_sample,
   output logic finished,
 
@@ -36,10 +36,10 @@ module edge_array
   logic [3:0][SAMPLE_W-1:0] raw_previous;
   logic [1:0][SAMPLE_W-1:0] raw_older;
 
-  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use; a lane is filtered only
-  // when its centre is at or before the last filtered sample, so only taps 3 to 7 are ever clamped, and
-  // only to one of the samples 2 to 6
-  logic signed [9:0] arriving_reach;
+  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use, from the reach of the
+  // last filtered sample into the group's window (raw_reach); a lane is filtered only when its centre
+  // is at or before that sample, so only taps 3 to 7 are ever clamped, and only to one of the samples
+  // 2 to 6
   logic raw_after_corner;
   logic [6:2] clamp_at;
   logic [7:3] clamp_mask;
@@ -47,8 +47,6 @@ module edge_array
   logic [3:0] lane_weak;
   logic [3:0] lane_medium;
   logic [3:0] lane_strong;
-
-  assign arriving_reach = $signed({3'd0, last_filtered}) + 10'sd6 - $signed({2'd0, raw_group, 2'b00});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,14 +64,14 @@ module edge_array
       raw_previous <= raw_current;
       raw_older <= raw_previous[3:2];
       for (int p = 2; p <= 6; p++) begin
-        clamp_at[p] <= arriving_reach == 10'(p);
+        clamp_at[p] <= raw_reach == 10'(p);
       end
       for (int p = 3; p <= 7; p++) begin
-        clamp_mask[p] <= $signed(10'(p)) > arriving_reach;
+        clamp_mask[p] <= $signed(10'(p)) > raw_reach;
       end
       for (int j = 0; j < 4; j++) begin
         logic filtered_lane;
-        filtered_lane = $signed(10'(j + 2)) <= arriving_reach;
+        filtered_lane = $signed(10'(j + 2)) <= raw_reach;
         lane_unfiltered[j] <= strength == 2'd0 || !filtered_lane;
         lane_weak[j] <= strength == 2'd1 && filtered_lane;
         lane_medium[j] <= strength == 2'd2 && filtered_lane;
@@ -114,9 +112,9 @@ module edge_array
   // filter sums as six addends: 4t1 + 8t2 + 4t3 (strength 1), 4t1 + t1 + 4t2 + 2t2 + 4t3 + t3 (strength 2),
   // 4t1 + 2t0 + 4t2 + 4t3 + 2t4 (strength 3) and 16t2 for a lane left unfiltered, taken by one-hot
   // lane strengths and reduced to two before the pair register; the centre is never clamped
-  function automatic logic [1:0][13:0] reduce(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
-    reduce[0] = first ^ second ^ third;
-    reduce[1] = {(first[12:0] & second[12:0]) | (first[12:0] & third[12:0]) | (second[12:0] & third[12:0]), 1'b0};
+  function automatic logic [1:0][13:0] reduce(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    reduce[0] = a ^ b ^ c;
+    reduce[1] = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
   endfunction
 
   logic pair_fresh;
@@ -227,9 +225,9 @@ module edge_array
 
   // upsampled sample between b and c of the neighbours a b c d: 9b + 9c - a - d + 8, taken as
   // 8b + b + 8c + c + ~a + ~d + 10 and reduced to two addends before the upsampling register
-  function automatic logic [1:0][15:0] reduce_wide(input logic [15:0] first, input logic [15:0] second, input logic [15:0] third);
-    reduce_wide[0] = first ^ second ^ third;
-    reduce_wide[1] = {(first[14:0] & second[14:0]) | (first[14:0] & third[14:0]) | (second[14:0] & third[14:0]), 1'b0};
+  function automatic logic [1:0][15:0] reduce_wide(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    reduce_wide[0] = a ^ b ^ c;
+    reduce_wide[1] = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
   endfunction
 
   logic upsample_fire;

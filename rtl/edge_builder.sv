@@ -340,7 +340,6 @@ module edge_builder
   logic [5:0] left_final;
   logic [5:0] issue_final;
   logic [4:0] capture_group;
-  logic [9:0] column_group;
   logic [4:0] row_group;
   logic [6:0] above_limit;
   logic [6:0] left_limit;
@@ -362,7 +361,6 @@ module edge_builder
   assign split = current.split;
   assign groups = current.groups;
   assign capture_group = current.capture_group;
-  assign column_group = current.column_group;
   assign row_group = current.row_group;
   assign above_limit = current.above_limit;
   assign left_limit = current.left_limit;
@@ -416,6 +414,7 @@ module edge_builder
   logic left_past_limit;
   logic left_token_final;
   logic left_token_capture;
+  logic signed [9:0] left_token_reach;
   logic [3:0][1:0] issue_above_lane;
   logic [3:0][1:0] issue_left_lane;
   logic [1:0] issue_quarter;
@@ -534,13 +533,20 @@ module edge_builder
     issue_left_lane <= next_left_lane;
   end
 
+  // the reach of the last filtered sample into the window of the group, six samples past its first
+  function automatic logic signed [9:0] reach(input logic [6:0] last, input logic [5:0] group);
+    return $signed({3'd0, last}) + 10'sd6 - $signed({2'd0, group, 2'b00});
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
       left_token_final <= prepared.groups - 6'd1 + 6'(prepared.left_extra) == 6'd0;
       left_token_capture <= prepared.left_capture_group == 5'd0;
+      left_token_reach <= reach(prepared.left_last, 6'd0);
     end else if (left_issue) begin
       left_token_final <= 6'(left_token + 6'd1) == left_final;
       left_token_capture <= 6'(left_token + 6'd1) == {1'b0, current.left_capture_group};
+      left_token_reach <= left_token_reach - 10'sd4;
     end
   end
 
@@ -548,16 +554,18 @@ module edge_builder
   // even when a write-back read follows
   logic [2:0] stage_valid;
   logic [2:0][5:0] stage_token;
-  logic [2:0][1:0] stage_quarter;
-  logic [2:0][4:0] stage_row_group;
+  logic [1:0][1:0] stage_quarter;
+  logic [1:0][4:0] stage_row_group;
   logic [2:0][3:0][1:0] stage_above_lane;
-  logic [2:0][3:0][1:0] stage_left_lane;
+  logic [1:0][3:0][1:0] stage_left_lane;
   logic [7:0] stage_word_quarter;
   logic stage_first;
   logic stage_capture;
   logic stage_above_final;
   logic stage_left_final;
   logic stage_left_capture;
+  logic signed [9:0] stage_above_reach;
+  logic signed [9:0] stage_left_reach;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -569,16 +577,18 @@ module edge_builder
 
   always_ff @(posedge clk) begin
     stage_token <= {stage_token[1:0], token};
-    stage_quarter <= {stage_quarter[1:0], issue_quarter};
-    stage_row_group <= {stage_row_group[1:0], issue_row_group};
+    stage_quarter <= {stage_quarter[0], issue_quarter};
+    stage_row_group <= {stage_row_group[0], issue_row_group};
     stage_above_lane <= {stage_above_lane[1:0], issue_above_lane};
-    stage_left_lane <= {stage_left_lane[1:0], issue_left_lane};
+    stage_left_lane <= {stage_left_lane[0], issue_left_lane};
     stage_word_quarter <= 8'd1 << {plane != 2'd0, stage_quarter[1]};
     stage_first <= stage_token[1] == 6'd0;
     stage_capture <= stage_token[1] == {1'b0, capture_group};
     stage_above_final <= stage_token[1] == above_final;
     stage_left_final <= stage_token[1] == left_final;
     stage_left_capture <= stage_token[1] == {1'b0, current.left_capture_group};
+    stage_above_reach <= reach(above_last, stage_token[1]);
+    stage_left_reach <= reach(left_last, stage_token[1]);
   end
 
   // the left store is read through a one-hot select registered a cycle ahead: at the issue of a split
@@ -714,20 +724,18 @@ module edge_builder
   end
 
   // 4a + a + 4l + l in a three-to-two step and a four-to-two step, the first as the samples arrive
-  function automatic logic [1:0][13:0] reduce(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third);
-    reduce[0] = first ^ second ^ third;
-    reduce[1] = {(first[12:0] & second[12:0]) | (first[12:0] & third[12:0]) | (second[12:0] & third[12:0]), 1'b0};
+  function automatic logic [1:0][13:0] reduce(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    reduce[0] = a ^ b ^ c;
+    reduce[1] = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
   endfunction
 
-  function automatic logic [1:0][13:0] reduce_four(input logic [13:0] first, input logic [13:0] second, input logic [13:0] third, input logic [13:0] fourth);
-    logic [13:0] majority;
-    logic [13:0] carry_in;
+  function automatic logic [1:0][13:0] reduce_four(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c, input logic [13:0] d);
+    logic [12:0] majority;
     logic [13:0] parity;
-    majority = (first & second) | (first & third) | (second & third);
-    carry_in = {majority[12:0], 1'b0};
-    parity = (first ^ second) ^ (third ^ fourth);
-    reduce_four[0] = parity ^ carry_in;
-    reduce_four[1] = {(parity[12:0] & carry_in[12:0]) | (~parity[12:0] & fourth[12:0]), 1'b0};
+    majority = (a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]);
+    parity = (a ^ b) ^ (c ^ d);
+    reduce_four[0] = parity ^ {majority, 1'b0};
+    reduce_four[1] = {(parity[12:0] & {majority[11:0], 1'b0}) | (~parity[12:0] & d[12:0]), 1'b0};
   endfunction
 
   // read only in the cycle after they load, so loaded every cycle
@@ -777,7 +785,6 @@ module edge_builder
     .rst_n(rst_n),
     .bd10(cfg_seen.bd10),
     .strength(above_strength),
-    .last_filtered(above_last),
     .upsample(above_upsample),
     .upsample_groups(above_upsample_groups),
     .upsample_last(above_upsample_last),
@@ -785,6 +792,7 @@ module edge_builder
     .raw_valid(arrive),
     .raw_final(arrive && stage_above_final),
     .raw_group(stage_token[2]),
+    .raw_reach(stage_above_reach),
     .raw_sample(above_raw),
     .finished(above_finished),
     .copy(copy),
@@ -796,7 +804,6 @@ module edge_builder
     .rst_n(rst_n),
     .bd10(cfg_seen.bd10),
     .strength(left_strength),
-    .last_filtered(left_last),
     .upsample(left_upsample),
     .upsample_groups(left_upsample_groups),
     .upsample_last(left_upsample_last),
@@ -804,6 +811,7 @@ module edge_builder
     .raw_valid(left_arrive),
     .raw_final(left_arrive && left_arrive_final),
     .raw_group(left_arrive_token),
+    .raw_reach(split ? left_token_reach : stage_left_reach),
     .raw_sample(left_raw),
     .finished(left_finished),
     .copy(copy),

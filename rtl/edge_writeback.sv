@@ -139,48 +139,43 @@ module edge_writeback
     end
   end
 
-  // input queue, two groups, each placed in its block as it enters
-  group_t fifo [2];
-  place_t fifo_place [2];
-  logic [1:0] fifo_count;
-  logic fifo_read;
-  logic fifo_write_slot;
-  logic fifo_read_slot;
-  logic accept;
+  // input queue, two groups, each placed in its block as it enters; the head is a fixed register, so
+  // the group acted on needs no read select
   group_t group;
+  group_t waiting;
   place_t place;
+  place_t waiting_place;
+  place_t entering_place;
   place_t place_head;
   place_t place_next;
+  logic [1:0] fifo_count;
+  logic fifo_read;
+  logic accept;
 
   assign wb_ready = fifo_count != 2'd2;
   assign accept = wb_valid && wb_ready;
-  assign group = fifo[fifo_read_slot];
-  assign place = fifo_place[fifo_read_slot];
 
   // an entering group belongs to the block after the head only when the group ahead of it ends the head block
   assign place_head = place_in(wb_group, blocks[head]);
   assign place_next = place_in(wb_group, blocks[head_next]);
+  assign entering_place = (fifo_count == 2'd1 && place.is_last) ? place_next : place_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= '0;
-      fifo_write_slot <= 1'b0;
-      fifo_read_slot <= 1'b0;
     end else begin
       fifo_count <= fifo_count + 2'(accept) - 2'(fifo_read);
-      if (accept) begin
-        fifo_write_slot <= ~fifo_write_slot;
-      end
-      if (fifo_read) begin
-        fifo_read_slot <= ~fifo_read_slot;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      fifo[fifo_write_slot] <= wb_group;
-      fifo_place[fifo_write_slot] <= (fifo_count == 2'd1 && place.is_last) ? place_next : place_head;
+    if ((fifo_read && (fifo_count == 2'd2 || accept)) || (fifo_count == 2'd0 && accept)) begin
+      group <= (fifo_count == 2'd2) ? waiting : wb_group;
+      place <= (fifo_count == 2'd2) ? waiting_place : entering_place;
+    end
+    if (accept && fifo_count == 2'd1 && !fifo_read) begin
+      waiting <= wb_group;
+      waiting_place <= entering_place;
     end
   end
 
@@ -230,32 +225,32 @@ module edge_writeback
   logic [1:0][INDEX_W-1:0] slot_entry;
   logic [1:0] slot_done;
 
-  // dependency checks against every block that still owes a write, with the ranges compared a cycle ahead;
-  // a block whose last word is being written in this cycle no longer counts, because a read issued in the
-  // next cycle reaches the macro after the write
-  logic [ENTRIES-1:0] above_match;
+  // dependency checks against every block that still owes a write; a block whose last word is being
+  // written in this cycle no longer counts, because a read issued in the next cycle reaches the macro
+  // after the write
   logic [ENTRIES-1:0] left_match;
-  logic [ENTRIES-1:0] finishing;
   logic [1:0] writing_next;
 
   assign writing_next[0] = slot_busy[0] && slot_phase[0] == 2'd2 && slot_done[0];
   assign writing_next[1] = slot_busy[1] && slot_phase[1] == 2'd2 && slot_done[1];
 
+  // the above row of the waiting descriptor is checked whole a cycle ahead, from the range compare and
+  // the owed and finishing entries of the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finishing <= '0;
+      above_wait <= 1'b0;
     end else begin
+      logic [ENTRIES-1:0] hits;
       for (int e = 0; e < ENTRIES; e++) begin
-        finishing[e] <= (writing_next[0] && slot_entry[0] == INDEX_W'(e)) || (writing_next[1] && slot_entry[1] == INDEX_W'(e));
+        logic columns;
+        logic match;
+        logic finishing;
+        columns = above_have && {1'b0, blocks[e].x} < above_end && above_first <= blocks[e].right_x;
+        match = (blocks[e].plane == above_plane && columns) || (above_cfl && blocks[e].plane == 2'd0);
+        finishing = (writing_next[0] && slot_entry[0] == INDEX_W'(e)) || (writing_next[1] && slot_entry[1] == INDEX_W'(e));
+        hits[e] = match && owes_bottom_next[e] && !finishing;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic columns;
-      columns = above_have && {1'b0, blocks[e].x} < above_end && above_first <= blocks[e].right_x;
-      above_match[e] <= (blocks[e].plane == above_plane && columns) || (above_cfl && blocks[e].plane == 2'd0);
+      above_wait <= hits != '0;
     end
   end
 
@@ -271,7 +266,6 @@ module edge_writeback
     end
   end
 
-  assign above_wait = (above_match & owes_bottom & ~finishing) != '0;
   assign left_wait = (left_match & owes_right) != '0;
 
   // the group at the head
