@@ -36,10 +36,9 @@ module edge_array
   logic [3:0][SAMPLE_W-1:0] raw_previous;
   logic [1:0][SAMPLE_W-1:0] raw_older;
 
-  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use, from the reach of the
-  // last filtered sample into the group's window (raw_reach); a lane is filtered only when its centre
-  // is at or before that sample, so only taps 3 to 7 are ever clamped, and only to one of the samples
-  // 2 to 6
+  // the filter's clamp is decoded as a group arrives, a cycle ahead of its use
+  // A lane is filtered only when its centre is at or before the last filtered sample, so only taps 3 to 7
+  // are ever clamped, and only to one of the samples 2 to 6.
   logic raw_after_corner;
   logic [6:2] clamp_at;
   logic [7:3] clamp_mask;
@@ -109,9 +108,8 @@ module edge_array
     end
   end
 
-  // filter sums as six addends: 4t1 + 8t2 + 4t3 (strength 1), 4t1 + t1 + 4t2 + 2t2 + 4t3 + t3 (strength 2),
-  // 4t1 + 2t0 + 4t2 + 4t3 + 2t4 (strength 3) and 16t2 for a lane left unfiltered, taken by one-hot
-  // lane strengths and reduced to two before the pair register; the centre is never clamped
+  // filter addends by lane strength, reduced to two
+  // An unfiltered lane takes 16 times its centre, which the rounding returns unchanged.
   function automatic logic [1:0][13:0] reduce(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
     reduce[0] = a ^ b ^ c;
     reduce[1] = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
@@ -129,7 +127,7 @@ module edge_array
     end
   end
 
-  // read only in the cycle after a fire, so loaded every cycle without an enable
+  // read only in the cycle after a fire, so loaded every cycle
   always_ff @(posedge clk) begin
     pair_index <= filter_index;
     for (int j = 0; j < 4; j++) begin
@@ -157,7 +155,7 @@ module edge_array
     end
   end
 
-  // the rounding and the carry-propagating add, in two halves
+  // rounding and final add
   logic [3:0][SAMPLE_W-1:0] filtered;
 
   always_comb begin
@@ -193,7 +191,7 @@ module edge_array
     end
   end
 
-  // plain edges never see a pair fire, so the source is chosen by the edge kind alone
+  // Plain edges never see a pair fire, so the edge kind alone chooses the source.
   always_ff @(posedge clk) begin
     if (plain_fire || pair_fresh) begin
       filtered_index <= plain ? raw_group : pair_index;
@@ -223,8 +221,7 @@ module edge_array
     end
   end
 
-  // upsampled sample between b and c of the neighbours a b c d: 9b + 9c - a - d + 8, taken as
-  // 8b + b + 8c + c + ~a + ~d + 10 and reduced to two addends before the upsampling register
+  // upsampled sample between b and c, 9b + 9c - a - d + 8 as six addends reduced to two
   function automatic logic [1:0][15:0] reduce_wide(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
     reduce_wide[0] = a ^ b ^ c;
     reduce_wide[1] = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
@@ -257,8 +254,7 @@ module edge_array
     end
   end
 
-  // the sum added in two halves; both candidate high halves are clamped before the low half's carry
-  // picks one
+  // final add, each high half clamped before the carry picks one
   function automatic logic [SAMPLE_W-1:0] clamped(input logic [7:0] high, input logic [3:0] low, input logic wide);
     if (high[7]) begin
       return '0;
@@ -282,10 +278,11 @@ module edge_array
     end
   end
 
-  // build buffer, entries FIRST + 1 .. EDGE_LEN-1; whether upsampling reaches each run of eight
-  // entries is registered from the block's values, so that no one register selects every entry
+  // build buffer, entries FIRST + 1 .. EDGE_LEN-1
   logic [EDGE_LEN-1:FIRST+1][SAMPLE_W-1:0] build;
   logic [3:0] upsample_reach;
+
+  // upsampling reach by run of eight entries, to spread the select's load
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
@@ -319,8 +316,8 @@ module edge_array
       assign up_write = 1'b0;
     end
 
-    // an entry is written only by upsampling or only directly within one block, so the source
-    // follows from the block's values and not from the write strobes
+    // Within a block an entry is written either only by upsampling or only directly, so the block's
+    // values choose the source.
     always_ff @(posedge clk) begin
       if (up_write || direct_write) begin
         if (!upsampled) begin

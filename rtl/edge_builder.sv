@@ -74,8 +74,7 @@ module edge_builder
   cfg_t cfg_seen;
 
 
-  // angle classes and distances from the vertical and horizontal, tabulated over mode and delta
-  // so that the descriptor slot loads them with a few gates of decode
+  // angle class and distances by mode and delta
   typedef struct packed {
     logic before_vertical;
     logic after_horizontal;
@@ -202,14 +201,15 @@ module edge_builder
   assign above_count = width + (slot_angle.before_vertical ? height : 7'd0);
   assign left_count = height + (slot_angle.after_horizontal ? width : 7'd0);
 
-  // samples read before replication, counted from index 0, with the wanted counts decoded as the slot
-  // loads; the end column is summed for both candidate spans while they are compared
+  // samples read before replication, counted from index 0
   logic above_short;
   logic [12:0] above_end;
 
   assign above_short = slot.cols_to_edge < above_wanted;
   assign above_span = above_short ? slot.cols_to_edge : above_wanted;
   assign left_span = (slot.rows_to_edge < left_wanted) ? slot.rows_to_edge : left_wanted;
+
+  // end column summed for both candidate spans
   assign above_end = above_short ? {1'b0, slot.x} + {5'd0, slot.cols_to_edge} : {1'b0, slot.x} + {5'd0, above_wanted};
 
   // the left edge is built on its own when the corner needs no filter, so that
@@ -232,8 +232,7 @@ module edge_builder
   assign slot_left_strength = (edge_apply && slot.have_left) ? filter_strength(size, slot.edge_smooth, left_delta) : 2'd0;
   assign slot_groups = 6'(size >> 2);
 
-  // groups fed to each array beyond the last one read: the filter looks one group ahead, upsampling two,
-  // and an edge without either stops a group early
+  // groups fed after the last one read, one for the filter and two for upsampling
   always_comb begin
     if (slot_above_upsample && 6'(above_count >> 2) == slot_groups) begin
       slot_above_extra = 2'd2;
@@ -319,8 +318,8 @@ module edge_builder
     prepared.cfl <= slot.mode == MODE_CFL;
   end
 
-  // the write-back compares the prepared above range with its entries in the cycle after, so a build
-  // starts no earlier than two cycles after the slot loads
+  // The write-back compares the prepared above range with its entries in the next cycle, so a build
+  // starts no earlier than two cycles after the slot loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settling <= 1'b0;
@@ -381,7 +380,7 @@ module edge_builder
   logic started;
   desc_t block;
 
-  // last group fed to each array, and to the shared issue of a block that is not split
+  // last groups of the arrays and of a shared issue
   always_ff @(posedge clk) begin
     if (start) begin
       block <= slot;
@@ -396,8 +395,7 @@ module edge_builder
     end
   end
 
-  // group issue, one stream for the above row and one for the left column; whether a stream has
-  // groups left, and where its next group reads, are kept in registers that advance with each issue
+  // group issue, one stream for the above row and one for the left column
   logic [5:0] token;
   logic [5:0] left_token;
   logic above_more;
@@ -427,6 +425,7 @@ module edge_builder
   assign issue = above_more && (!need_read || port_free) && (split || !left_wait);
   assign left_issue = split ? left_more && !left_wait : issue;
 
+  // groups left in each stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_more <= 1'b0;
@@ -461,7 +460,7 @@ module edge_builder
     end
   end
 
-  // above position: the column group stops at the read limit, lanes past the limit repeat the last sample
+  // above position, held at the read limit
   always_ff @(posedge clk) begin
     if (start) begin
       issue_column_group <= prepared.column_group;
@@ -493,7 +492,7 @@ module edge_builder
     end
   end
 
-  // left position in the same way; the final and capture groups of a split column are flagged ahead
+  // left position, held at the read limit
   logic [4:0] next_row_group;
   logic next_left_at_limit;
   logic next_left_past_limit;
@@ -533,11 +532,12 @@ module edge_builder
     issue_left_lane <= next_left_lane;
   end
 
-  // the reach of the last filtered sample into the window of the group, six samples past its first
+  // reach of the last filtered sample into a group's window
   function automatic logic signed [9:0] reach(input logic [6:0] last, input logic [5:0] group);
     return $signed({3'd0, last}) + 10'sd6 - $signed({2'd0, group, 2'b00});
   endfunction
 
+  // final and capture flags of a split column
   always_ff @(posedge clk) begin
     if (start) begin
       left_token_final <= prepared.groups - 6'd1 + 6'(prepared.left_extra) == 6'd0;
@@ -591,8 +591,8 @@ module edge_builder
     stage_left_reach <= reach(left_last, stage_token[1]);
   end
 
-  // the left store is read through a one-hot select registered a cycle ahead: at the issue of a split
-  // column, otherwise with the group arriving from the stages
+  // left store select, registered a cycle ahead
+  // A split column reads at its issue, any other at its arrival.
   logic split_next;
   logic [1:0] plane_next;
   logic [4:0] read_group_next;
@@ -695,10 +695,10 @@ module edge_builder
   assign capture = arrive && have_above && stage_capture;
   assign left_capture = left_arrive && have_left && !current.store_end && left_arrive_capture;
 
-  // corner filter on the cycle after the first group: 5a + 5l + 6u + 8 when the filter applies and both
-  // neighbours exist, otherwise 16u + 8 with a and l held at zero, which returns u; the filter changes
-  // the corner only in the first case, and then u is the looked-up corner, so its weighted term is
-  // ready before the first group arrives; the lookup at the start passes through in the same way
+  // corner filter on the cycle after the first group
+  // The filter changes the corner only when both neighbours exist, and then u is the looked-up corner,
+  // so 6u + 8 is formed before the first group arrives. Otherwise a and l are held at zero and the
+  // weight is 16u + 8, which returns u. The lookup at the start takes the same path.
   logic corner_next;
   logic corner_blend;
   logic [1:0][13:0] corner_sides;
@@ -723,7 +723,7 @@ module edge_builder
     end
   end
 
-  // 4a + a + 4l + l in a three-to-two step and a four-to-two step, the first as the samples arrive
+  // addend reduction
   function automatic logic [1:0][13:0] reduce(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
     reduce[0] = a ^ b ^ c;
     reduce[1] = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
@@ -755,6 +755,7 @@ module edge_builder
     end
   end
 
+  // 4a + a + 4l + l + 6u + 8, the first three reduced as the samples arrive
   always_comb begin
     logic [1:0][13:0] pair;
     logic [7:0] low;

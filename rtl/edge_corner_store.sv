@@ -59,7 +59,7 @@ module edge_corner_store
     span16 = doubled[31:16] | doubled[15:0];
   endfunction
 
-  // writes land a cycle after they are requested, so that the entry decode starts from registers
+  // writes, registered a cycle before they land
   logic a_pending;
   logic b_pending;
   logic [5:0] a_entry;
@@ -84,8 +84,7 @@ module edge_corner_store
     b_pending_value <= b_value;
   end
 
-  // the lookup entries are registered from the waiting descriptor, predecoded into eighths and
-  // entries within an eighth so that no select bit drives the whole store
+  // lookup selects, registered and predecoded by eighths
   logic [7:0] look_a_eighth;
   logic [7:0] look_a_offset;
   logic [7:0] look_b_eighth;

@@ -33,7 +33,7 @@ module edge_left_store
     end
   end
 
-  // edge read, one select bit an entry: luma groups first, then cb and cr
+  // edge read, one select bit an entry, luma then cb and cr
   always_comb begin
     read_sample = '0;
     for (int i = 0; i < 32; i++) begin

@@ -139,8 +139,7 @@ module edge_writeback
     end
   end
 
-  // input queue, two groups, each placed in its block as it enters; the head is a fixed register, so
-  // the group acted on needs no read select
+  // input queue of two, head first, each group placed in its block as it enters
   group_t group;
   group_t waiting;
   place_t place;
@@ -179,8 +178,7 @@ module edge_writeback
     end
   end
 
-  // owed writes, set on push and cleared as the right column and the bottom merge complete; whether
-  // the next entry is free is registered from the next state
+  // owed writes, set on push and cleared as the right column and the bottom merge complete
 
   always_comb begin
     owes_bottom_next = owes_bottom;
@@ -204,6 +202,7 @@ module edge_writeback
     end
   end
 
+  // next entry free, from the next state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owes_bottom <= '0;
@@ -225,17 +224,16 @@ module edge_writeback
   logic [1:0][INDEX_W-1:0] slot_entry;
   logic [1:0] slot_done;
 
-  // dependency checks against every block that still owes a write; a block whose last word is being
-  // written in this cycle no longer counts, because a read issued in the next cycle reaches the macro
-  // after the write
+  // dependency checks against every block that still owes a write
+  // A block whose last word is being written in this cycle no longer counts, because a read issued in the
+  // next cycle reaches the macro after the write.
   logic [ENTRIES-1:0] left_match;
   logic [1:0] writing_next;
 
   assign writing_next[0] = slot_busy[0] && slot_phase[0] == 2'd2 && slot_done[0];
   assign writing_next[1] = slot_busy[1] && slot_phase[1] == 2'd2 && slot_done[1];
 
-  // the above row of the waiting descriptor is checked whole a cycle ahead, from the range compare and
-  // the owed and finishing entries of the next cycle
+  // above row of the waiting descriptor, registered from the next cycle's owed entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_wait <= 1'b0;
@@ -254,8 +252,7 @@ module edge_writeback
     end
   end
 
-  // the left column is checked against the blocks owed when the build starts; the block's own entry is
-  // the one being pushed
+  // left column rows, compared at the build start without the block's own entry
   always_ff @(posedge clk) begin
     if (push) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -299,7 +296,8 @@ module edge_writeback
   assign block_pop = take && place.is_last;
   assign right_done = take && place.is_right && place.is_bottom;
 
-  // right column into the left store; a group held at the head writes the same samples again
+  // right column into the left store
+  // A group held at the head writes the same samples again.
   assign left_write = filled && place.is_right;
   assign left_write_plane = group.plane;
   assign left_group = group.y[6:2];
