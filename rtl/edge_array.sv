@@ -6,7 +6,6 @@ module edge_array
 
   input  logic bd10,
   input  logic [1:0] strength,
-  input  logic [6:0] last_filtered,
   input  logic upsample,
   input  logic [2:0] upsample_groups,
   input  logic [4:0] upsample_last,
@@ -15,6 +14,7 @@ module edge_array
   input  logic raw_valid,
   input  logic raw_final,
   input  logic [5:0] raw_group,
+  input  logic signed [9:0] raw_reach,
   input  logic [3:0][SAMPLE_W-1:0] raw_sample,
   output logic finished,
 
@@ -37,12 +37,15 @@ module edge_array
   logic [1:0][SAMPLE_W-1:0] raw_older;
 
   // the filter's clamp is decoded as a group arrives, a cycle ahead of its use
-  logic signed [9:0] arriving_reach;
-  logic [2:0] clamp_tap;
-  logic [7:0] clamp_mask;
-  logic [3:0] lane_filtered;
-
-  assign arriving_reach = $signed({3'd0, last_filtered}) + 10'sd6 - $signed({2'd0, raw_group, 2'b00});
+  // A lane is filtered only when its centre is at or before the last filtered sample, so only taps 3 to 7
+  // are ever clamped, and only to one of the samples 2 to 6.
+  logic raw_after_corner;
+  logic [6:2] clamp_at;
+  logic [7:3] clamp_mask;
+  logic [3:0] lane_unfiltered;
+  logic [3:0] lane_weak;
+  logic [3:0] lane_medium;
+  logic [3:0] lane_strong;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,15 +58,23 @@ module edge_array
   always_ff @(posedge clk) begin
     if (raw_valid) begin
       raw_index <= raw_group;
+      raw_after_corner <= raw_group == 6'd1;
       raw_current <= raw_sample;
       raw_previous <= raw_current;
       raw_older <= raw_previous[3:2];
-      clamp_tap <= (arriving_reach > 10'sd7) ? 3'd7 : arriving_reach[2:0];
-      for (int p = 0; p < 8; p++) begin
-        clamp_mask[p] <= arriving_reach < 10'sd7 && $signed(10'(p)) > arriving_reach;
+      for (int p = 2; p <= 6; p++) begin
+        clamp_at[p] <= raw_reach == 10'(p);
+      end
+      for (int p = 3; p <= 7; p++) begin
+        clamp_mask[p] <= $signed(10'(p)) > raw_reach;
       end
       for (int j = 0; j < 4; j++) begin
-        lane_filtered[j] <= strength != 2'd0 && $signed(10'(j + 2)) <= arriving_reach;
+        logic filtered_lane;
+        filtered_lane = $signed(10'(j + 2)) <= raw_reach;
+        lane_unfiltered[j] <= strength == 2'd0 || !filtered_lane;
+        lane_weak[j] <= strength == 2'd1 && filtered_lane;
+        lane_medium[j] <= strength == 2'd2 && filtered_lane;
+        lane_strong[j] <= strength == 2'd3 && filtered_lane;
       end
     end
   end
@@ -79,32 +90,34 @@ module edge_array
   assign filter_index = raw_index - 6'd1;
 
   always_comb begin
-    window[0] = raw_older[0];
-    window[1] = raw_older[1];
+    window[0] = raw_after_corner ? corner : raw_older[0];
+    window[1] = raw_after_corner ? corner : raw_older[1];
     window[5:2] = raw_previous;
     window[6] = raw_current[0];
     window[7] = raw_current[1];
-    if (raw_index == 6'd1) begin
-      window[0] = corner;
-      window[1] = corner;
-    end
   end
 
   // taps past the last filtered sample repeat it
-  assign clamp_value = window[clamp_tap];
-
   always_comb begin
+    clamp_value = '0;
+    for (int p = 2; p <= 6; p++) begin
+      clamp_value = clamp_value | (clamp_at[p] ? window[p] : '0);
+    end
     for (int p = 0; p < 8; p++) begin
-      tap[p] = clamp_mask[p] ? clamp_value : window[p];
+      tap[p] = (p >= 3 && clamp_mask[p]) ? clamp_value : window[p];
     end
   end
 
+  // filter addends by lane strength, reduced to two
+  // An unfiltered lane takes 16 times its centre, which the rounding returns unchanged.
+  function automatic logic [1:0][13:0] reduce(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    reduce[0] = a ^ b ^ c;
+    reduce[1] = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
+  endfunction
+
   logic pair_fresh;
   logic [5:0] pair_index;
-  logic [3:0][SAMPLE_W:0] pair_outer;
-  logic [3:0][SAMPLE_W:0] pair_inner;
-  logic [3:0][SAMPLE_W-1:0] pair_centre;
-  logic [3:0] pair_filtered;
+  logic [3:0][1:0][13:0] pair_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,36 +127,46 @@ module edge_array
     end
   end
 
-  // a filtered lane never has its own centre clamped; the pair stage is read only in the cycle
-  // after a fire, so it loads every cycle without an enable
+  // read only in the cycle after a fire, so loaded every cycle
   always_ff @(posedge clk) begin
     pair_index <= filter_index;
-    pair_filtered <= lane_filtered;
     for (int j = 0; j < 4; j++) begin
-      pair_outer[j] <= {1'b0, tap[j]} + {1'b0, tap[j+4]};
-      pair_inner[j] <= {1'b0, tap[j+1]} + {1'b0, tap[j+3]};
-      pair_centre[j] <= window[j+2];
+      logic [13:0] near_left;
+      logic [13:0] near_right;
+      logic [13:0] centre_term;
+      logic [13:0] far_left;
+      logic [13:0] far_right;
+      logic [13:0] centre_extra;
+      logic [1:0][13:0] near_pair;
+      logic [1:0][13:0] far_pair;
+      logic [1:0][13:0] merged;
+      logic [13:0] filtering;
+      filtering = {14{!lane_unfiltered[j]}};
+      near_left = {2'b00, tap[j+1], 2'b00} & filtering;
+      near_right = {2'b00, tap[j+3], 2'b00} & filtering;
+      centre_term = ({window[j+2], 4'b0000} & {14{lane_unfiltered[j]}}) | ({1'b0, window[j+2], 3'b000} & {14{lane_weak[j]}}) | ({2'b00, window[j+2], 2'b00} & {14{lane_medium[j] || lane_strong[j]}});
+      far_left = ({4'd0, tap[j+1]} & {14{lane_medium[j]}}) | ({3'd0, tap[j], 1'b0} & {14{lane_strong[j]}});
+      far_right = ({4'd0, tap[j+3]} & {14{lane_medium[j]}}) | ({3'd0, tap[j+4], 1'b0} & {14{lane_strong[j]}});
+      centre_extra = {3'd0, window[j+2], 1'b0} & {14{lane_medium[j]}};
+      near_pair = reduce(near_left, near_right, centre_term);
+      far_pair = reduce(far_left, far_right, centre_extra);
+      merged = reduce(near_pair[0], near_pair[1], far_pair[0]);
+      pair_sum[j] <= reduce(merged[0], merged[1], far_pair[1]);
     end
   end
 
+  // rounding and final add
   logic [3:0][SAMPLE_W-1:0] filtered;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [SAMPLE_W:0] outer;
-      logic [SAMPLE_W:0] inner;
-      logic [SAMPLE_W-1:0] centre;
-      logic [SAMPLE_W+3:0] sum;
-      outer = pair_outer[j];
-      inner = pair_inner[j];
-      centre = pair_centre[j];
-      case (strength)
-        2'd1: sum = {1'b0, inner, 2'b00} + {1'b0, centre, 3'b000};
-        2'd2: sum = {1'b0, inner, 2'b00} + {3'b000, inner} + {2'b00, centre, 2'b00} + {3'b000, centre, 1'b0};
-        default: sum = {2'b00, outer, 1'b0} + {1'b0, inner, 2'b00} + {2'b00, centre, 2'b00};
-      endcase
-      sum = sum + 14'd8;
-      filtered[j] = pair_filtered[j] ? sum[SAMPLE_W+3:4] : centre;
+      logic [7:0] low;
+      logic [7:0] high_carry;
+      logic [7:0] high_plain;
+      low = {1'b0, pair_sum[j][0][6:0]} + {1'b0, pair_sum[j][1][6:0]} + 8'd8;
+      high_plain = {pair_sum[j][0][13:7], 1'b0} + {pair_sum[j][1][13:7], 1'b0};
+      high_carry = {pair_sum[j][0][13:7], 1'b1} + {pair_sum[j][1][13:7], 1'b1};
+      filtered[j] = {(low[7] ? high_carry[7:1] : high_plain[7:1]), low[6:4]};
     end
   end
 
@@ -168,14 +191,11 @@ module edge_array
     end
   end
 
+  // Plain edges never see a pair fire, so the edge kind alone chooses the source.
   always_ff @(posedge clk) begin
-    if (plain_fire) begin
-      filtered_index <= raw_group;
-      filtered_current <= raw_sample;
-      upsample_due <= 1'b0;
-    end else if (pair_fresh) begin
-      filtered_index <= pair_index;
-      filtered_current <= filtered;
+    if (plain_fire || pair_fresh) begin
+      filtered_index <= plain ? raw_group : pair_index;
+      filtered_current <= plain ? raw_sample : filtered;
       filtered_previous <= filtered_current;
       filtered_older <= filtered_previous[3:2];
       upsample_due <= upsample && pair_index != 6'd0 && pair_index <= {3'd0, upsample_groups};
@@ -201,10 +221,15 @@ module edge_array
     end
   end
 
+  // upsampled sample between b and c, 9b + 9c - a - d + 8 as six addends reduced to two
+  function automatic logic [1:0][15:0] reduce_wide(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    reduce_wide[0] = a ^ b ^ c;
+    reduce_wide[1] = {(a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]), 1'b0};
+  endfunction
+
   logic upsample_fire;
   logic [5:0] upsample_index;
-  logic [3:0][SAMPLE_W:0] upsample_inner;
-  logic [3:0][SAMPLE_W:0] upsample_outer;
+  logic [3:0][1:0][15:0] upsample_sum;
   logic [3:0][SAMPLE_W-1:0] upsample_centre;
 
   always_ff @(posedge clk) begin
@@ -218,34 +243,52 @@ module edge_array
   always_ff @(posedge clk) begin
     upsample_index <= filtered_index;
     for (int j = 0; j < 4; j++) begin
-      upsample_inner[j] <= {1'b0, near[j+1]} + {1'b0, near[j+2]};
-      upsample_outer[j] <= {1'b0, near[j]} + {1'b0, near[j+3]};
+      logic [1:0][15:0] inner_pair;
+      logic [1:0][15:0] outer_pair;
+      logic [1:0][15:0] merged;
+      inner_pair = reduce_wide({3'd0, near[j+1], 3'b000}, {6'd0, near[j+1]}, {3'd0, near[j+2], 3'b000});
+      outer_pair = reduce_wide({6'd0, near[j+2]}, ~{6'd0, near[j]}, ~{6'd0, near[j+3]});
+      merged = reduce_wide(inner_pair[0], inner_pair[1], outer_pair[0]);
+      upsample_sum[j] <= reduce_wide(merged[0], merged[1], outer_pair[1]);
       upsample_centre[j] <= near[j+2];
     end
   end
 
-  logic [3:0][SAMPLE_W-1:0] between;
-  logic [SAMPLE_W-1:0] sample_max;
+  // final add, each high half clamped before the carry picks one
+  function automatic logic [SAMPLE_W-1:0] clamped(input logic [7:0] high, input logic [3:0] low, input logic wide);
+    if (high[7]) begin
+      return '0;
+    end else if (wide ? high[6] : high[6:4] != 3'd0) begin
+      return wide ? 10'h3ff : 10'h0ff;
+    end
+    return {high[5:0], low};
+  endfunction
 
-  assign sample_max = bd10 ? 10'h3ff : 10'h0ff;
+  logic [3:0][SAMPLE_W-1:0] between;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [SAMPLE_W+5:0] sum;
-      sum = $signed({2'd0, upsample_inner[j], 3'b000}) + $signed({5'd0, upsample_inner[j]});
-      sum = sum - $signed({5'd0, upsample_outer[j]}) + 16'sd8;
-      if (sum < 0) begin
-        between[j] = '0;
-      end else if (sum[SAMPLE_W+4:4] > {1'b0, sample_max}) begin
-        between[j] = sample_max;
-      end else begin
-        between[j] = sum[SAMPLE_W+3:4];
-      end
+      logic [8:0] low;
+      logic [8:0] high_plain;
+      logic [8:0] high_carry;
+      low = {1'b0, upsample_sum[j][0][7:0]} + {1'b0, upsample_sum[j][1][7:0]} + 9'd10;
+      high_plain = {upsample_sum[j][0][15:8], 1'b0} + {upsample_sum[j][1][15:8], 1'b0};
+      high_carry = {upsample_sum[j][0][15:8], 1'b1} + {upsample_sum[j][1][15:8], 1'b1};
+      between[j] = low[8] ? clamped(high_carry[8:1], low[7:4], bd10) : clamped(high_plain[8:1], low[7:4], bd10);
     end
   end
 
   // build buffer, entries FIRST + 1 .. EDGE_LEN-1
   logic [EDGE_LEN-1:FIRST+1][SAMPLE_W-1:0] build;
+  logic [3:0] upsample_reach;
+
+  // upsampling reach by run of eight entries, to spread the select's load
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      upsample_reach[b] <= upsample && upsample_last >= 5'(8 * b);
+    end
+  end
 
   for (genvar k = FIRST + 1; k < EDGE_LEN; k++) begin : g_entry
     localparam int POS = k - EDGE_ORIGIN;
@@ -254,12 +297,16 @@ module edge_array
     localparam int LANE = (POS >= 0) ? POS % 4 : 0;
     logic up_write;
     logic direct_write;
+    logic upsampled;
 
     if (POS >= 0 && POS <= 30) begin : g_shared
-      assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4) && !(upsample && 5'(POS) <= upsample_last);
+      assign upsampled = upsample_reach[POS / 8] && 5'(POS) <= upsample_last;
+      assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4) && !upsampled;
     end else if (POS > 30) begin : g_direct
+      assign upsampled = 1'b0;
       assign direct_write = filtered_fresh && filtered_index == 6'(POS / 4);
     end else begin : g_corner
+      assign upsampled = 1'b1;
       assign direct_write = 1'b0;
     end
 
@@ -269,15 +316,17 @@ module edge_array
       assign up_write = 1'b0;
     end
 
+    // Within a block an entry is written either only by upsampling or only directly, so the block's
+    // values choose the source.
     always_ff @(posedge clk) begin
-      if (up_write) begin
-        if (UP_LANE % 2 == 0) begin
+      if (up_write || direct_write) begin
+        if (!upsampled) begin
+          build[k] <= filtered_current[LANE];
+        end else if (UP_LANE % 2 == 0) begin
           build[k] <= between[UP_LANE / 2];
         end else begin
           build[k] <= upsample_centre[UP_LANE / 2];
         end
-      end else if (direct_write) begin
-        build[k] <= filtered_current[LANE];
       end
     end
   end

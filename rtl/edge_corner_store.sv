@@ -59,15 +59,47 @@ module edge_corner_store
     span16 = doubled[31:16] | doubled[15:0];
   endfunction
 
+  // writes, registered a cycle before they land
+  logic a_pending;
+  logic b_pending;
   logic [5:0] a_entry;
   logic [5:0] b_entry;
-  logic [5:0] look_a_entry;
-  logic [5:0] look_b_entry;
+  logic [SAMPLE_W-1:0] a_pending_value;
+  logic [SAMPLE_W-1:0] b_pending_value;
 
-  assign a_entry = entry(a_plane, a_index);
-  assign b_entry = entry(b_plane, b_index);
-  assign look_a_entry = entry(look_plane, look_a_index);
-  assign look_b_entry = entry(look_plane, look_b_index);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_pending <= 1'b0;
+      b_pending <= 1'b0;
+    end else begin
+      a_pending <= a_write;
+      b_pending <= b_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_entry <= entry(a_plane, a_index);
+    b_entry <= entry(b_plane, b_index);
+    a_pending_value <= a_value;
+    b_pending_value <= b_value;
+  end
+
+  // lookup selects, registered and predecoded by eighths
+  logic [7:0] look_a_eighth;
+  logic [7:0] look_a_offset;
+  logic [7:0] look_b_eighth;
+  logic [7:0] look_b_offset;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] a_look;
+    logic [5:0] b_look;
+    a_look = entry(look_plane, look_a_index);
+    b_look = entry(look_plane, look_b_index);
+    look_a_eighth <= 8'd1 << a_look[5:3];
+    look_a_offset <= 8'd1 << a_look[2:0];
+    look_b_eighth <= 8'd1 << b_look[5:3];
+    look_b_offset <= 8'd1 << b_look[2:0];
+  end
 
   // clear masks of a block's rows and columns
   logic [63:0] a_clear;
@@ -100,12 +132,12 @@ module edge_corner_store
       b_valid <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (a_write && a_entry == 6'(i)) begin
+        if (a_pending && a_entry == 6'(i)) begin
           a_valid[i] <= 1'b1;
         end else if (a_clear[i]) begin
           a_valid[i] <= 1'b0;
         end
-        if (b_write && b_entry == 6'(i)) begin
+        if (b_pending && b_entry == 6'(i)) begin
           b_valid[i] <= 1'b1;
         end else if (b_clear[i]) begin
           b_valid[i] <= 1'b0;
@@ -116,17 +148,33 @@ module edge_corner_store
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (a_write && a_entry == 6'(i)) begin
-        a_sample[i] <= a_value;
+      if (a_pending && a_entry == 6'(i)) begin
+        a_sample[i] <= a_pending_value;
       end
-      if (b_write && b_entry == 6'(i)) begin
-        b_sample[i] <= b_value;
+      if (b_pending && b_entry == 6'(i)) begin
+        b_sample[i] <= b_pending_value;
       end
     end
   end
 
   // one of the two is valid whenever both neighbours exist
-  assign look_found = a_valid[look_a_entry] || b_valid[look_b_entry];
-  assign look_value = a_valid[look_a_entry] ? a_sample[look_a_entry] : b_sample[look_b_entry];
+  logic [63:0] a_hit;
+  logic [63:0] b_pick;
+  logic [SAMPLE_W-1:0] a_found_value;
+  logic [SAMPLE_W-1:0] b_found_value;
+
+  always_comb begin
+    a_found_value = '0;
+    b_found_value = '0;
+    for (int i = 0; i < 64; i++) begin
+      a_hit[i] = look_a_eighth[i / 8] && look_a_offset[i % 8] && a_valid[i];
+      b_pick[i] = look_b_eighth[i / 8] && look_b_offset[i % 8];
+      a_found_value = a_found_value | (a_hit[i] ? a_sample[i] : '0);
+      b_found_value = b_found_value | (b_pick[i] ? b_sample[i] : '0);
+    end
+  end
+
+  assign look_found = a_hit != '0 || (b_pick & b_valid) != '0;
+  assign look_value = (a_hit != '0) ? a_found_value : b_found_value;
 
 endmodule
