@@ -229,7 +229,7 @@ Region                    Contents
 ========================= ============================================================================
 West strip                Input parser, next to the in_ pins
 West third, north edge    The four transpose SRAMs in two stacks of two, the west stack mirrored, so
-                          that both pin edges face one 28 um channel, which the transform engine fills
+                          that both pin edges face one 60 um channel, which the transform engine fills
 Middle, north edge        The two above-row SRAMs as a facing pair (luma mirrored) around a 25 um
                           channel for their port registers and merge logic
 East of the chroma SRAM   The CfL SRAM, pins facing west into a 14 um channel
@@ -237,4 +237,4 @@ South band                Edge buffers and predictor lanes
 South-east band           Reconstruction, next to the out_ pins
 ========================= ============================================================================
 
-The regions' x positions were laid out for a 240 um core and scale with the real width; the channels do not. Every macro has a 2 um halo, taps stop 2 um short of every macro, and the mouths of the three channels carry soft blockages. in_ pins lie on the west edge and out_ pins on the east edge, on M4; core_clk, core_rst_n, scan_en, scan_in and scan_out lie in the middle of the south edge, on M5.
+The regions' x positions were laid out for a 240 um core and scale with the real width; the channels do not. Every macro has a 2 um halo, taps stop 2 um short of every macro, and the mouths of the three channels carry soft blockages, as does the strip between the east transpose stack and the luma SRAM, which faces no pins. The transpose channel was 28 um at first. The engine then spilled east of the east stack, and every global route overflowed on its nets crossing that stack (record Clock tree and routing), so the channel now holds the engine with the band below the stacks. in_ pins lie on the west edge and out_ pins on the east edge, on M4; core_clk, core_rst_n, scan_en, scan_in and scan_out lie in the middle of the south edge, on M5.

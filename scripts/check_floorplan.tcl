@@ -86,14 +86,14 @@ foreach {pattern orientation} $plan {
     "[$macro getOrient] (plan $orientation), its stack [format %.2f $north] um below the north edge"
 }
 foreach {west east width} {
-  fakeram_256x64#1 fakeram_256x64#3 28 fakeram_256x64#0 fakeram_256x64#2 28
+  fakeram_256x64#1 fakeram_256x64#3 60 fakeram_256x64#0 fakeram_256x64#2 60
   *u_above_luma.u_macro *u_above_chroma.u_macro 25 *u_above_chroma.u_macro fakeram7_64x256#0 14
 } {
   set first [macro_named $west]
   set second [macro_named $east]
   if {$first eq "" || $second eq ""} continue
   set gap [um [expr {[[$second getBBox] xMin] - [[$first getBBox] xMax]}]]
-  judge "channel $west $east" [expr {abs($gap - $width) < 0.5}] [format "%.2f um (plan %d)" $gap $width]
+  judge "channel $west $east" [expr {abs($gap - $width) < 0.5}] [format "%.2f um (specification %d)" $gap $width]
 }
 
 # keep-outs: no row within 2 um of a macro, and a soft blockage in each channel's mouth

@@ -56,8 +56,9 @@ proc core_x {x} {
   return [format %.3f [expr {$margin + round($x / 0.054) * 0.054}]]
 }
 
-# inverse transform, x 20 to 90: two stacks of two around a 28 um channel
-set transpose_channel 28.0
+# inverse transform, x 20 to 90: two stacks of two around a 60 um channel
+# at 28 um the engine spilled east of the east stack, and every global route overflowed on its nets crossing it
+set transpose_channel 60.0
 set itx_middle [expr {55.0 * $scale}]
 set transpose_west [core_x [expr {$itx_middle - $transpose_channel / 2 - $transpose_width}]]
 set transpose_east [core_x [expr {$itx_middle + $transpose_channel / 2}]]
@@ -91,6 +92,10 @@ set cfl_mouth [list [expr {$chroma_x + $above_width}] [expr {$cfl_y - $mouth}] $
 create_blockage -region $transpose_mouth -soft
 create_blockage -region $above_mouth -soft
 create_blockage -region $cfl_mouth -soft
+
+# the strip between the east transpose stack and the luma SRAM faces no pins, and logic there would cross a macro
+set strip [list [expr {$transpose_east + $transpose_width}] $transpose_low $luma_x $top]
+create_blockage -region $strip -soft
 
 # taps
 # rows stop 2 um short of every macro, which keeps cells out of the macros' halo
