@@ -97,6 +97,8 @@ ci:
 	$(MAKE) gpl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_gpl.odb --out build/signoff/$(DESIGN).early
 	$(MAKE) check_floorplan
+	scripts/scan_shift.sh --out build/scan_shift $(BUILD)/3_gpl.v
+	scripts/scan_shift.sh --selftest --out build/scan_shift_selftest $(BUILD)/3_gpl.v
 
 # every result from the sources, then the whole sign-off and the project's own checks
 signoff: final views

@@ -38,3 +38,4 @@ set_case_analysis 0 [get_ports scan_en]
 report_placement $report_dir 3_gpl
 write_layout_boxes $out_dir/3_gpl.boxes
 save_stage 3_gpl.odb
+write_verilog $out_dir/3_gpl.v
