@@ -7,7 +7,8 @@ module pred_fi_patch
   input  logic [2:0] fi_mode,
   input  logic bd10,
   input  logic issue,
-  input  logic [6:0][SAMPLE_W-1:0] neighbor,
+  input  logic [2:0][SAMPLE_W-1:0] side,
+  input  logic [3:0][SAMPLE_W-1:0] near,
   output logic result_valid,
   output logic [7:0][SAMPLE_W-1:0] result_next,
   output logic [7:0][SAMPLE_W-1:0] result
@@ -57,10 +58,9 @@ module pred_fi_patch
     -7, 0, 0, 1, 12, 1, 9
   };
 
-  // Each tap is split into at most three signed powers of two, so that the
-  // first cycle has no carry chain before its carry-save tree. A negative term
-  // enters as its complement, and its +1 goes into the constant of the output
-  // with the rounding offset.
+  // Each tap is split into at most three signed powers of two, so that no
+  // carry chain precedes the carry-save trees. A negative term enters as its
+  // complement, and its +1 goes into the constant with the rounding offset.
   function automatic int part_shift(input int value, input int slot);
     int magnitude;
 
@@ -108,9 +108,44 @@ module pred_fi_patch
     return count;
   endfunction
 
-  logic [4:0] shift_pick [8][7][3];
-  logic negate [8][7][3];
-  logic [4:0] constant [8];
+  // a term exists only where some mode has a part
+  function automatic bit part_used(input int k, input int j, input int slot);
+    bit used;
+
+    used = 1'b0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (part_shift(TAPS[56 * mode + 7 * k + j], slot) >= 0) begin
+        used = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  // neighbors p0, p5 and p6 form the side tree, p1 to p4 the near tree
+  function automatic int neighbor_of(input int tree, input int n);
+    if (tree == 1) begin
+      return n + 1;
+    end
+    return (n == 0) ? 0 : n + 4;
+  endfunction
+
+  function automatic int term_index(input int tree, input int k, input int n, input int slot);
+    int index;
+
+    index = (tree == 1) ? 2 : 1;
+    for (int m = 0; m < ((tree == 1) ? 4 : 3); m++) begin
+      for (int s = 0; s < 3; s++) begin
+        if ((m < n || (m == n && s < slot)) && part_used(k, neighbor_of(tree, m), s)) begin
+          index++;
+        end
+      end
+    end
+    return index;
+  endfunction
+
+  logic [7:0][6:0][2:0][4:0] shift_pick;
+  logic [7:0][6:0][2:0] negate;
+  logic [7:0][4:0] constant;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -146,62 +181,119 @@ module pred_fi_patch
     end
   end
 
-  // first cycle: terms and a carry-save tree down to two vectors per output
+  // The sum of every row lies between -12276 and 28652, so sixteen bits
+  // hold it, complements included.
+  localparam int W = 16;
+  localparam int TREE_TERMS = 8;
+  localparam int LEVELS = 4;
+  localparam int SIDE_COUNT [LEVELS + 1] = '{7, 5, 4, 3, 2};
+  localparam int NEAR_COUNT [LEVELS + 1] = '{8, 6, 4, 3, 2};
 
-  // the constant joins at level 4, where it fills the sixth place of a
-  // level that would otherwise hold five, so it costs no extra level
-  localparam int TERMS = 21;
-  localparam int LEVELS = 7;
-  localparam int COUNT [LEVELS + 1] = '{21, 14, 10, 7, 6, 4, 3, 2};
+  logic [W-1:0] neighbor [7];
 
-  logic [18:0] sum_vector [8];
-  logic [18:0] carry_vector [8];
+  assign neighbor[0] = W'(side[0]);
+  assign neighbor[5] = W'(side[1]);
+  assign neighbor[6] = W'(side[2]);
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic [18:0] level [LEVELS + 1][TERMS];
+  for (genvar n = 0; n < 4; n++) begin : g_near
+    assign neighbor[n + 1] = W'(near[n]);
+  end
 
-      for (int j = 0; j < 7; j++) begin
-        for (int slot = 0; slot < 3; slot++) begin
-          logic [18:0] part;
+  function automatic logic [1:0][W-1:0] carry_save(input logic [W-1:0] a, input logic [W-1:0] b,
+                                                   input logic [W-1:0] c);
+    carry_save[0] = a ^ b ^ c;
+    carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
-          part = '0;
-          for (int shift = 0; shift < 5; shift++) begin
-            part = part | (shift_pick[k][j][slot][shift] ? (19'(neighbor[j]) << shift) : 19'd0);
+  // terms of one tree, unused slots left at zero
+  logic [7:0][TREE_TERMS-1:0][W-1:0] side_term;
+  logic [7:0][TREE_TERMS-1:0][W-1:0] near_term;
+  logic [7:0][W-1:0] side_sum_q;
+  logic [7:0][W-1:0] side_carry_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_output
+    for (genvar tree = 0; tree < 2; tree++) begin : g_tree
+      logic [TREE_TERMS-1:0][W-1:0] term;
+
+      for (genvar n = 0; n < 4; n++) begin : g_neighbor
+        for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+          localparam int J = neighbor_of(tree, n);
+          localparam int INDEX = term_index(tree, k, n, slot);
+
+          if (tree == 1 || n < 3) begin : g_present
+            if (part_used(k, J, slot)) begin : g_part
+              logic [W-1:0] part;
+
+              always_comb begin
+                part = '0;
+                for (int shift = 0; shift < 5; shift++) begin
+                  part = part | (shift_pick[k][J][slot][shift] ? (neighbor[J] << shift) : '0);
+                end
+              end
+
+              assign term[INDEX] = negate[k][J][slot] ? ~part : part;
+            end
           end
-          level[0][3 * j + slot] = negate[k][j][slot] ? ~part : part;
         end
       end
 
-      for (int l = 0; l < LEVELS; l++) begin
-        if (l == 4) begin
-          level[4][5] = 19'(constant[k]);
-        end
-        for (int i = 0; i < TERMS; i++) begin
-          level[l + 1][i] = '0;
-        end
-        for (int g = 0; g < COUNT[l] / 3; g++) begin
-          logic [18:0] a;
-          logic [18:0] b;
-          logic [18:0] c;
+      for (genvar i = 0; i < TREE_TERMS; i++) begin : g_unused
+        localparam int FIRST_PART = (tree == 1) ? 2 : 1;
+        localparam int PARTS = term_index(tree, k, 4, 0) - FIRST_PART;
 
-          a = level[l][3 * g];
-          b = level[l][3 * g + 1];
-          c = level[l][3 * g + 2];
-          level[l + 1][2 * g] = a ^ b ^ c;
-          level[l + 1][2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
-        end
-        for (int i = 3 * (COUNT[l] / 3); i < COUNT[l]; i++) begin
-          level[l + 1][2 * (COUNT[l] / 3) + i - 3 * (COUNT[l] / 3)] = level[l][i];
+        if (i >= FIRST_PART + PARTS) begin : g_zero
+          assign term[i] = '0;
         end
       end
-      sum_vector[k] = level[LEVELS][0];
-      carry_vector[k] = level[LEVELS][1];
+
+      if (tree == 0) begin : g_side_inputs
+        assign term[0] = W'(constant[k]);
+        assign side_term[k] = term;
+      end else begin : g_near_inputs
+        assign term[0] = side_sum_q[k];
+        assign term[1] = side_carry_q[k];
+        assign near_term[k] = term;
+      end
     end
   end
 
-  logic [18:0] sum_q [8];
-  logic [18:0] carry_q [8];
+  function automatic logic [1:0][W-1:0] reduce(input logic [TREE_TERMS-1:0][W-1:0] terms, input bit near_tree);
+    logic [TREE_TERMS-1:0][W-1:0] level;
+    logic [TREE_TERMS-1:0][W-1:0] next;
+    int count;
+    int count_next;
+
+    level = terms;
+    for (int l = 0; l < LEVELS; l++) begin
+      count = near_tree ? NEAR_COUNT[l] : SIDE_COUNT[l];
+      count_next = near_tree ? NEAR_COUNT[l + 1] : SIDE_COUNT[l + 1];
+      next = '0;
+      for (int g = 0; g < TREE_TERMS / 3; g++) begin
+        if (3 * g + 2 < count) begin
+          next[2 * g +: 2] = carry_save(level[3 * g], level[3 * g + 1], level[3 * g + 2]);
+        end
+      end
+      for (int i = 0; i < TREE_TERMS; i++) begin
+        if (i >= 3 * (count / 3) && i < count) begin
+          next[2 * (count / 3) + i - 3 * (count / 3)] = level[i];
+        end
+      end
+      level = next;
+    end
+    return level[1:0];
+  endfunction
+
+  // side tree: p0, p5, p6 and the constant, which are steady from the cycle
+  // before the issue, so their two vectors are registered ahead of it
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      {side_carry_q[k], side_sum_q[k]} <= reduce(side_term[k], 1'b0);
+    end
+  end
+
+  // first cycle: near tree with the side vectors, down to two vectors
+  logic [7:0][W-1:0] sum_q;
+  logic [7:0][W-1:0] carry_q;
   logic partial_valid;
 
   always_ff @(posedge clk) begin
@@ -216,24 +308,24 @@ module pred_fi_patch
 
   // the vectors load every cycle and are only used behind partial_valid
   always_ff @(posedge clk) begin
-    sum_q <= sum_vector;
-    carry_q <= carry_vector;
+    for (int k = 0; k < 8; k++) begin
+      {carry_q[k], sum_q[k]} <= reduce(near_term[k], 1'b1);
+    end
   end
 
   // second cycle: add, round and clip
-
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic signed [18:0] sum;
-      logic signed [14:0] rounded;
+      logic signed [W-1:0] sum;
+      logic signed [W-5:0] rounded;
 
       sum = $signed(sum_q[k] + carry_q[k]);
-      rounded = 15'(sum >>> 4);
+      rounded = (W - 4)'(sum >>> 4);
       if (rounded < 0) begin
         result_next[k] = '0;
-      end else if (bd10 && rounded > 15'sd1023) begin
+      end else if (bd10 && rounded > (W - 4)'(1023)) begin
         result_next[k] = 10'd1023;
-      end else if (!bd10 && rounded > 15'sd255) begin
+      end else if (!bd10 && rounded > (W - 4)'(255)) begin
         result_next[k] = 10'd255;
       end else begin
         result_next[k] = SAMPLE_W'(rounded);

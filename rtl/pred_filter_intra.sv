@@ -116,19 +116,23 @@ module pred_filter_intra
 
   // A slot is claimed by the top half of its group, so only even rows wait.
   // The check is registered in the cycle between two patches, when the counters
-  // already point at the next one.
+  // already point at the next one. The first patch waits a cycle more for the
+  // side vectors of the patch unit.
   logic slots_ready;
+  logic starting;
 
-  assign issue = writing & ~issued_last_cycle & slots_ready;
+  assign issue = writing & ~issued_last_cycle & ~starting & slots_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writing <= 1'b0;
       issued_last_cycle <= 1'b0;
+      starting <= 1'b0;
       slots_ready <= 1'b0;
     end else begin
       slots_ready <= row[0] | slots_free;
       issued_last_cycle <= issue;
+      starting <= start;
       if (start) begin
         writing <= 1'b1;
       end else if (issue & issue_last) begin
@@ -152,30 +156,38 @@ module pred_filter_intra
   // neighbors, all registered, so that the first cycle of a patch starts
   // from flops. The above row of the next patch column is held ahead, and the
   // row above comes from the results of the patch before or from that row.
+  // The left pair of the next patch is fetched at each issue, from the patch
+  // being written in that cycle if it holds the row, so that it and the corner
+  // are steady for the whole cycle before the next issue.
 
   logic [SAMPLE_W-1:0] edge_column [32];
   logic [4:0][SAMPLE_W-1:0] top_next;
   logic [4:0][SAMPLE_W-1:0] near;
-  logic [SAMPLE_W-1:0] next_left_upper;
-  logic [SAMPLE_W-1:0] next_left_lower;
-  logic [6:0][SAMPLE_W-1:0] neighbor;
+  logic [SAMPLE_W-1:0] left_upper;
+  logic [SAMPLE_W-1:0] left_lower;
   logic [7:0][SAMPLE_W-1:0] patch;
   logic [7:0][SAMPLE_W-1:0] patch_next;
   logic patch_valid;
   logic [3:0] column_next;
+  logic [3:0] row_b;
+  logic left_bypass;
 
   assign column_next = 4'(column) + 4'd1;
+  assign left_bypass = patch_valid & (row_b == following_row);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       top_next[i] <= above[EDGE_ORIGIN - 1 + 4 * int'(column_next) + i];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
-      next_left_upper <= left[EDGE_ORIGIN];
-      next_left_lower <= left[EDGE_ORIGIN + 1];
-    end else begin
-      next_left_upper <= edge_column[{row, 1'b0}];
-      next_left_lower <= edge_column[{row, 1'b1}];
+      left_upper <= left[EDGE_ORIGIN];
+      left_lower <= left[EDGE_ORIGIN + 1];
+    end else if (issue) begin
+      left_upper <= left_bypass ? patch[3] : edge_column[{following_row, 1'b0}];
+      left_lower <= left_bypass ? patch[7] : edge_column[{following_row, 1'b1}];
     end
   end
 
@@ -186,7 +198,7 @@ module pred_filter_intra
       end
     end else begin
       if (issue) begin
-        near[0] <= (row == row_last) ? top_next[0] : next_left_lower;
+        near[0] <= (row == row_last) ? top_next[0] : left_lower;
       end
       if (issued_last_cycle) begin
         for (int i = 1; i < 5; i++) begin
@@ -196,8 +208,6 @@ module pred_filter_intra
     end
   end
 
-  assign neighbor = {next_left_lower, next_left_upper, near};
-
   pred_fi_patch u_patch (
     .clk(clk),
     .rst_n(rst_n),
@@ -205,7 +215,8 @@ module pred_filter_intra
     .fi_mode(desc.fi_mode),
     .bd10(bd10),
     .issue(issue),
-    .neighbor(neighbor),
+    .side({left_lower, left_upper, near[0]}),
+    .near(near[4:1]),
     .result_valid(patch_valid),
     .result_next(patch_next),
     .result(patch)
@@ -216,7 +227,6 @@ module pred_filter_intra
   logic [3:0][4:0] slot_a;
   logic [3:0][4:0] slot_b;
   logic [3:0] row_a;
-  logic [3:0] row_b;
 
   always_ff @(posedge clk) begin
     slot_a <= target_slot;
