@@ -31,149 +31,166 @@ module predictor
   output logic clk_en
 );
 
-  localparam logic [2:0] ENGINE_NONDIRECTIONAL = 3'd0;
-  localparam logic [2:0] ENGINE_DIRECTIONAL = 3'd1;
-  localparam logic [2:0] ENGINE_CFL = 3'd2;
-  localparam logic [2:0] ENGINE_FILTER_INTRA = 3'd3;
-  localparam logic [2:0] ENGINE_EXTERNAL = 3'd4;
+  localparam int ENGINE_NONDIRECTIONAL = 0;
+  localparam int ENGINE_DIRECTIONAL = 1;
+  localparam int ENGINE_CFL = 2;
+  localparam int ENGINE_FILTER_INTRA = 3;
+  localparam int ENGINE_EXTERNAL = 4;
+  localparam int ENGINES = 5;
 
   localparam int BLOCK_QUEUE_DEPTH = 4;
 
   typedef struct packed {
-    logic [2:0] engine;
+    logic [ENGINES-1:0] engine;
     logic last_sb;
-    logic [2:0] log2h_m2;
-    logic [2:0] log2w_m2;
+    logic [3:0] row_groups_m1;
+    logic [5:0] width_mask;
     logic [6:0] y;
     logic [11:0] x;
     logic [1:0] plane;
   } block_t;
 
-  // engine of the presented block
-  logic [2:0] edge_engine;
+  // engine of the presented block, one-hot
+  logic [ENGINES-1:0] edge_engine;
 
   always_comb begin
+    edge_engine = '0;
     if (edge_desc.filter_intra) begin
-      edge_engine = ENGINE_FILTER_INTRA;
+      edge_engine[ENGINE_FILTER_INTRA] = 1'b1;
     end else if (edge_desc.mode == MODE_EXTERNAL) begin
-      edge_engine = ENGINE_EXTERNAL;
+      edge_engine[ENGINE_EXTERNAL] = 1'b1;
     end else if (edge_desc.mode == MODE_CFL) begin
-      edge_engine = ENGINE_CFL;
+      edge_engine[ENGINE_CFL] = 1'b1;
     end else if (edge_desc.mode >= MODE_V && edge_desc.mode <= MODE_D67) begin
-      edge_engine = ENGINE_DIRECTIONAL;
+      edge_engine[ENGINE_DIRECTIONAL] = 1'b1;
     end else begin
-      edge_engine = ENGINE_NONDIRECTIONAL;
+      edge_engine[ENGINE_NONDIRECTIONAL] = 1'b1;
     end
   end
 
-  // block start and edge release
+  // block accept
   logic edge_held_q;
-  logic [2:0] held_engine_q;
+  logic [ENGINES-1:0] held_engine_q;
+  logic [ENGINES-2:0] start_q;
   logic block_queue_ready;
-  logic start;
-  logic engine_released;
-
-  logic nondirectional_done;
-  logic directional_done;
-  logic cfl_done;
-  logic filter_intra_done;
-  logic nondirectional_busy;
+  logic accept;
+  logic release_next;
+  logic head_done;
   logic directional_busy;
-  logic cfl_busy;
-  logic filter_intra_busy;
 
-  assign start = edge_valid & ~edge_held_q & block_queue_ready;
+  assign accept = edge_valid & ~edge_held_q & block_queue_ready;
 
-  // the directional engine stops reading the edge before its last group is out
-  always_comb begin
-    case (held_engine_q)
-      ENGINE_DIRECTIONAL: engine_released = ~directional_busy;
-      ENGINE_CFL: engine_released = cfl_done;
-      ENGINE_FILTER_INTRA: engine_released = filter_intra_done;
-      ENGINE_EXTERNAL: engine_released = 1'b1;
-      default: engine_released = nondirectional_done;
-    endcase
-  end
-
-  assign edge_release = edge_held_q & engine_released;
-
+  // The engines start in the cycle after the accept, from the copy of the
+  // descriptor taken here. The release is a register, and the hold ends in the
+  // cycle that the edge builder sees it, so the edge_valid of the next cycle
+  // already belongs to the next block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_held_q <= 1'b0;
-    end else if (start) begin
-      edge_held_q <= 1'b1;
-    end else if (edge_release) begin
-      edge_held_q <= 1'b0;
+      edge_release <= 1'b0;
+      start_q <= '0;
+    end else begin
+      edge_release <= release_next;
+      start_q <= accept ? edge_engine[ENGINES-2:0] : '0;
+      if (accept) begin
+        edge_held_q <= 1'b1;
+      end else if (edge_release) begin
+        edge_held_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (accept) begin
       held_engine_q <= edge_engine;
     end
   end
 
-  // blocks in output order
+  desc_t desc_q;
+  logic upsample_above_q;
+  logic upsample_left_q;
+
+  always_ff @(posedge clk) begin
+    if (!edge_held_q) begin
+      desc_q <= edge_desc;
+      upsample_above_q <= edge_upsample_above;
+      upsample_left_q <= edge_upsample_left;
+    end
+  end
+
+  // blocks in output order, the head in entry 0
   block_t block_in;
+  block_t [BLOCK_QUEUE_DEPTH-1:0] queue;
+  logic [BLOCK_QUEUE_DEPTH-1:0] queue_valid;
   block_t head;
   logic head_valid;
-  logic head_done;
 
   always_comb begin
     block_in.engine = edge_engine;
     block_in.last_sb = edge_desc.last_sb;
-    block_in.log2h_m2 = edge_desc.log2h_m2;
-    block_in.log2w_m2 = edge_desc.log2w_m2;
+    block_in.row_groups_m1 = 4'((5'd1 << edge_desc.log2h_m2) - 5'd1);
+    block_in.width_mask = 6'((7'd4 << edge_desc.log2w_m2) - 7'd1);
     block_in.y = edge_desc.y;
     block_in.x = edge_desc.x;
     block_in.plane = edge_desc.plane;
   end
 
-  sync_fifo #(
-    .WIDTH($bits(block_t)),
-    .DEPTH(BLOCK_QUEUE_DEPTH)
-  ) u_block_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(start),
-    .in_ready(block_queue_ready),
-    .in_data(block_in),
-    .out_valid(head_valid),
-    .out_ready(head_done),
-    .out_data(head),
-    .count()
-  );
+  assign head = queue[0];
+  assign head_valid = queue_valid[0];
+  assign block_queue_ready = ~queue_valid[BLOCK_QUEUE_DEPTH-1];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BLOCK_QUEUE_DEPTH; i++) begin
+      logic next_valid;
+      logic previous_valid;
+      logic fill;
+
+      next_valid = (i < BLOCK_QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % BLOCK_QUEUE_DEPTH] : 1'b0;
+      previous_valid = (i > 0) ? queue_valid[(i + BLOCK_QUEUE_DEPTH - 1) % BLOCK_QUEUE_DEPTH] : 1'b1;
+      fill = head_done ? (queue_valid[i] & ~next_valid) : (~queue_valid[i] & previous_valid);
+      if (accept && fill) begin
+        queue[i] <= block_in;
+      end else if (head_done && i < BLOCK_QUEUE_DEPTH - 1) begin
+        queue[i] <= queue[(i + 1) % BLOCK_QUEUE_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else if (accept & ~head_done) begin
+      queue_valid <= {queue_valid[BLOCK_QUEUE_DEPTH-2:0], 1'b1};
+    end else if (head_done & ~accept) begin
+      queue_valid <= {1'b0, queue_valid[BLOCK_QUEUE_DEPTH-1:1]};
+    end
+  end
 
   // engines
-  logic nondirectional_valid;
-  logic directional_valid;
-  logic cfl_out_valid;
-  logic filter_intra_valid;
-  logic [3:0][SAMPLE_W-1:0] nondirectional_sample;
-  logic [3:0][SAMPLE_W-1:0] directional_sample;
-  logic [3:0][SAMPLE_W-1:0] cfl_sample;
-  logic [3:0][SAMPLE_W-1:0] filter_intra_sample;
+  logic [ENGINES-1:0] engine_valid;
+  logic [ENGINES-1:0][3:0][SAMPLE_W-1:0] engine_sample;
   logic group_room;
-  logic [4:0] take;
+  logic [ENGINES-1:0] take;
+  logic nondirectional_busy;
+  logic cfl_busy;
+  logic filter_intra_busy;
 
-  for (genvar e = 0; e < 5; e++) begin : g_take
-    assign take[e] = head_valid & group_room & (head.engine == 3'(e));
-  end
+  assign take = {ENGINES{head_valid & group_room}} & head.engine;
 
   pred_nondirectional u_nondirectional (
     .clk(clk),
     .rst_n(rst_n),
     .cfg(cfg),
-    .start(start & (edge_engine == ENGINE_NONDIRECTIONAL)),
-    .desc(edge_desc),
+    .start(start_q[ENGINE_NONDIRECTIONAL]),
+    .desc(desc_q),
     .above(edge_above),
     .left(edge_left),
-    .upsample_above(edge_upsample_above),
-    .upsample_left(edge_upsample_left),
-    .out_valid(nondirectional_valid),
+    .upsample_above(upsample_above_q),
+    .upsample_left(upsample_left_q),
+    .out_valid(engine_valid[ENGINE_NONDIRECTIONAL]),
     .out_ready(take[ENGINE_NONDIRECTIONAL]),
-    .out_sample(nondirectional_sample),
-    .done(nondirectional_done),
+    .out_sample(engine_sample[ENGINE_NONDIRECTIONAL]),
+    .done(),
     .busy(nondirectional_busy)
   );
 
@@ -181,16 +198,16 @@ module predictor
     .clk(clk),
     .rst_n(rst_n),
     .cfg(cfg),
-    .start(start & (edge_engine == ENGINE_DIRECTIONAL)),
-    .desc(edge_desc),
+    .start(start_q[ENGINE_DIRECTIONAL]),
+    .desc(desc_q),
     .above(edge_above),
     .left(edge_left),
-    .upsample_above(edge_upsample_above),
-    .upsample_left(edge_upsample_left),
-    .out_valid(directional_valid),
+    .upsample_above(upsample_above_q),
+    .upsample_left(upsample_left_q),
+    .out_valid(engine_valid[ENGINE_DIRECTIONAL]),
     .out_ready(take[ENGINE_DIRECTIONAL]),
-    .out_sample(directional_sample),
-    .done(directional_done),
+    .out_sample(engine_sample[ENGINE_DIRECTIONAL]),
+    .done(),
     .busy(directional_busy)
   );
 
@@ -198,16 +215,16 @@ module predictor
     .clk(clk),
     .rst_n(rst_n),
     .cfg(cfg),
-    .start(start & (edge_engine == ENGINE_CFL)),
-    .desc(edge_desc),
+    .start(start_q[ENGINE_CFL]),
+    .desc(desc_q),
     .above(edge_above),
     .left(edge_left),
-    .upsample_above(edge_upsample_above),
-    .upsample_left(edge_upsample_left),
-    .out_valid(cfl_out_valid),
+    .upsample_above(upsample_above_q),
+    .upsample_left(upsample_left_q),
+    .out_valid(engine_valid[ENGINE_CFL]),
     .out_ready(take[ENGINE_CFL]),
-    .out_sample(cfl_sample),
-    .done(cfl_done),
+    .out_sample(engine_sample[ENGINE_CFL]),
+    .done(),
     .busy(cfl_busy),
     .cfl_valid(cfl_valid),
     .cfl_ready(cfl_ready),
@@ -218,19 +235,21 @@ module predictor
     .clk(clk),
     .rst_n(rst_n),
     .cfg(cfg),
-    .start(start & (edge_engine == ENGINE_FILTER_INTRA)),
-    .desc(edge_desc),
+    .start(start_q[ENGINE_FILTER_INTRA]),
+    .desc(desc_q),
     .above(edge_above),
     .left(edge_left),
-    .upsample_above(edge_upsample_above),
-    .upsample_left(edge_upsample_left),
-    .out_valid(filter_intra_valid),
+    .upsample_above(upsample_above_q),
+    .upsample_left(upsample_left_q),
+    .out_valid(engine_valid[ENGINE_FILTER_INTRA]),
     .out_ready(take[ENGINE_FILTER_INTRA]),
-    .out_sample(filter_intra_sample),
-    .done(filter_intra_done),
+    .out_sample(engine_sample[ENGINE_FILTER_INTRA]),
+    .done(),
     .busy(filter_intra_busy)
   );
 
+  assign engine_valid[ENGINE_EXTERNAL] = ext_valid;
+  assign engine_sample[ENGINE_EXTERNAL] = ext_sample;
   assign ext_ready = take[ENGINE_EXTERNAL];
 
   // source of the next group
@@ -238,54 +257,33 @@ module predictor
   logic [3:0][SAMPLE_W-1:0] source_sample;
 
   always_comb begin
-    case (head.engine)
-      ENGINE_DIRECTIONAL: begin
-        source_valid = directional_valid;
-        source_sample = directional_sample;
-      end
-      ENGINE_CFL: begin
-        source_valid = cfl_out_valid;
-        source_sample = cfl_sample;
-      end
-      ENGINE_FILTER_INTRA: begin
-        source_valid = filter_intra_valid;
-        source_sample = filter_intra_sample;
-      end
-      ENGINE_EXTERNAL: begin
-        source_valid = ext_valid;
-        source_sample = ext_sample;
-      end
-      default: begin
-        source_valid = nondirectional_valid;
-        source_sample = nondirectional_sample;
-      end
-    endcase
+    source_valid = |(head.engine & engine_valid);
+    source_sample = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      source_sample = source_sample | (head.engine[e] ? engine_sample[e] : '0);
+    end
   end
 
   // position of the next group
   logic [5:0] column_count_q;
   logic [3:0] row_group_q;
-  logic [5:0] width_mask;
-  logic [3:0] row_groups_m1;
   logic [5:0] column_offset;
   logic last_row_group;
   logic last_group;
   logic push;
   group_t group;
 
-  assign width_mask = 6'((7'd4 << head.log2w_m2) - 7'd1);
-  assign row_groups_m1 = 4'((5'd1 << head.log2h_m2) - 5'd1);
-  assign last_row_group = row_group_q == row_groups_m1;
-  assign last_group = last_row_group & (column_count_q == width_mask);
+  assign last_row_group = row_group_q == head.row_groups_m1;
+  assign last_group = last_row_group & (column_count_q == head.width_mask);
   assign push = head_valid & group_room & source_valid;
   assign head_done = push & last_group;
 
   // filter-intra blocks run left to right, every other block right to left
   always_comb begin
-    if (head.engine == ENGINE_FILTER_INTRA) begin
-      column_offset = column_count_q & width_mask;
+    if (head.engine[ENGINE_FILTER_INTRA]) begin
+      column_offset = column_count_q & head.width_mask;
     end else begin
-      column_offset = ~column_count_q & width_mask;
+      column_offset = ~column_count_q & head.width_mask;
     end
   end
 
@@ -313,6 +311,25 @@ module predictor
     group.y = head.y + {1'b0, row_group_q, 2'b00};
     group.x = head.x + {6'd0, column_offset};
     group.plane = head.plane;
+  end
+
+  // edge release
+  logic head_held;
+
+  // An external block is released in the cycle after its accept. The
+  // directional engine stops reading the edge once its last group has left the
+  // generator, the others when their last group is taken.
+  assign head_held = |(head.engine & held_engine_q);
+
+  always_comb begin
+    release_next = accept & edge_engine[ENGINE_EXTERNAL];
+    if (edge_held_q & ~edge_release) begin
+      if (held_engine_q[ENGINE_DIRECTIONAL]) begin
+        release_next = ~start_q[ENGINE_DIRECTIONAL] & ~directional_busy;
+      end else if (!held_engine_q[ENGINE_EXTERNAL]) begin
+        release_next = head_done & head_held;
+      end
+    end
   end
 
   // output queue; its ready is a register, so pred_ready reaches no output port
