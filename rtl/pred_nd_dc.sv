@@ -12,34 +12,93 @@ module pred_nd_dc
   output logic [SAMPLE_W-1:0] average
 );
 
-  // desc is held from start until the block is done, so it is read directly
+  localparam logic [1:0] DIVIDE_1 = 2'd0;
+  localparam logic [1:0] DIVIDE_3 = 2'd1;
+  localparam logic [1:0] DIVIDE_5 = 2'd2;
 
-  logic [2:0] log2w;
-  logic [2:0] log2h;
-  logic [2:0] log2_max;
-  logic [1:0] chunk_last;
+  // block constants from the descriptor
+  logic [2:0] start_log2w;
+  logic [2:0] start_log2h;
+  logic [2:0] start_log2_max;
+  logic [2:0] start_log2_min;
+  logic [1:0] start_chunk_last;
+  logic [6:0] start_rounding;
+  logic [2:0] start_shift;
+  logic [1:0] start_divisor;
 
-  assign log2w = desc.log2w_m2 + 3'd2;
-  assign log2h = desc.log2h_m2 + 3'd2;
-  assign log2_max = (log2w > log2h) ? log2w : log2h;
+  assign start_log2w = desc.log2w_m2 + 3'd2;
+  assign start_log2h = desc.log2h_m2 + 3'd2;
+  assign start_log2_max = (start_log2w > start_log2h) ? start_log2w : start_log2h;
+  assign start_log2_min = (start_log2w < start_log2h) ? start_log2w : start_log2h;
 
   always_comb begin
-    case (log2_max)
-      3'd5: chunk_last = 2'd1;
-      3'd6: chunk_last = 2'd3;
-      default: chunk_last = 2'd0;
+    case (start_log2_max)
+      3'd5: start_chunk_last = 2'd1;
+      3'd6: start_chunk_last = 2'd3;
+      default: start_chunk_last = 2'd0;
     endcase
   end
 
-  // chunk sequencing, sixteen samples of each edge per cycle
+  // rounding offset and power-of-two part of the divisor
+  always_comb begin
+    start_divisor = DIVIDE_1;
+    if (desc.have_above && desc.have_left) begin
+      start_rounding = 7'(((8'd1 << start_log2w) + (8'd1 << start_log2h)) >> 1);
+      if (start_log2w == start_log2h) begin
+        start_shift = start_log2w + 3'd1;
+      end else begin
+        start_shift = start_log2_min;
+        if (start_log2_max - start_log2_min == 3'd1) begin
+          start_divisor = DIVIDE_3;
+        end else begin
+          start_divisor = DIVIDE_5;
+        end
+      end
+    end else if (desc.have_above) begin
+      start_rounding = 7'((7'd1 << start_log2w) >> 1);
+      start_shift = start_log2w;
+    end else begin
+      start_rounding = 7'((7'd1 << start_log2h) >> 1);
+      start_shift = start_log2h;
+    end
+  end
 
+  // Registered at start, so that after the start cycle nothing here reads
+  // the descriptor.
+  logic [2:0] log2w;
+  logic [2:0] log2h;
+  logic have_above;
+  logic have_left;
+  logic [1:0] chunk_last_q;
+  logic [6:0] rounding;
+  logic [2:0] shift;
+  logic [1:0] divisor;
+  logic constant;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      log2w <= start_log2w;
+      log2h <= start_log2h;
+      have_above <= desc.have_above;
+      have_left <= desc.have_left;
+      chunk_last_q <= start_chunk_last;
+      rounding <= start_rounding;
+      shift <= start_shift;
+      divisor <= start_divisor;
+      constant <= ~desc.have_above & ~desc.have_left;
+    end
+  end
+
+  // chunk sequencing, sixteen samples of each edge per cycle
   logic running;
   logic [1:0] chunk_count;
   logic [1:0] chunk;
+  logic [1:0] chunk_last;
   logic chunk_valid;
   logic chunk_final;
 
   assign chunk = running ? chunk_count : 2'd0;
+  assign chunk_last = start ? start_chunk_last : chunk_last_q;
   assign chunk_valid = start | running;
   assign chunk_final = chunk_valid & (chunk == chunk_last);
 
@@ -54,12 +113,20 @@ module pred_nd_dc
   end
 
   // masked lanes
-
+  logic [2:0] mask_log2w;
+  logic [2:0] mask_log2h;
+  logic mask_above;
+  logic mask_left;
   logic [15:0][SAMPLE_W-1:0] above_lane;
   logic [15:0][SAMPLE_W-1:0] left_lane;
   logic lane_valid;
   logic lane_first;
   logic lane_final;
+
+  assign mask_log2w = start ? start_log2w : log2w;
+  assign mask_log2h = start ? start_log2h : log2h;
+  assign mask_above = start ? ~desc.have_above : ~have_above;
+  assign mask_left = start ? ~desc.have_left : ~have_left;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
@@ -68,10 +135,10 @@ module pred_nd_dc
       position = 7'({chunk, 4'(i)});
       above_lane[i] <= above[EDGE_ORIGIN + position];
       left_lane[i] <= left[EDGE_ORIGIN + position];
-      if (!desc.have_above || (position >> log2w) != 7'd0) begin
+      if (mask_above || (position >> mask_log2w) != 7'd0) begin
         above_lane[i] <= '0;
       end
-      if (!desc.have_left || (position >> log2h) != 7'd0) begin
+      if (mask_left || (position >> mask_log2h) != 7'd0) begin
         left_lane[i] <= '0;
       end
     end
@@ -89,18 +156,41 @@ module pred_nd_dc
     end
   end
 
-  // first tree levels
+  // The chunk sums stay in carry-save form up to the total, so that the only
+  // carry chain is the one of the rounded total.
+  function automatic logic [1:0][16:0] carry_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    carry_save[0] = a ^ b ^ c;
+    carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
-  logic [3:0][SAMPLE_W+1:0] above_part_q;
-  logic [3:0][SAMPLE_W+1:0] left_part_q;
+  function automatic logic [1:0][16:0] four_to_two(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c,
+                                                   input logic [16:0] d);
+    logic [1:0][16:0] first;
+
+    first = carry_save(a, b, c);
+    return carry_save(first[0], first[1], d);
+  endfunction
+
+  // quarters of each edge
+  logic [3:0][1:0][11:0] above_part;
+  logic [3:0][1:0][11:0] left_part;
   logic part_valid;
   logic part_first;
   logic part_final;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      above_part_q[q] <= 12'(above_lane[4 * q]) + 12'(above_lane[4 * q + 1]) + 12'(above_lane[4 * q + 2]) + 12'(above_lane[4 * q + 3]);
-      left_part_q[q] <= 12'(left_lane[4 * q]) + 12'(left_lane[4 * q + 1]) + 12'(left_lane[4 * q + 2]) + 12'(left_lane[4 * q + 3]);
+      logic [1:0][16:0] above_pair;
+      logic [1:0][16:0] left_pair;
+
+      above_pair = four_to_two(17'(above_lane[4 * q]), 17'(above_lane[4 * q + 1]), 17'(above_lane[4 * q + 2]),
+                               17'(above_lane[4 * q + 3]));
+      left_pair = four_to_two(17'(left_lane[4 * q]), 17'(left_lane[4 * q + 1]), 17'(left_lane[4 * q + 2]),
+                              17'(left_lane[4 * q + 3]));
+      above_part[q][0] <= above_pair[0][11:0];
+      above_part[q][1] <= above_pair[1][11:0];
+      left_part[q][0] <= left_pair[0][11:0];
+      left_part[q][1] <= left_pair[1][11:0];
     end
   end
 
@@ -117,16 +207,30 @@ module pred_nd_dc
   end
 
   // chunk totals of each edge
-
-  logic [13:0] above_sum;
-  logic [13:0] left_sum;
+  logic [1:0][13:0] above_sum;
+  logic [1:0][13:0] left_sum;
   logic sum_valid;
   logic sum_first;
   logic sum_final;
 
   always_ff @(posedge clk) begin
-    above_sum <= (14'(above_part_q[0]) + 14'(above_part_q[1])) + (14'(above_part_q[2]) + 14'(above_part_q[3]));
-    left_sum <= (14'(left_part_q[0]) + 14'(left_part_q[1])) + (14'(left_part_q[2]) + 14'(left_part_q[3]));
+    logic [1:0][16:0] above_low;
+    logic [1:0][16:0] above_high;
+    logic [1:0][16:0] above_pair;
+    logic [1:0][16:0] left_low;
+    logic [1:0][16:0] left_high;
+    logic [1:0][16:0] left_pair;
+
+    above_low = four_to_two(17'(above_part[0][0]), 17'(above_part[0][1]), 17'(above_part[1][0]), 17'(above_part[1][1]));
+    above_high = four_to_two(17'(above_part[2][0]), 17'(above_part[2][1]), 17'(above_part[3][0]), 17'(above_part[3][1]));
+    above_pair = four_to_two(above_low[0], above_low[1], above_high[0], above_high[1]);
+    left_low = four_to_two(17'(left_part[0][0]), 17'(left_part[0][1]), 17'(left_part[1][0]), 17'(left_part[1][1]));
+    left_high = four_to_two(17'(left_part[2][0]), 17'(left_part[2][1]), 17'(left_part[3][0]), 17'(left_part[3][1]));
+    left_pair = four_to_two(left_low[0], left_low[1], left_high[0], left_high[1]);
+    above_sum[0] <= above_pair[0][13:0];
+    above_sum[1] <= above_pair[1][13:0];
+    left_sum[0] <= left_pair[0][13:0];
+    left_sum[1] <= left_pair[1][13:0];
   end
 
   always_ff @(posedge clk) begin
@@ -142,13 +246,19 @@ module pred_nd_dc
   end
 
   // accumulate
-
-  logic [16:0] total;
+  logic [1:0][16:0] total;
   logic total_done;
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      total <= (sum_first ? 17'd0 : total) + 17'(above_sum) + 17'(left_sum);
+      logic [1:0][16:0] edges;
+
+      edges = four_to_two(17'(above_sum[0]), 17'(above_sum[1]), 17'(left_sum[0]), 17'(left_sum[1]));
+      if (sum_first) begin
+        total <= edges;
+      end else begin
+        total <= four_to_two(edges[0], edges[1], total[0], total[1]);
+      end
     end
   end
 
@@ -162,98 +272,68 @@ module pred_nd_dc
 
   assign early = total_done;
 
-  // rounding offset and power-of-two part of the divisor
-
-  logic [6:0] rounding;
-  logic [2:0] shift;
-  logic [1:0] divisor;
+  // Division by 3 or 5 as an exact reciprocal multiply, m * 2731 >> 13 and
+  // m * 3277 >> 14, both exact for m below 5,200. The engines read the
+  // average four cycles after early, so it takes four stages.
   logic [16:0] rounded;
-  logic [12:0] quotient_in;
-  logic [12:0] quotient_in_q;
-  logic [1:0] divisor_q;
-  logic constant_q;
-  logic [2:0] log2_min;
+  logic [12:0] quotient;
+  logic [1:0][24:0] third;
+  logic [1:0][24:0] fifth;
+  logic [12:0] quotient_q;
 
-  localparam logic [1:0] DIVIDE_1 = 2'd0;
-  localparam logic [1:0] DIVIDE_3 = 2'd1;
-  localparam logic [1:0] DIVIDE_5 = 2'd2;
+  always_ff @(posedge clk) begin
+    logic [1:0][16:0] with_rounding;
 
-  assign log2_min = (log2w < log2h) ? log2w : log2h;
+    with_rounding = carry_save(total[0], total[1], 17'(rounding));
+    rounded <= with_rounding[0] + with_rounding[1];
+  end
 
-  always_comb begin
-    divisor = DIVIDE_1;
-    if (desc.have_above && desc.have_left) begin
-      rounding = 7'(((8'd1 << log2w) + (8'd1 << log2h)) >> 1);
-      if (log2w == log2h) begin
-        shift = log2w + 3'd1;
-      end else begin
-        shift = log2_min;
-        if (log2_max - log2_min == 3'd1) begin
-          divisor = DIVIDE_3;
-        end else begin
-          divisor = DIVIDE_5;
-        end
-      end
-    end else if (desc.have_above) begin
-      rounding = 7'((7'd1 << log2w) >> 1);
-      shift = log2w;
+  always_ff @(posedge clk) begin
+    quotient <= 13'(rounded >> shift);
+  end
+
+  function automatic logic [1:0][24:0] wide_carry_save(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    wide_carry_save[0] = a ^ b ^ c;
+    wide_carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [1:0][24:0] seven_to_two(input logic [6:0][24:0] terms);
+    logic [1:0][24:0] low;
+    logic [1:0][24:0] high;
+    logic [1:0][24:0] middle;
+    logic [1:0][24:0] last;
+
+    low = wide_carry_save(terms[0], terms[1], terms[2]);
+    high = wide_carry_save(terms[3], terms[4], terms[5]);
+    middle = wide_carry_save(low[0], low[1], high[0]);
+    last = wide_carry_save(high[1], terms[6], middle[0]);
+    return wide_carry_save(last[0], last[1], middle[1]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [24:0] m;
+
+    m = 25'(quotient);
+    third <= seven_to_two({m << 11, m << 9, m << 7, m << 5, m << 3, m << 1, m});
+    fifth <= seven_to_two({m << 11, m << 10, m << 7, m << 6, m << 3, m << 2, m});
+    quotient_q <= quotient;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [24:0] third_product;
+    logic [24:0] fifth_product;
+
+    third_product = third[0] + third[1];
+    fifth_product = fifth[0] + fifth[1];
+    if (constant) begin
+      average <= bd10 ? 10'd512 : 10'd128;
+    end else if (divisor == DIVIDE_3) begin
+      average <= SAMPLE_W'(third_product >> 13);
+    end else if (divisor == DIVIDE_5) begin
+      average <= SAMPLE_W'(fifth_product >> 14);
     end else begin
-      rounding = 7'((7'd1 << log2h) >> 1);
-      shift = log2h;
+      average <= SAMPLE_W'(quotient_q);
     end
-  end
-
-  assign rounded = total + 17'(rounding);
-  assign quotient_in = 13'(rounded >> shift);
-
-  always_ff @(posedge clk) begin
-    quotient_in_q <= quotient_in;
-    divisor_q <= divisor;
-    constant_q <= ~desc.have_above & ~desc.have_left;
-  end
-
-  // division by 3 or 5 as an exact reciprocal multiply, m * 2731 >> 13 and
-  // m * 3277 >> 14, both exact for m below 5,200
-
-  logic [24:0] third_high;
-  logic [24:0] third_low;
-  logic [24:0] fifth_high;
-  logic [24:0] fifth_low;
-  logic [12:0] quotient_in_qq;
-  logic [1:0] divisor_qq;
-  logic constant_qq;
-
-  always_ff @(posedge clk) begin
-    third_high <= (25'(quotient_in_q) << 11) + (25'(quotient_in_q) << 9) + (25'(quotient_in_q) << 7) + (25'(quotient_in_q) << 5);
-    third_low <= (25'(quotient_in_q) << 3) + (25'(quotient_in_q) << 1) + 25'(quotient_in_q);
-    fifth_high <= (25'(quotient_in_q) << 11) + (25'(quotient_in_q) << 10) + (25'(quotient_in_q) << 7) + (25'(quotient_in_q) << 6);
-    fifth_low <= (25'(quotient_in_q) << 3) + (25'(quotient_in_q) << 2) + 25'(quotient_in_q);
-    quotient_in_qq <= quotient_in_q;
-    divisor_qq <= divisor_q;
-    constant_qq <= constant_q;
-  end
-
-  logic [24:0] third;
-  logic [24:0] fifth;
-  logic [SAMPLE_W-1:0] average_next;
-
-  assign third = third_high + third_low;
-  assign fifth = fifth_high + fifth_low;
-
-  always_comb begin
-    if (constant_qq) begin
-      average_next = bd10 ? 10'd512 : 10'd128;
-    end else if (divisor_qq == DIVIDE_3) begin
-      average_next = SAMPLE_W'(third >> 13);
-    end else if (divisor_qq == DIVIDE_5) begin
-      average_next = SAMPLE_W'(fifth >> 14);
-    end else begin
-      average_next = SAMPLE_W'(quotient_in_qq);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    average <= average_next;
   end
 
 endmodule
