@@ -560,7 +560,6 @@ module pred_cfl
   logic out_last;
 
   assign out_transfer = out_valid & out_ready;
-  assign out_valid = (queue_count != 4'd0);
   assign {out_last, out_sample} = queue[queue_head];
 
   always_ff @(posedge clk) begin
@@ -574,10 +573,12 @@ module pred_cfl
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
+      out_valid <= 1'b0;
     end else begin
       queue_head <= queue_head + 3'(out_transfer);
       queue_tail <= queue_tail + 3'(predicted_valid);
       queue_count <= queue_count + 4'(predicted_valid) - 4'(out_transfer);
+      out_valid <= (queue_count + 4'(predicted_valid) - 4'(out_transfer)) != 4'd0;
     end
   end
 

@@ -21,7 +21,7 @@ module pred_cfl_write
 
   localparam int DEPTH = 4;
 
-  cfl_wr_t queue [DEPTH];
+  cfl_wr_t [DEPTH-1:0] queue;
   logic [2:0] queue_count;
   logic [2:0] queue_count_next;
   logic push;
@@ -34,12 +34,17 @@ module pred_cfl_write
   assign head = queue[0];
   assign queue_count_next = queue_count + 3'(push) - 3'(pop);
 
+  // the entry written is the one past the last, or the last itself when the
+  // queue shifts in the same cycle
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && 3'(i) == queue_count_next - 3'd1) begin
+      logic fill;
+
+      fill = pop ? (queue_count == 3'(i + 1)) : (queue_count == 3'(i));
+      if (push && fill) begin
         queue[i] <= cfl_wr;
       end else if (pop && i < DEPTH - 1) begin
-        queue[i] <= queue[i + 1];
+        queue[i] <= queue[(i + 1) % DEPTH];
       end
     end
   end

@@ -313,7 +313,6 @@ module pred_nondirectional
 
   assign queue_push = s4_valid;
   assign out_transfer = out_valid & out_ready;
-  assign out_valid = (queue_count != 3'd0);
   assign {out_last, out_sample} = queue[queue_head];
 
   always_ff @(posedge clk) begin
@@ -328,6 +327,7 @@ module pred_nondirectional
       queue_tail <= 3'd0;
       queue_count <= 3'd0;
       reserved <= 3'd0;
+      out_valid <= 1'b0;
     end else begin
       if (out_transfer) begin
         queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
@@ -336,6 +336,7 @@ module pred_nondirectional
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
       end
       queue_count <= queue_count + 3'(queue_push) - 3'(out_transfer);
+      out_valid <= (queue_count + 3'(queue_push) - 3'(out_transfer)) != 3'd0;
       reserved <= reserved + 3'(issue) - 3'(out_transfer);
     end
   end

@@ -43,6 +43,7 @@ module predictor
   typedef struct packed {
     logic [ENGINES-1:0] engine;
     logic last_sb;
+    logic single_row;
     logic [3:0] row_groups_m1;
     logic [5:0] width_mask;
     logic [6:0] y;
@@ -128,6 +129,7 @@ module predictor
   always_comb begin
     block_in.engine = edge_engine;
     block_in.last_sb = edge_desc.last_sb;
+    block_in.single_row = edge_desc.log2h_m2 == 3'd0;
     block_in.row_groups_m1 = 4'((5'd1 << edge_desc.log2h_m2) - 5'd1);
     block_in.width_mask = 6'((7'd4 << edge_desc.log2w_m2) - 7'd1);
     block_in.y = edge_desc.y;
@@ -264,7 +266,8 @@ module predictor
     end
   end
 
-  // position of the next group
+  // position of the next group; whether it ends a column or the block is
+  // kept in registers, so that the queue enables start from flops
   logic [5:0] column_count_q;
   logic [3:0] row_group_q;
   logic [5:0] column_offset;
@@ -273,8 +276,6 @@ module predictor
   logic push;
   group_t group;
 
-  assign last_row_group = row_group_q == head.row_groups_m1;
-  assign last_group = last_row_group & (column_count_q == head.width_mask);
   assign push = head_valid & group_room & source_valid;
   assign head_done = push & last_group;
 
@@ -287,20 +288,31 @@ module predictor
     end
   end
 
+  // every block has at least four columns, so its first group never ends it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_count_q <= '0;
       row_group_q <= '0;
+      last_row_group <= 1'b0;
+      last_group <= 1'b0;
+    end else if (head_done) begin
+      column_count_q <= '0;
+      row_group_q <= '0;
+      last_row_group <= queue_valid[1] ? queue[1].single_row : block_in.single_row;
+      last_group <= 1'b0;
     end else if (push) begin
-      if (last_group) begin
-        column_count_q <= '0;
-        row_group_q <= '0;
-      end else if (last_row_group) begin
+      if (last_row_group) begin
         column_count_q <= column_count_q + 1'b1;
         row_group_q <= '0;
+        last_row_group <= head.single_row;
+        last_group <= head.single_row & (column_count_q + 1'b1 == head.width_mask);
       end else begin
         row_group_q <= row_group_q + 1'b1;
+        last_row_group <= (row_group_q + 1'b1 == head.row_groups_m1);
+        last_group <= (row_group_q + 1'b1 == head.row_groups_m1) & (column_count_q == head.width_mask);
       end
+    end else if (!head_valid) begin
+      last_row_group <= block_in.single_row;
     end
   end
 
