@@ -145,70 +145,96 @@ module pred_directional
     assign angle_candidate[i] = angle_entry(4'(i / 8), (i % 8 < 4) ? i % 8 : i % 8 - 8);
   end
 
-  // start of a block
+  // The start cycle registers the table entry and the size decodes, and the
+  // setup cycle after it derives the block constants and the first positions,
+  // so that neither has an adder behind the table.
   angle_t angle;
   logic start_up_above;
   logic start_up_left;
-  logic [2:0] start_log2w;
-  logic [2:0] start_log2h;
-  logic [8:0] start_width;
-  logic [8:0] start_height;
-  logic [POSITION_W-1:0] start_clamp;
-  logic [POSITION_W-1:0] start_first_column;
-  logic [POSITION_W-1:0] start_next_column;
-  logic signed [SUM_W-1:0] start_lane_offset [LANES];
-  logic signed [SUM_W-1:0] start_row_step;
-  logic signed [LEFT_W-1:0] start_column_step;
-  logic signed [LEFT_W-1:0] start_left;
+  logic [7:0] start_clamp_plain;
+  logic [7:0] start_clamp_doubled;
 
-  always_comb begin
-    angle = angle_candidate[{desc.mode, desc.angle_delta}];
-    start_up_above = upsample_above & ~angle.zone3;
-    start_up_left = upsample_left & ~angle.zone1;
-    start_log2w = desc.log2w_m2 + 3'd2;
-    start_log2h = desc.log2h_m2 + 3'd2;
-    start_width = 9'd1 << start_log2w;
-    start_height = 9'd1 << start_log2h;
-    start_clamp = {8'(9'd16 + ((start_width + start_height - 9'd1) << start_up_above)), 6'd0};
-    start_first_column = {8'(9'd16 + ((start_width - 9'd1) << start_up_above)), 6'd0};
-    start_next_column = {8'(9'd16 + ((start_width - 9'd2) << start_up_above)), 6'd0};
+  assign angle = angle_candidate[{desc.mode, desc.angle_delta}];
+  assign start_up_above = upsample_above & ~angle.zone3;
+  assign start_up_left = upsample_left & ~angle.zone1;
+  assign start_clamp_plain = 8'(9'd16 + (9'd4 << desc.log2w_m2) + (9'd4 << desc.log2h_m2) - 9'd1);
+  assign start_clamp_doubled = 8'(9'd16 + (((9'd4 << desc.log2w_m2) + (9'd4 << desc.log2h_m2) - 9'd1) << 1));
 
-    start_row_step = SUM_W'($signed(angle.row_step)) <<< start_up_above;
-    start_column_step = LEFT_W'($signed(angle.column_step)) <<< start_up_left;
-    start_left = start_column_step <<< start_log2w;
-  end
-
-  for (genvar l = 0; l < LANES; l++) begin : g_start_offset
-    assign start_lane_offset[l] = SUM_W'($signed(angle.lane_offset[l])) <<< start_up_above;
-  end
-
-  // block constants
-  logic zone1_q;
-  logic zone3_q;
+  angle_t angle_q;
+  logic [2:0] log2w_m2_q;
+  logic [2:0] log2h_m2_q;
   logic up_above_q;
   logic up_left_q;
-  logic [ROW_GROUP_W-1:0] row_groups_m1_q;
-  logic [POSITION_W-1:0] clamp_q;
-  logic signed [SUM_W-1:0] row_step_q;
-  logic signed [SUM_W-1:0] lane_offset_q [LANES];
-  logic signed [LEFT_W-1:0] column_step_q;
-  logic [POSITION_W-1:0] floor_above;
-
-  assign floor_above = up_above_q ? POSITION_W'(14 * 64) : POSITION_W'(15 * 64);
+  logic [7:0] clamp_high_q;
+  logic setup_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      zone1_q <= angle.zone1;
-      zone3_q <= angle.zone3;
+      angle_q <= angle;
+      log2w_m2_q <= desc.log2w_m2;
+      log2h_m2_q <= desc.log2h_m2;
       up_above_q <= start_up_above;
       up_left_q <= start_up_left;
-      row_groups_m1_q <= ROW_GROUP_W'((5'd1 << desc.log2h_m2) - 5'd1);
-      clamp_q <= start_clamp;
-      row_step_q <= start_row_step;
-      column_step_q <= start_column_step;
-      for (int l = 0; l < LANES; l++) begin
-        lane_offset_q[l] <= start_lane_offset[l];
-      end
+      clamp_high_q <= start_up_above ? start_clamp_doubled : start_clamp_plain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_q <= 1'b0;
+    end else begin
+      setup_q <= start;
+    end
+  end
+
+  // positions are split at the point, {integer, 1/64}; every column start and
+  // every limit lies on an integer, so the limit tests only read the integer
+  // part and the carry out of the fraction
+  logic [2:0] setup_log2w;
+  logic [8:0] setup_width;
+  logic signed [SUM_W-1:0] setup_row_step;
+  logic signed [SUM_W-1:0] setup_lane_offset [LANES];
+  logic signed [LEFT_W-1:0] setup_column_step;
+  logic signed [LEFT_W-1:0] setup_left;
+  logic [7:0] setup_first_column;
+  logic [7:0] setup_next_column;
+  logic signed [10:0] setup_limit;
+  logic signed [10:0] step_high;
+  logic [5:0] step_low;
+
+  always_comb begin
+    setup_log2w = log2w_m2_q + 3'd2;
+    setup_width = 9'd1 << setup_log2w;
+    setup_row_step = SUM_W'($signed(angle_q.row_step)) <<< up_above_q;
+    setup_column_step = LEFT_W'($signed(angle_q.column_step)) <<< up_left_q;
+    setup_left = setup_column_step <<< setup_log2w;
+    setup_first_column = 8'(9'd16 + ((setup_width - 9'd1) << up_above_q));
+    setup_next_column = 8'(9'd16 + ((setup_width - 9'd2) << up_above_q));
+    if (angle_q.zone1) begin
+      setup_limit = $signed({3'b000, clamp_high_q});
+    end else begin
+      setup_limit = up_above_q ? 11'sd14 : 11'sd15;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_setup_offset
+    assign setup_lane_offset[l] = SUM_W'($signed(angle_q.lane_offset[l])) <<< up_above_q;
+  end
+
+  // block constants
+  logic [ROW_GROUP_W-1:0] row_groups_m1_q;
+  logic signed [10:0] row_limit_q;
+  logic signed [10:0] row_limit_m1_q;
+  logic signed [LEFT_W-1:0] column_step_q;
+
+  always_ff @(posedge clk) begin
+    if (setup_q) begin
+      row_groups_m1_q <= ROW_GROUP_W'((5'd1 << log2h_m2_q) - 5'd1);
+      step_high <= 11'(setup_row_step >>> 6);
+      step_low <= setup_row_step[5:0];
+      row_limit_q <= setup_limit - 11'(setup_row_step >>> 6);
+      row_limit_m1_q <= setup_limit - 11'(setup_row_step >>> 6) - 11'sd1;
+      column_step_q <= setup_column_step;
     end
   end
 
@@ -218,11 +244,11 @@ module pred_directional
   logic [ROW_GROUP_W-1:0] row_group_q;
   logic last_group;
   logic column_end;
-  logic [POSITION_W-1:0] next_column_q;
+  logic [7:0] next_column_q;
   logic signed [LEFT_W-1:0] column_left_q;
   logic signed [LEFT_W-1:0] left_q;
-  logic [POSITION_W-1:0] position_q [LANES];
-  logic from_left_q [LANES];
+  logic [LANES-1:0][POSITION_W-1:0] position_q;
+  logic [LANES-1:0] from_left_q;
 
   assign column_end = row_group_q == row_groups_m1_q;
   assign last_group = column_end & (column_q == '0);
@@ -231,16 +257,16 @@ module pred_directional
 
   // busy falls in the cycle that the last group leaves the generator, so that the
   // edge can be released while the tail of the block is still in the pipeline
-  assign busy = active_q & ~(last_group & advance);
+  assign busy = setup_q | (active_q & ~(last_group & advance));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       column_q <= '0;
       row_group_q <= '0;
-    end else if (start) begin
+    end else if (setup_q) begin
       active_q <= 1'b1;
-      column_q <= 6'(start_width - 9'd1);
+      column_q <= 6'(setup_width - 9'd1);
       row_group_q <= '0;
     end else if (issue) begin
       if (last_group) begin
@@ -255,19 +281,28 @@ module pred_directional
     end
   end
 
-  // left position of lane 0
+  // left position of lane 0, the column step as two halves with the carry
+  // between them selecting the upper one
   logic signed [LEFT_W-1:0] column_left_next;
+  logic [9:0] left_low_difference;
+  logic [8:0] left_high_difference;
+  logic [8:0] left_high_borrow;
 
-  assign column_left_next = column_left_q - column_step_q;
+  always_comb begin
+    left_low_difference = {1'b0, column_left_q[8:0]} + {1'b0, ~column_step_q[8:0]} + 10'd1;
+    left_high_difference = column_left_q[17:9] + ~column_step_q[17:9] + 9'd1;
+    left_high_borrow = column_left_q[17:9] + ~column_step_q[17:9];
+    column_left_next = {left_low_difference[9] ? left_high_difference : left_high_borrow, left_low_difference[8:0]};
+  end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      next_column_q <= start_next_column;
-      column_left_q <= start_left;
-      left_q <= start_left;
+    if (setup_q) begin
+      next_column_q <= setup_next_column;
+      column_left_q <= setup_left;
+      left_q <= setup_left;
     end else if (issue) begin
       if (column_end) begin
-        next_column_q <= next_column_q - (POSITION_W'(64) << up_above_q);
+        next_column_q <= next_column_q - (8'd1 << up_above_q);
         column_left_q <= column_left_next;
         left_q <= column_left_next;
       end else begin
@@ -279,63 +314,84 @@ module pred_directional
   // above position of each lane, clamped at the end of the edge in zone 1
   // and parked at zero once a zone 2 lane has crossed over to the left edge
   for (genvar l = 0; l < LANES; l++) begin : g_position
-    logic signed [SUM_W-1:0] start_sum;
-    logic [4:0] start_crosses;
-    logic [POSITION_W-1:0] start_position;
-    logic start_from_left;
-    logic signed [SUM_W-1:0] row_sum;
-    logic signed [SUM_W-1:0] column_sum;
-    logic signed [SUM_W-1:0] sum;
-    logic row_beyond;
-    logic row_below;
-    logic column_beyond;
-    logic column_below;
-    logic beyond;
-    logic below;
+    logic signed [10:0] setup_sum;
+    logic [4:0] setup_crosses;
+    logic [POSITION_W-1:0] setup_position;
+    logic setup_from_left;
+    logic [5:0] lane_low;
+    logic signed [10:0] lane_high;
+    logic signed [10:0] column_limit;
+    logic [6:0] row_low;
+    logic signed [10:0] row_high;
+    logic signed [10:0] row_high_carry;
+    logic row_reach;
+    logic row_reach_carry;
+    logic signed [10:0] column_high;
+    logic column_reach;
+    logic [5:0] low;
+    logic signed [10:0] high;
+    logic reach;
     logic [POSITION_W-1:0] position_next;
     logic from_left_next;
 
     // the table gives the start clamp and crossing, so no compare follows the add here
     always_comb begin
-      start_sum = $signed({2'b00, start_first_column}) + start_lane_offset[l];
-      start_crosses = angle.crosses[l];
-      start_position = start_sum[POSITION_W-1:0];
-      start_from_left = 1'b0;
-      if (angle.zone3 || start_crosses[desc.log2w_m2]) begin
-        start_position = '0;
-        start_from_left = 1'b1;
-      end else if (angle.reaches_end[l] && desc.log2h_m2 == '0) begin
-        start_position = start_clamp;
+      setup_sum = $signed({3'b000, setup_first_column}) + 11'(setup_lane_offset[l] >>> 6);
+      setup_crosses = angle_q.crosses[l];
+      setup_position = {setup_sum[7:0], setup_lane_offset[l][5:0]};
+      setup_from_left = 1'b0;
+      if (angle_q.zone3 || setup_crosses[log2w_m2_q]) begin
+        setup_position = '0;
+        setup_from_left = 1'b1;
+      end else if (angle_q.reaches_end[l] && log2h_m2_q == '0) begin
+        setup_position = {clamp_high_q, 6'd0};
       end
     end
 
-    // both candidates and their limit tests run in parallel, column_end only picks one
+    always_ff @(posedge clk) begin
+      if (setup_q) begin
+        lane_low <= setup_lane_offset[l][5:0];
+        lane_high <= 11'(setup_lane_offset[l] >>> 6);
+        column_limit <= setup_limit - 11'(setup_lane_offset[l] >>> 6);
+      end
+    end
+
+    // both candidates and their limit tests run in parallel, column_end only
+    // picks one; reach means at or past the clamp in zone 1 and at or past
+    // the floor in zone 2
     always_comb begin
-      row_sum = $signed({2'b00, position_q[l]}) + row_step_q;
-      row_beyond = $signed({2'b00, position_q[l]}) + row_step_q - $signed({2'b00, clamp_q}) >= 0;
-      row_below = $signed({2'b00, position_q[l]}) + row_step_q - $signed({2'b00, floor_above}) < 0;
-      column_sum = $signed({2'b00, next_column_q}) + lane_offset_q[l];
-      column_beyond = $signed({2'b00, next_column_q}) + lane_offset_q[l] - $signed({2'b00, clamp_q}) >= 0;
-      column_below = $signed({2'b00, next_column_q}) + lane_offset_q[l] - $signed({2'b00, floor_above}) < 0;
-      sum = column_end ? column_sum : row_sum;
-      beyond = column_end ? column_beyond : row_beyond;
-      below = column_end ? column_below : row_below;
-      position_next = sum[POSITION_W-1:0];
+      row_low = {1'b0, position_q[l][5:0]} + {1'b0, step_low};
+      row_high = $signed({3'b000, position_q[l][13:6]}) + step_high;
+      row_high_carry = $signed({3'b000, position_q[l][13:6]}) + step_high + 11'sd1;
+      row_reach = $signed({3'b000, position_q[l][13:6]}) >= row_limit_q;
+      row_reach_carry = $signed({3'b000, position_q[l][13:6]}) >= row_limit_m1_q;
+      column_high = $signed({3'b000, next_column_q}) + lane_high;
+      column_reach = $signed({3'b000, next_column_q}) >= column_limit;
+      if (column_end) begin
+        low = lane_low;
+        high = column_high;
+        reach = column_reach;
+      end else begin
+        low = row_low[5:0];
+        high = row_low[6] ? row_high_carry : row_high;
+        reach = row_low[6] ? row_reach_carry : row_reach;
+      end
+      position_next = {high[7:0], low};
       from_left_next = 1'b0;
-      if (zone1_q) begin
-        if (beyond) begin
-          position_next = clamp_q;
+      if (angle_q.zone1) begin
+        if (reach) begin
+          position_next = {clamp_high_q, 6'd0};
         end
-      end else if (zone3_q || below) begin
+      end else if (angle_q.zone3 || !reach) begin
         position_next = '0;
         from_left_next = 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        position_q[l] <= start_position;
-        from_left_q[l] <= start_from_left;
+      if (setup_q) begin
+        position_q[l] <= setup_position;
+        from_left_q[l] <= setup_from_left;
       end else if (issue) begin
         position_q[l] <= position_next;
         from_left_q[l] <= from_left_next;
