@@ -349,7 +349,21 @@ module pred_cfl
     values_final <= word_final;
   end
 
-  // average of the area
+  // average of the area, in carry-save form up to the rounding, whose carry
+  // chain is split over the last two stages
+
+  function automatic logic [1:0][20:0] carry_save(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    carry_save[0] = a ^ b ^ c;
+    carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [1:0][20:0] four_to_two(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c,
+                                                   input logic [20:0] d);
+    logic [1:0][20:0] first;
+
+    first = carry_save(a, b, c);
+    return carry_save(first[0], first[1], d);
+  endfunction
 
   logic [3:0][15:0] part;
   logic part_valid;
@@ -357,22 +371,53 @@ module pred_cfl
   logic [16:0] column_sum;
   logic column_valid;
   logic column_first;
-  logic [20:0] total;
+  logic [1:0][20:0] total;
+  logic [11:0] rounded_low;
+  logic [1:0][9:0] rounded_high;
   logic [12:0] average;
   logic first_pending;
 
-  logic [20:0] rounded_total;
-
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      part[q] <= (16'(values[4 * q]) + 16'(values[4 * q + 1])) + (16'(values[4 * q + 2]) + 16'(values[4 * q + 3]));
+      logic [1:0][20:0] pair;
+
+      pair = four_to_two(21'(values[4 * q]), 21'(values[4 * q + 1]), 21'(values[4 * q + 2]), 21'(values[4 * q + 3]));
+      part[q] <= pair[0][15:0] + pair[1][15:0];
     end
-    column_sum <= (17'(part[0]) + 17'(part[1])) + (17'(part[2]) + 17'(part[3]));
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0][20:0] pair;
+
+    pair = four_to_two(21'(part[0]), 21'(part[1]), 21'(part[2]), 21'(part[3]));
+    column_sum <= pair[0][16:0] + pair[1][16:0];
+  end
+
+  always_ff @(posedge clk) begin
     if (column_valid) begin
-      total <= (column_first ? 21'd0 : total) + 21'(column_sum);
+      if (column_first) begin
+        total[0] <= 21'(column_sum);
+        total[1] <= 21'd0;
+      end else begin
+        total <= carry_save(total[0], total[1], 21'(column_sum));
+      end
     end
-    rounded_total <= total + half;
-    average <= 13'(rounded_total >> log2_area);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0][20:0] pair;
+
+    pair = carry_save(total[0], total[1], half);
+    rounded_low <= {1'b0, pair[0][10:0]} + {1'b0, pair[1][10:0]};
+    rounded_high[0] <= pair[0][20:11];
+    rounded_high[1] <= pair[1][20:11];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [20:0] rounded;
+
+    rounded = {rounded_high[0] + rounded_high[1] + 10'(rounded_low[11]), rounded_low[10:0]};
+    average <= 13'(rounded >> log2_area);
   end
 
   always_ff @(posedge clk) begin
@@ -474,11 +519,12 @@ module pred_cfl
     average_3 <= 15'(average) + (15'(average) << 1);
   end
 
-  logic signed [13:0] difference [4];
-  logic signed [15:0] difference_3 [4];
+  logic [3:0][13:0] difference;
+  logic [3:0][15:0] difference_3;
   logic difference_valid;
   logic difference_last;
-  logic signed [17:0] scaled [4];
+  logic [3:0][1:0][12:0] scaled_high;
+  logic [3:0] scaled_carry;
   logic scaled_valid;
   logic scaled_last;
   logic [3:0][SAMPLE_W-1:0] predicted;
@@ -503,37 +549,53 @@ module pred_cfl
     difference_last <= group_final;
   end
 
+  // The picked multiples, the dc part and the rounding offset are reduced to
+  // two vectors, and the six bits that the shift drops only pass on their
+  // carry. The product has the sign of the difference, and a zero product
+  // rounds alike with either offset.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [17:0] low;
-      logic signed [17:0] middle;
-      logic signed [17:0] high;
+      logic [20:0] single;
+      logic [20:0] triple;
+      logic [20:0] low;
+      logic [20:0] middle;
+      logic [20:0] high;
+      logic [20:0] offset;
+      logic [1:0][20:0] pair;
+      logic [6:0] fraction;
 
-      low = (low_pick[0] ? 18'(difference[k]) : 18'sd0)
-          | (low_pick[1] ? (18'(difference[k]) <<< 1) : 18'sd0)
-          | (low_pick[2] ? 18'(difference_3[k]) : 18'sd0);
-      middle = (middle_pick[0] ? (18'(difference[k]) <<< 2) : 18'sd0)
-             | (middle_pick[1] ? (18'(difference[k]) <<< 3) : 18'sd0)
-             | (middle_pick[2] ? (18'(difference_3[k]) <<< 2) : 18'sd0);
-      high = high_pick ? (18'(difference[k]) <<< 4) : 18'sd0;
-      scaled[k] <= low + middle + high;
+      single = 21'($signed(difference[k]));
+      triple = 21'($signed(difference_3[k]));
+      low = (low_pick[0] ? single : 21'd0)
+          | (low_pick[1] ? (single << 1) : 21'd0)
+          | (low_pick[2] ? triple : 21'd0);
+      middle = (middle_pick[0] ? (single << 2) : 21'd0)
+             | (middle_pick[1] ? (single << 3) : 21'd0)
+             | (middle_pick[2] ? (triple << 2) : 21'd0);
+      high = high_pick ? (single << 4) : 21'd0;
+      offset = {5'd0, dc_average, difference[k][13] ? 6'd31 : 6'd32};
+      pair = four_to_two(low, middle, high, offset);
+      fraction = {1'b0, pair[0][5:0]} + {1'b0, pair[1][5:0]};
+      scaled_high[k][0] <= pair[0][18:6];
+      scaled_high[k][1] <= pair[1][18:6];
+      scaled_carry[k] <= fraction[6];
     end
     scaled_last <= difference_last;
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [18:0] sum;
+      logic signed [12:0] sum;
 
-      sum = 19'(scaled[k]) + (scaled[k][17] ? 19'sd31 : 19'sd32) + $signed({3'd0, dc_average, 6'd0});
+      sum = $signed(scaled_high[k][0] + scaled_high[k][1] + 13'(scaled_carry[k]));
       if (sum < 0) begin
         predicted[k] <= '0;
-      end else if (bd10 && (sum >>> 6) > 19'sd1023) begin
+      end else if (bd10 && sum > 13'sd1023) begin
         predicted[k] <= 10'd1023;
-      end else if (!bd10 && (sum >>> 6) > 19'sd255) begin
+      end else if (!bd10 && sum > 13'sd255) begin
         predicted[k] <= 10'd255;
       end else begin
-        predicted[k] <= SAMPLE_W'(sum >>> 6);
+        predicted[k] <= SAMPLE_W'(sum);
       end
     end
     predicted_last <= scaled_last;

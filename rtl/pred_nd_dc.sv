@@ -156,8 +156,8 @@ module pred_nd_dc
     end
   end
 
-  // The chunk sums stay in carry-save form up to the total, so that the only
-  // carry chain is the one of the rounded total.
+  // each sum is reduced to two vectors ahead of its carry chain, and the
+  // total stays in carry-save form up to the rounding
   function automatic logic [1:0][16:0] carry_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
     carry_save[0] = a ^ b ^ c;
     carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
@@ -172,8 +172,8 @@ module pred_nd_dc
   endfunction
 
   // quarters of each edge
-  logic [3:0][1:0][11:0] above_part;
-  logic [3:0][1:0][11:0] left_part;
+  logic [3:0][11:0] above_part;
+  logic [3:0][11:0] left_part;
   logic part_valid;
   logic part_first;
   logic part_final;
@@ -187,10 +187,8 @@ module pred_nd_dc
                                17'(above_lane[4 * q + 3]));
       left_pair = four_to_two(17'(left_lane[4 * q]), 17'(left_lane[4 * q + 1]), 17'(left_lane[4 * q + 2]),
                               17'(left_lane[4 * q + 3]));
-      above_part[q][0] <= above_pair[0][11:0];
-      above_part[q][1] <= above_pair[1][11:0];
-      left_part[q][0] <= left_pair[0][11:0];
-      left_part[q][1] <= left_pair[1][11:0];
+      above_part[q] <= above_pair[0][11:0] + above_pair[1][11:0];
+      left_part[q] <= left_pair[0][11:0] + left_pair[1][11:0];
     end
   end
 
@@ -207,30 +205,20 @@ module pred_nd_dc
   end
 
   // chunk totals of each edge
-  logic [1:0][13:0] above_sum;
-  logic [1:0][13:0] left_sum;
+  logic [13:0] above_sum;
+  logic [13:0] left_sum;
   logic sum_valid;
   logic sum_first;
   logic sum_final;
 
   always_ff @(posedge clk) begin
-    logic [1:0][16:0] above_low;
-    logic [1:0][16:0] above_high;
     logic [1:0][16:0] above_pair;
-    logic [1:0][16:0] left_low;
-    logic [1:0][16:0] left_high;
     logic [1:0][16:0] left_pair;
 
-    above_low = four_to_two(17'(above_part[0][0]), 17'(above_part[0][1]), 17'(above_part[1][0]), 17'(above_part[1][1]));
-    above_high = four_to_two(17'(above_part[2][0]), 17'(above_part[2][1]), 17'(above_part[3][0]), 17'(above_part[3][1]));
-    above_pair = four_to_two(above_low[0], above_low[1], above_high[0], above_high[1]);
-    left_low = four_to_two(17'(left_part[0][0]), 17'(left_part[0][1]), 17'(left_part[1][0]), 17'(left_part[1][1]));
-    left_high = four_to_two(17'(left_part[2][0]), 17'(left_part[2][1]), 17'(left_part[3][0]), 17'(left_part[3][1]));
-    left_pair = four_to_two(left_low[0], left_low[1], left_high[0], left_high[1]);
-    above_sum[0] <= above_pair[0][13:0];
-    above_sum[1] <= above_pair[1][13:0];
-    left_sum[0] <= left_pair[0][13:0];
-    left_sum[1] <= left_pair[1][13:0];
+    above_pair = four_to_two(17'(above_part[0]), 17'(above_part[1]), 17'(above_part[2]), 17'(above_part[3]));
+    left_pair = four_to_two(17'(left_part[0]), 17'(left_part[1]), 17'(left_part[2]), 17'(left_part[3]));
+    above_sum <= above_pair[0][13:0] + above_pair[1][13:0];
+    left_sum <= left_pair[0][13:0] + left_pair[1][13:0];
   end
 
   always_ff @(posedge clk) begin
@@ -251,13 +239,10 @@ module pred_nd_dc
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      logic [1:0][16:0] edges;
-
-      edges = four_to_two(17'(above_sum[0]), 17'(above_sum[1]), 17'(left_sum[0]), 17'(left_sum[1]));
       if (sum_first) begin
-        total <= edges;
+        total <= carry_save(17'(above_sum), 17'(left_sum), 17'd0);
       end else begin
-        total <= four_to_two(edges[0], edges[1], total[0], total[1]);
+        total <= four_to_two(17'(above_sum), 17'(left_sum), total[0], total[1]);
       end
     end
   end
@@ -275,20 +260,27 @@ module pred_nd_dc
   // Division by 3 or 5 as an exact reciprocal multiply, m * 2731 >> 13 and
   // m * 3277 >> 14, both exact for m below 5,200. The engines read the
   // average four cycles after early, so it takes four stages.
-  logic [16:0] rounded;
+  logic [9:0] rounded_low;
+  logic [1:0][7:0] rounded_high;
   logic [12:0] quotient;
   logic [1:0][24:0] third;
   logic [1:0][24:0] fifth;
   logic [12:0] quotient_q;
 
+  // the carry chain of the rounded total is split over the first two stages
   always_ff @(posedge clk) begin
     logic [1:0][16:0] with_rounding;
 
     with_rounding = carry_save(total[0], total[1], 17'(rounding));
-    rounded <= with_rounding[0] + with_rounding[1];
+    rounded_low <= {1'b0, with_rounding[0][8:0]} + {1'b0, with_rounding[1][8:0]};
+    rounded_high[0] <= with_rounding[0][16:9];
+    rounded_high[1] <= with_rounding[1][16:9];
   end
 
   always_ff @(posedge clk) begin
+    logic [16:0] rounded;
+
+    rounded = {rounded_high[0] + rounded_high[1] + 8'(rounded_low[9]), rounded_low[8:0]};
     quotient <= 13'(rounded >> shift);
   end
 

@@ -199,34 +199,34 @@ module pred_nondirectional
   end
 
   // weighted differences, four radix-4 digits of the weight each picking 0,
-  // 1, 2 or 3 times the difference, summed in pairs here and finished with
-  // the base in the next stage
+  // 1, 2 or 3 times the difference, reduced to two vectors here and finished
+  // with the base in the next stage; every blend lies in [0, 2^18), so 19
+  // bits carry it
 
-  function automatic logic signed [15:0] digit_pair(input logic [3:0] digits, input logic signed [SAMPLE_W:0] single,
-                                                   input logic signed [SAMPLE_W+2:0] triple);
-    logic signed [15:0] sum;
+  function automatic logic [1:0][18:0] weighted(input logic [7:0] weight, input logic signed [SAMPLE_W:0] single,
+                                                input logic signed [SAMPLE_W+2:0] triple);
+    logic [3:0][18:0] digit;
+    logic [18:0] sum;
+    logic [18:0] carry;
 
-    sum = '0;
-    for (int t = 0; t < 2; t++) begin
-      logic signed [15:0] digit;
-
-      case (digits[2 * t +: 2])
-        2'd1: digit = 16'(single);
-        2'd2: digit = 16'(single) <<< 1;
-        2'd3: digit = 16'(triple);
-        default: digit = '0;
+    for (int t = 0; t < 4; t++) begin
+      case (weight[2 * t +: 2])
+        2'd1: digit[t] = 19'(single) << (2 * t);
+        2'd2: digit[t] = 19'(single) << (2 * t + 1);
+        2'd3: digit[t] = 19'(triple) << (2 * t);
+        default: digit[t] = '0;
       endcase
-      sum = sum + (digit <<< (2 * t));
     end
-    return sum;
+    sum = digit[0] ^ digit[1] ^ digit[2];
+    carry = ((digit[0] & digit[1]) | (digit[0] & digit[2]) | (digit[1] & digit[2])) << 1;
+    weighted[0] = sum ^ carry ^ digit[3];
+    weighted[1] = ((sum & carry) | (sum & digit[3]) | (carry & digit[3])) << 1;
   endfunction
 
   logic s3_valid;
   logic s3_last;
-  logic signed [15:0] s3_vertical_low [4];
-  logic signed [15:0] s3_vertical_high [4];
-  logic signed [15:0] s3_horizontal_low [4];
-  logic signed [15:0] s3_horizontal_high [4];
+  logic [3:0][1:0][18:0] s3_vertical;
+  logic [3:0][1:0][18:0] s3_horizontal;
   logic [SAMPLE_W-1:0] s3_above;
   logic [3:0][SAMPLE_W-1:0] s3_left;
   logic [SAMPLE_W:0] s3_distance_left;
@@ -235,10 +235,8 @@ module pred_nondirectional
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      s3_vertical_low[k] <= digit_pair(s2_row_weight[k][3:0], s2_vertical_difference, s2_vertical_triple);
-      s3_vertical_high[k] <= digit_pair(s2_row_weight[k][7:4], s2_vertical_difference, s2_vertical_triple);
-      s3_horizontal_low[k] <= digit_pair(s2_column_weight[3:0], s2_horizontal_difference[k], s2_horizontal_triple[k]);
-      s3_horizontal_high[k] <= digit_pair(s2_column_weight[7:4], s2_horizontal_difference[k], s2_horizontal_triple[k]);
+      s3_vertical[k] <= weighted(s2_row_weight[k], s2_vertical_difference, s2_vertical_triple);
+      s3_horizontal[k] <= weighted(s2_column_weight, s2_horizontal_difference[k], s2_horizontal_triple[k]);
       s3_distance_above[k] <= s2_horizontal_difference[k][SAMPLE_W] ? 11'(-s2_horizontal_difference[k]) : 11'(s2_horizontal_difference[k]);
       s3_distance_corner[k] <= s2_corner_difference[k][SAMPLE_W+1] ? 12'(-s2_corner_difference[k]) : 12'(s2_corner_difference[k]);
     end
@@ -252,8 +250,8 @@ module pred_nondirectional
 
   logic s4_valid;
   logic s4_last;
-  logic signed [20:0] s4_vertical [4];
-  logic signed [20:0] s4_horizontal [4];
+  logic [3:0][18:0] s4_vertical;
+  logic [3:0][18:0] s4_horizontal;
   logic [3:0] s4_take_left;
   logic [3:0] s4_take_above;
   logic [SAMPLE_W-1:0] s4_above;
@@ -261,8 +259,13 @@ module pred_nondirectional
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      s4_vertical[k] <= $signed({3'd0, vertical_base, 8'd0}) + (21'(s3_vertical_high[k]) <<< 4) + 21'(s3_vertical_low[k]);
-      s4_horizontal[k] <= $signed({3'd0, horizontal_base, 8'd0}) + (21'(s3_horizontal_high[k]) <<< 4) + 21'(s3_horizontal_low[k]);
+      logic [18:0] vertical;
+      logic [18:0] horizontal;
+
+      vertical = {1'b0, vertical_base, 8'd0} + s3_vertical[k][0] + s3_vertical[k][1];
+      horizontal = {1'b0, horizontal_base, 8'd0} + s3_horizontal[k][0] + s3_horizontal[k][1];
+      s4_vertical[k] <= vertical;
+      s4_horizontal[k] <= horizontal;
     end
     for (int k = 0; k < 4; k++) begin
       s4_take_left[k] <= (s3_distance_left <= s3_distance_above[k]) & (12'(s3_distance_left) <= s3_distance_corner[k]);
@@ -279,13 +282,13 @@ module pred_nondirectional
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [21:0] both;
+      logic [19:0] both;
 
-      both = 22'(s4_vertical[k]) + 22'(s4_horizontal[k]) + 22'sd256;
+      both = 20'(s4_vertical[k]) + 20'(s4_horizontal[k]) + 20'd256;
       case (kind)
-        KIND_SMOOTH: result[k] = SAMPLE_W'(both >>> 9);
-        KIND_SMOOTH_V: result[k] = SAMPLE_W'((s4_vertical[k] + 21'sd128) >>> 8);
-        KIND_SMOOTH_H: result[k] = SAMPLE_W'((s4_horizontal[k] + 21'sd128) >>> 8);
+        KIND_SMOOTH: result[k] = SAMPLE_W'(both >> 9);
+        KIND_SMOOTH_V: result[k] = SAMPLE_W'((20'(s4_vertical[k]) + 20'd128) >> 8);
+        KIND_SMOOTH_H: result[k] = SAMPLE_W'((20'(s4_horizontal[k]) + 20'd128) >> 8);
         KIND_PAETH: begin
           if (s4_take_left[k]) begin
             result[k] = s4_left[k];
