@@ -365,10 +365,10 @@ module pred_cfl
     return carry_save(first[0], first[1], d);
   endfunction
 
-  logic [3:0][15:0] part;
+  logic [3:0][1:0][14:0] part;
   logic part_valid;
   logic part_first;
-  logic [16:0] column_sum;
+  logic [1:0][16:0] column_sum;
   logic column_valid;
   logic column_first;
   logic [1:0][20:0] total;
@@ -382,24 +382,30 @@ module pred_cfl
       logic [1:0][20:0] pair;
 
       pair = four_to_two(21'(values[4 * q]), 21'(values[4 * q + 1]), 21'(values[4 * q + 2]), 21'(values[4 * q + 3]));
-      part[q] <= pair[0][15:0] + pair[1][15:0];
+      part[q][0] <= pair[0][14:0];
+      part[q][1] <= pair[1][14:0];
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0][20:0] low;
+    logic [1:0][20:0] high;
     logic [1:0][20:0] pair;
 
-    pair = four_to_two(21'(part[0]), 21'(part[1]), 21'(part[2]), 21'(part[3]));
-    column_sum <= pair[0][16:0] + pair[1][16:0];
+    low = four_to_two(21'(part[0][0]), 21'(part[0][1]), 21'(part[1][0]), 21'(part[1][1]));
+    high = four_to_two(21'(part[2][0]), 21'(part[2][1]), 21'(part[3][0]), 21'(part[3][1]));
+    pair = four_to_two(low[0], low[1], high[0], high[1]);
+    column_sum[0] <= pair[0][16:0];
+    column_sum[1] <= pair[1][16:0];
   end
 
   always_ff @(posedge clk) begin
     if (column_valid) begin
       if (column_first) begin
-        total[0] <= 21'(column_sum);
-        total[1] <= 21'd0;
+        total[0] <= 21'(column_sum[0]);
+        total[1] <= 21'(column_sum[1]);
       end else begin
-        total <= carry_save(total[0], total[1], 21'(column_sum));
+        total <= four_to_two(total[0], total[1], 21'(column_sum[0]), 21'(column_sum[1]));
       end
     end
   end
@@ -583,19 +589,34 @@ module pred_cfl
     scaled_last <= difference_last;
   end
 
+  // the upper five bits are added for both carries out of the lower eight,
+  // so the clip tests do not wait for the whole carry chain
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [12:0] sum;
+      logic [8:0] low;
+      logic [4:0] high;
+      logic [4:0] high_carry;
+      logic [4:0] top;
+      logic below;
+      logic above;
 
-      sum = $signed(scaled_high[k][0] + scaled_high[k][1] + 13'(scaled_carry[k]));
-      if (sum < 0) begin
-        predicted[k] <= '0;
-      end else if (bd10 && sum > 13'sd1023) begin
-        predicted[k] <= 10'd1023;
-      end else if (!bd10 && sum > 13'sd255) begin
-        predicted[k] <= 10'd255;
+      low = {1'b0, scaled_high[k][0][7:0]} + {1'b0, scaled_high[k][1][7:0]} + 9'(scaled_carry[k]);
+      high = scaled_high[k][0][12:8] + scaled_high[k][1][12:8];
+      high_carry = scaled_high[k][0][12:8] + scaled_high[k][1][12:8] + 5'd1;
+      top = low[8] ? high_carry : high;
+      if (low[8]) begin
+        below = high_carry[4];
+        above = bd10 ? (high_carry[3:2] != 2'd0) : (high_carry[3:0] != 4'd0);
       end else begin
-        predicted[k] <= SAMPLE_W'(sum);
+        below = high[4];
+        above = bd10 ? (high[3:2] != 2'd0) : (high[3:0] != 4'd0);
+      end
+      if (below) begin
+        predicted[k] <= '0;
+      end else if (above) begin
+        predicted[k] <= bd10 ? 10'd1023 : 10'd255;
+      end else begin
+        predicted[k] <= {top[1:0], low[7:0]};
       end
     end
     predicted_last <= scaled_last;

@@ -313,22 +313,35 @@ module pred_fi_patch
     end
   end
 
-  // second cycle: add, round and clip
+  // second cycle: add, round and clip, the upper byte added for both carries
+  // out of the lower one so that the clip tests do not wait for the whole
+  // carry chain
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic signed [W-1:0] sum;
-      logic signed [W-5:0] rounded;
+      logic [8:0] low;
+      logic [7:0] high;
+      logic [7:0] high_carry;
+      logic [7:0] top;
+      logic below;
+      logic above;
 
-      sum = $signed(sum_q[k] + carry_q[k]);
-      rounded = (W - 4)'(sum >>> 4);
-      if (rounded < 0) begin
-        result_next[k] = '0;
-      end else if (bd10 && rounded > (W - 4)'(1023)) begin
-        result_next[k] = 10'd1023;
-      end else if (!bd10 && rounded > (W - 4)'(255)) begin
-        result_next[k] = 10'd255;
+      low = {1'b0, sum_q[k][7:0]} + {1'b0, carry_q[k][7:0]};
+      high = sum_q[k][15:8] + carry_q[k][15:8];
+      high_carry = sum_q[k][15:8] + carry_q[k][15:8] + 8'd1;
+      top = low[8] ? high_carry : high;
+      if (low[8]) begin
+        below = high_carry[7];
+        above = bd10 ? high_carry[6] : (high_carry[6:4] != 3'd0);
       end else begin
-        result_next[k] = SAMPLE_W'(rounded);
+        below = high[7];
+        above = bd10 ? high[6] : (high[6:4] != 3'd0);
+      end
+      if (below) begin
+        result_next[k] = '0;
+      end else if (above) begin
+        result_next[k] = bd10 ? 10'd1023 : 10'd255;
+      end else begin
+        result_next[k] = {top[5:0], low[7:4]};
       end
     end
   end

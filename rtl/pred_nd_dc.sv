@@ -205,8 +205,8 @@ module pred_nd_dc
   end
 
   // chunk totals of each edge
-  logic [13:0] above_sum;
-  logic [13:0] left_sum;
+  logic [1:0][13:0] above_sum;
+  logic [1:0][13:0] left_sum;
   logic sum_valid;
   logic sum_first;
   logic sum_final;
@@ -217,8 +217,10 @@ module pred_nd_dc
 
     above_pair = four_to_two(17'(above_part[0]), 17'(above_part[1]), 17'(above_part[2]), 17'(above_part[3]));
     left_pair = four_to_two(17'(left_part[0]), 17'(left_part[1]), 17'(left_part[2]), 17'(left_part[3]));
-    above_sum <= above_pair[0][13:0] + above_pair[1][13:0];
-    left_sum <= left_pair[0][13:0] + left_pair[1][13:0];
+    above_sum[0] <= above_pair[0][13:0];
+    above_sum[1] <= above_pair[1][13:0];
+    left_sum[0] <= left_pair[0][13:0];
+    left_sum[1] <= left_pair[1][13:0];
   end
 
   always_ff @(posedge clk) begin
@@ -239,10 +241,13 @@ module pred_nd_dc
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
+      logic [1:0][16:0] edges;
+
+      edges = four_to_two(17'(above_sum[0]), 17'(above_sum[1]), 17'(left_sum[0]), 17'(left_sum[1]));
       if (sum_first) begin
-        total <= carry_save(17'(above_sum), 17'(left_sum), 17'd0);
+        total <= edges;
       end else begin
-        total <= four_to_two(17'(above_sum), 17'(left_sum), total[0], total[1]);
+        total <= four_to_two(edges[0], edges[1], total[0], total[1]);
       end
     end
   end
