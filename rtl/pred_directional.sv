@@ -160,7 +160,13 @@ module pred_directional
   assign start_clamp_plain = 8'(9'd16 + (9'd4 << desc.log2w_m2) + (9'd4 << desc.log2h_m2) - 9'd1);
   assign start_clamp_doubled = 8'(9'd16 + (((9'd4 << desc.log2w_m2) + (9'd4 << desc.log2h_m2) - 9'd1) << 1));
 
-  angle_t angle_q;
+  logic zone1_q;
+  logic zone3_q;
+  logic [LANES-1:0] reaches_end_q;
+  logic [LANES-1:0][4:0] crosses_q;
+  logic signed [SUM_W-1:0] row_step_q;
+  logic [LANES-1:0][SUM_W-1:0] lane_offset_q;
+  logic signed [LEFT_W-1:0] column_step_q;
   logic [2:0] log2w_m2_q;
   logic [2:0] log2h_m2_q;
   logic up_above_q;
@@ -170,7 +176,15 @@ module pred_directional
 
   always_ff @(posedge clk) begin
     if (start) begin
-      angle_q <= angle;
+      zone1_q <= angle.zone1;
+      zone3_q <= angle.zone3;
+      reaches_end_q <= angle.reaches_end;
+      crosses_q <= angle.crosses;
+      row_step_q <= SUM_W'($signed(angle.row_step)) <<< start_up_above;
+      column_step_q <= LEFT_W'($signed(angle.column_step)) <<< start_up_left;
+      for (int l = 0; l < LANES; l++) begin
+        lane_offset_q[l] <= SUM_W'($signed(angle.lane_offset[l])) <<< start_up_above;
+      end
       log2w_m2_q <= desc.log2w_m2;
       log2h_m2_q <= desc.log2h_m2;
       up_above_q <= start_up_above;
@@ -192,9 +206,6 @@ module pred_directional
   // part and the carry out of the fraction
   logic [2:0] setup_log2w;
   logic [8:0] setup_width;
-  logic signed [SUM_W-1:0] setup_row_step;
-  logic signed [SUM_W-1:0] setup_lane_offset [LANES];
-  logic signed [LEFT_W-1:0] setup_column_step;
   logic signed [LEFT_W-1:0] setup_left;
   logic [7:0] setup_first_column;
   logic [7:0] setup_next_column;
@@ -202,39 +213,32 @@ module pred_directional
   logic signed [10:0] step_high;
   logic [5:0] step_low;
 
+  assign step_high = 11'(row_step_q >>> 6);
+  assign step_low = row_step_q[5:0];
+
   always_comb begin
     setup_log2w = log2w_m2_q + 3'd2;
     setup_width = 9'd1 << setup_log2w;
-    setup_row_step = SUM_W'($signed(angle_q.row_step)) <<< up_above_q;
-    setup_column_step = LEFT_W'($signed(angle_q.column_step)) <<< up_left_q;
-    setup_left = setup_column_step <<< setup_log2w;
+    setup_left = column_step_q <<< setup_log2w;
     setup_first_column = 8'(9'd16 + ((setup_width - 9'd1) << up_above_q));
     setup_next_column = 8'(9'd16 + ((setup_width - 9'd2) << up_above_q));
-    if (angle_q.zone1) begin
+    if (zone1_q) begin
       setup_limit = $signed({3'b000, clamp_high_q});
     end else begin
       setup_limit = up_above_q ? 11'sd14 : 11'sd15;
     end
   end
 
-  for (genvar l = 0; l < LANES; l++) begin : g_setup_offset
-    assign setup_lane_offset[l] = SUM_W'($signed(angle_q.lane_offset[l])) <<< up_above_q;
-  end
-
   // block constants
   logic [ROW_GROUP_W-1:0] row_groups_m1_q;
   logic signed [10:0] row_limit_q;
   logic signed [10:0] row_limit_m1_q;
-  logic signed [LEFT_W-1:0] column_step_q;
 
   always_ff @(posedge clk) begin
     if (setup_q) begin
       row_groups_m1_q <= ROW_GROUP_W'((5'd1 << log2h_m2_q) - 5'd1);
-      step_high <= 11'(setup_row_step >>> 6);
-      step_low <= setup_row_step[5:0];
-      row_limit_q <= setup_limit - 11'(setup_row_step >>> 6);
-      row_limit_m1_q <= setup_limit - 11'(setup_row_step >>> 6) - 11'sd1;
-      column_step_q <= setup_column_step;
+      row_limit_q <= setup_limit - step_high;
+      row_limit_m1_q <= setup_limit - step_high - 11'sd1;
     end
   end
 
@@ -320,6 +324,9 @@ module pred_directional
     logic setup_from_left;
     logic [5:0] lane_low;
     logic signed [10:0] lane_high;
+
+    assign lane_low = lane_offset_q[l][5:0];
+    assign lane_high = 11'($signed(lane_offset_q[l]) >>> 6);
     logic signed [10:0] column_limit;
     logic [6:0] row_low;
     logic signed [10:0] row_high;
@@ -336,23 +343,21 @@ module pred_directional
 
     // the table gives the start clamp and crossing, so no compare follows the add here
     always_comb begin
-      setup_sum = $signed({3'b000, setup_first_column}) + 11'(setup_lane_offset[l] >>> 6);
-      setup_crosses = angle_q.crosses[l];
-      setup_position = {setup_sum[7:0], setup_lane_offset[l][5:0]};
+      setup_sum = $signed({3'b000, setup_first_column}) + lane_high;
+      setup_crosses = crosses_q[l];
+      setup_position = {setup_sum[7:0], lane_low};
       setup_from_left = 1'b0;
-      if (angle_q.zone3 || setup_crosses[log2w_m2_q]) begin
+      if (zone3_q || setup_crosses[log2w_m2_q]) begin
         setup_position = '0;
         setup_from_left = 1'b1;
-      end else if (angle_q.reaches_end[l] && log2h_m2_q == '0) begin
+      end else if (reaches_end_q[l] && log2h_m2_q == '0) begin
         setup_position = {clamp_high_q, 6'd0};
       end
     end
 
     always_ff @(posedge clk) begin
       if (setup_q) begin
-        lane_low <= setup_lane_offset[l][5:0];
-        lane_high <= 11'(setup_lane_offset[l] >>> 6);
-        column_limit <= setup_limit - 11'(setup_lane_offset[l] >>> 6);
+        column_limit <= setup_limit - lane_high;
       end
     end
 
@@ -378,11 +383,11 @@ module pred_directional
       end
       position_next = {high[7:0], low};
       from_left_next = 1'b0;
-      if (angle_q.zone1) begin
+      if (zone1_q) begin
         if (reach) begin
           position_next = {clamp_high_q, 6'd0};
         end
-      end else if (angle_q.zone3 || !reach) begin
+      end else if (zone3_q || !reach) begin
         position_next = '0;
         from_left_next = 1'b1;
       end

@@ -262,14 +262,14 @@ module pred_nd_dc
 
   assign early = total_done;
 
-  // Division by 3 or 5 as an exact reciprocal multiply, m * 2731 >> 13 and
-  // m * 3277 >> 14, both exact for m below 5,200. The engines read the
-  // average four cycles after early, so it takes four stages.
+  // Division by 3 or 5 as an exact reciprocal multiply, m * 5462 >> 14 and
+  // m * 3277 >> 14, both exact for m below 5,200. The two constants differ
+  // in their bits only by one place, so one tree serves both. The engines
+  // read the average four cycles after early, so it takes four stages.
   logic [9:0] rounded_low;
   logic [1:0][7:0] rounded_high;
   logic [12:0] quotient;
-  logic [1:0][24:0] third;
-  logic [1:0][24:0] fifth;
+  logic [1:0][24:0] product;
   logic [12:0] quotient_q;
 
   // the carry chain of the rounded total is split over the first two stages
@@ -307,29 +307,28 @@ module pred_nd_dc
     return wide_carry_save(last[0], last[1], middle[1]);
   endfunction
 
+  // 5462 has bits 12, 10, 8, 6, 4, 2 and 1, and 3277 bits 11, 10, 7, 6, 3, 2 and 0
   always_ff @(posedge clk) begin
     logic [24:0] m;
+    logic fifth;
 
     m = 25'(quotient);
-    third <= seven_to_two({m << 11, m << 9, m << 7, m << 5, m << 3, m << 1, m});
-    fifth <= seven_to_two({m << 11, m << 10, m << 7, m << 6, m << 3, m << 2, m});
+    fifth = (divisor == DIVIDE_5);
+    product <= seven_to_two({fifth ? m << 11 : m << 12, m << 10, fifth ? m << 7 : m << 8, m << 6,
+                             fifth ? m << 3 : m << 4, m << 2, fifth ? m : m << 1});
     quotient_q <= quotient;
   end
 
   always_ff @(posedge clk) begin
-    logic [24:0] third_product;
-    logic [24:0] fifth_product;
+    logic [24:0] sum;
 
-    third_product = third[0] + third[1];
-    fifth_product = fifth[0] + fifth[1];
+    sum = product[0] + product[1];
     if (constant) begin
       average <= bd10 ? 10'd512 : 10'd128;
-    end else if (divisor == DIVIDE_3) begin
-      average <= SAMPLE_W'(third_product >> 13);
-    end else if (divisor == DIVIDE_5) begin
-      average <= SAMPLE_W'(fifth_product >> 14);
-    end else begin
+    end else if (divisor == DIVIDE_1) begin
       average <= SAMPLE_W'(quotient_q);
+    end else begin
+      average <= SAMPLE_W'(sum >> 14);
     end
   end
 

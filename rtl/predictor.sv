@@ -101,18 +101,14 @@ module predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      held_engine_q <= edge_engine;
-    end
-  end
-
   desc_t desc_q;
   logic upsample_above_q;
   logic upsample_left_q;
 
+  // loaded in every cycle without a held block, so that the enable is a flop
   always_ff @(posedge clk) begin
     if (!edge_held_q) begin
+      held_engine_q <= edge_engine;
       desc_q <= edge_desc;
       upsample_above_q <= edge_upsample_above;
       upsample_left_q <= edge_upsample_left;
@@ -141,19 +137,18 @@ module predictor
   assign head_valid = queue_valid[0];
   assign block_queue_ready = ~queue_valid[BLOCK_QUEUE_DEPTH-1];
 
+  // An entry takes the one above it while that holds a block, else the new
+  // block, so that only the enables see head_done. An entry left empty by a
+  // pop may take a stale block, which is never read.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BLOCK_QUEUE_DEPTH; i++) begin
       logic next_valid;
-      logic previous_valid;
-      logic fill;
+      logic first_free;
 
       next_valid = (i < BLOCK_QUEUE_DEPTH - 1) ? queue_valid[(i + 1) % BLOCK_QUEUE_DEPTH] : 1'b0;
-      previous_valid = (i > 0) ? queue_valid[(i + BLOCK_QUEUE_DEPTH - 1) % BLOCK_QUEUE_DEPTH] : 1'b1;
-      fill = head_done ? (queue_valid[i] & ~next_valid) : (~queue_valid[i] & previous_valid);
-      if (accept && fill) begin
-        queue[i] <= block_in;
-      end else if (head_done && i < BLOCK_QUEUE_DEPTH - 1) begin
-        queue[i] <= queue[(i + 1) % BLOCK_QUEUE_DEPTH];
+      first_free = ~queue_valid[i] & ((i == 0) ? 1'b1 : queue_valid[(i + BLOCK_QUEUE_DEPTH - 1) % BLOCK_QUEUE_DEPTH]);
+      if (head_done || (accept && first_free)) begin
+        queue[i] <= next_valid ? queue[(i + 1) % BLOCK_QUEUE_DEPTH] : block_in;
       end
     end
   end
@@ -331,14 +326,14 @@ module predictor
   // An external block is released in the cycle after its accept. The
   // directional engine stops reading the edge once its last group has left the
   // generator, the others when their last group is taken.
-  assign head_held = |(head.engine & held_engine_q);
+  assign head_held = |(head.engine[ENGINES-2:0] & held_engine_q[ENGINES-2:0]);
 
   always_comb begin
     release_next = accept & edge_engine[ENGINE_EXTERNAL];
     if (edge_held_q & ~edge_release) begin
       if (held_engine_q[ENGINE_DIRECTIONAL]) begin
         release_next = ~start_q[ENGINE_DIRECTIONAL] & ~directional_busy;
-      end else if (!held_engine_q[ENGINE_EXTERNAL]) begin
+      end else begin
         release_next = head_done & head_held;
       end
     end
