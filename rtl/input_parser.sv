@@ -38,39 +38,50 @@ module input_parser
 
   localparam int COEF_BEAT_W = COEFS_PER_BEAT * COEF_W;
 
-  // input skid buffer
-  logic skid_push;
+  // input buffer
+  // in_valid and in_data arrive late, so a beat is written straight into one of
+  // two ring entries and reaches the head register a cycle later, and the next
+  // in_ready is chosen between two precomputed values by the beat just offered
+  logic accept;
   logic skid_pop;
   logic head_valid;
   logic [127:0] head;
-  logic [1:0] skid_count;
-  logic [1:0] skid_count_next;
+  logic [127:0] ring [2];
+  logic [1:0] ring_full;
+  logic ring_write;
+  logic ring_read;
+  logic ring_valid;
+  logic head_load;
 
-  assign skid_push = in_valid & in_ready_q;
+  assign accept = in_valid & in_ready_q;
+  assign ring_valid = ring_full != 2'd0;
+  assign head_load = ring_valid & (~head_valid | skid_pop);
 
-  sync_fifo #(
-    .WIDTH(128),
-    .DEPTH(2),
-    .OUTPUT_REGISTER(1'b1)
-  ) u_skid (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(skid_push),
-    .in_ready(),
-    .in_data(in_data),
-    .out_valid(head_valid),
-    .out_ready(skid_pop),
-    .out_data(head),
-    .count(skid_count)
-  );
-
-  always_comb begin
-    skid_count_next = skid_count;
-    if (skid_push & ~skid_pop) begin
-      skid_count_next = skid_count + 1'b1;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ring[ring_write] <= in_data;
     end
-    if (skid_pop & ~skid_push) begin
-      skid_count_next = skid_count - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= ring[ring_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_full <= '0;
+      ring_write <= 1'b0;
+      ring_read <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        ring_full[i] <= (accept & (ring_write == 1'(i))) | (ring_full[i] & ~(head_load & (ring_read == 1'(i))));
+      end
+      ring_write <= ring_write ^ accept;
+      ring_read <= ring_read ^ head_load;
+      head_valid <= ring_valid | (head_valid & ~skid_pop);
     end
   end
 
@@ -246,26 +257,39 @@ module input_parser
   end
 
   // input hold after a configuration beat
-  // the type field is only a hint at the input, and the hold ends when the skid
+  // the type field is only a hint at the input, and the hold ends when the input
   // buffer drains, whatever the held beat turns out to be
   logic hold;
-  logic hold_next;
+  logic [1:0] ring_left;
+  logic drained;
+  logic hold_if_idle;
+  logic room_if_taken;
+  logic room_if_idle;
+  logic config_offered;
 
-  assign hold_next = (hold | (skid_push & (in_data[127:126] == BEAT_CONFIG))) & (skid_count_next != 2'd0);
+  assign ring_left = ring_full & ~({2{head_load}} & {ring_read, ~ring_read});
+  assign drained = ~ring_valid & (~head_valid | skid_pop);
+  assign hold_if_idle = hold & ~drained;
+  assign room_if_taken = ring_left == 2'd0;
+  assign room_if_idle = ring_left != 2'd3;
+  assign config_offered = in_data[127:126] == BEAT_CONFIG;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
       in_ready_q <= 1'b1;
+    end else if (accept) begin
+      hold <= hold | config_offered;
+      in_ready_q <= ~hold & ~config_offered & room_if_taken;
     end else begin
-      hold <= hold_next;
-      in_ready_q <= ~hold_next & (skid_count_next != 2'd2);
+      hold <= hold_if_idle;
+      in_ready_q <= ~hold_if_idle & room_if_idle;
     end
   end
 
   // a configuration beat waiting for the tile counts as idle, or it would wait forever
-  assign idle = queues_empty & head_is_new & ((skid_count == 2'd0) | ((skid_count == 2'd1) & head_is_config));
+  assign idle = queues_empty & head_is_new & ~ring_valid & (~head_valid | head_is_config);
 
-  assign clk_en = in_valid | head_valid | ~queues_empty | cfg_applied;
+  assign clk_en = in_valid | ring_valid | head_valid | ~queues_empty | cfg_applied;
 
 endmodule

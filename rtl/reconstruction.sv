@@ -78,25 +78,58 @@ module reconstruction
   );
 
   // add and clip
-  logic [3:0][16:0] sum;
+  // the residual is split at bit 10, so that only a 10-bit add lies ahead of the
+  // clip, and its upper part only needs to be told apart as zero, minus one or beyond
+  logic [3:0][10:0] low_sum;
+  logic [3:0] high_zero;
+  logic [3:0] high_minus_one;
+  logic [3:0] below_zero;
+  logic [3:0] above_range;
+  logic [3:0] above_byte;
+  group_t clipped;
+  logic sum_valid;
+  logic sum_fire;
   group_t sum_group;
   logic [15:0] sum_tag;
 
+  assign add_fire = pred_head_valid & res_head_valid & (~sum_valid | sum_fire);
+
   always_comb begin
-    sum_group = pred_head;
+    clipped = pred_head;
     for (int i = 0; i < 4; i++) begin
-      sum[i] = {7'd0, pred_head.sample[i]} + {res_head[i][15], res_head[i]};
-      if (sum[i][16]) begin
-        sum_group.sample[i] = '0;
-      end else if (cfg.bd10 ? (sum[i][15:10] != '0) : (sum[i][15:8] != '0)) begin
-        sum_group.sample[i] = cfg.bd10 ? 10'd1023 : 10'd255;
+      low_sum[i] = 11'(pred_head.sample[i]) + 11'(res_head[i][9:0]);
+      high_zero[i] = res_head[i][15:10] == 6'd0;
+      high_minus_one[i] = res_head[i][15:10] == 6'h3f;
+      below_zero[i] = res_head[i][15] & ~(high_minus_one[i] & low_sum[i][10]);
+      above_range[i] = ~res_head[i][15] & ~(high_zero[i] & ~low_sum[i][10]);
+      above_byte[i] = low_sum[i][9] | low_sum[i][8];
+      if (below_zero[i]) begin
+        clipped.sample[i] = '0;
+      end else if (above_range[i] | (~cfg.bd10 & above_byte[i])) begin
+        clipped.sample[i] = cfg.bd10 ? 10'd1023 : 10'd255;
       end else begin
-        sum_group.sample[i] = sum[i][9:0];
+        clipped.sample[i] = low_sum[i][9:0];
       end
     end
   end
 
-  assign sum_tag = {pred_head.last_sb, pred_head.last_tx, pred_head.y[5:0], pred_head.x[5:0], pred_head.plane};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (add_fire) begin
+      sum_valid <= 1'b1;
+    end else if (sum_fire) begin
+      sum_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_fire) begin
+      sum_group <= clipped;
+    end
+  end
+
+  assign sum_tag = {sum_group.last_sb, sum_group.last_tx, sum_group.y[5:0], sum_group.x[5:0], sum_group.plane};
 
   // output beats
   logic out_room;
@@ -109,7 +142,7 @@ module reconstruction
   ) u_out_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(add_fire),
+    .in_valid(sum_fire),
     .in_ready(out_room),
     .in_data({sum_tag, sum_group.sample}),
     .out_valid(out_valid_q),
@@ -119,25 +152,27 @@ module reconstruction
   );
 
   // write-back stage register
+  // the stage takes its group with the pairing already looked up and both column
+  // sums formed, so that a single add is left between it and the cfl queue
   logic stage_valid;
   group_t stage_group;
   logic stage_fire;
+  logic stage_luma;
+  logic stage_paired;
+  logic [3:0] stage_slot;
+  logic [1:0][10:0] stage_column_sum;
+  logic [1:0][10:0] stage_partner;
+  logic stage_opens_pair;
 
-  assign add_fire = pred_head_valid & res_head_valid & out_room & (~stage_valid | stage_fire);
+  assign sum_fire = sum_valid & out_room & (~stage_valid | stage_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (add_fire) begin
+    end else if (sum_fire) begin
       stage_valid <= 1'b1;
     end else if (stage_fire) begin
       stage_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (add_fire) begin
-      stage_group <= sum_group;
     end
   end
 
@@ -146,29 +181,56 @@ module reconstruction
   // comes from, which pairs both column orders alike
   logic [15:0] pair_held;
   logic [1:0][10:0] pair_sum [16];
-  logic [3:0] pair_slot;
-  logic pair_luma;
-  logic pair_complete;
-  logic [1:0][10:0] column_sum;
+  logic [3:0] next_slot;
+  logic next_luma;
+  logic next_held;
+  logic [1:0][10:0] next_column_sum;
+  logic [1:0][10:0] next_partner;
   cfl_wr_t stage_cfl;
   logic cfl_room;
   logic wb_room;
 
-  assign pair_slot = stage_group.y[5:2];
-  assign pair_luma = (stage_group.plane == 2'd0) & ~cfg.mono;
-  assign pair_complete = pair_luma & pair_held[pair_slot];
-  assign column_sum[0] = 11'(stage_group.sample[0]) + 11'(stage_group.sample[1]);
-  assign column_sum[1] = 11'(stage_group.sample[2]) + 11'(stage_group.sample[3]);
+  assign stage_opens_pair = stage_luma & ~stage_paired;
+  assign stage_fire = stage_valid & wb_room & (~stage_paired | cfl_room);
+
+  // a stage group leaving in the same cycle updates the pair state first
+  always_comb begin
+    next_slot = sum_group.y[5:2];
+    next_luma = (sum_group.plane == 2'd0) & ~cfg.mono;
+    next_held = pair_held[next_slot];
+    next_partner = pair_sum[next_slot];
+    if (stage_fire) begin
+      if (stage_group.last_tx) begin
+        next_held = 1'b0;
+      end else if (stage_luma & (stage_slot == next_slot)) begin
+        next_held = ~next_held;
+      end
+      if (stage_opens_pair & (stage_slot == next_slot)) begin
+        next_partner = stage_column_sum;
+      end
+    end
+    next_column_sum[0] = 11'(sum_group.sample[0]) + 11'(sum_group.sample[1]);
+    next_column_sum[1] = 11'(sum_group.sample[2]) + 11'(sum_group.sample[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_fire) begin
+      stage_group <= sum_group;
+      stage_luma <= next_luma;
+      stage_paired <= next_luma & next_held;
+      stage_slot <= next_slot;
+      stage_column_sum <= next_column_sum;
+      stage_partner <= next_partner;
+    end
+  end
 
   always_comb begin
     stage_cfl.x = stage_group.x[5:1];
     stage_cfl.y = stage_group.y[5:1];
     for (int i = 0; i < 2; i++) begin
-      stage_cfl.value[i] = {3'd0, 12'(pair_sum[pair_slot][i]) + 12'(column_sum[i]), 1'b0};
+      stage_cfl.value[i] = {3'd0, 12'(stage_partner[i]) + 12'(stage_column_sum[i]), 1'b0};
     end
   end
-
-  assign stage_fire = stage_valid & wb_room & (~pair_complete | cfl_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,16 +238,15 @@ module reconstruction
     end else if (stage_fire) begin
       if (stage_group.last_tx) begin
         pair_held <= '0;
-      end else if (pair_luma) begin
-        pair_held[pair_slot] <= ~pair_held[pair_slot];
+      end else if (stage_luma) begin
+        pair_held[stage_slot] <= ~pair_held[stage_slot];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_fire & pair_luma & ~pair_held[pair_slot]) begin
-      pair_sum[pair_slot][0] <= column_sum[0];
-      pair_sum[pair_slot][1] <= column_sum[1];
+    if (stage_fire & stage_opens_pair) begin
+      pair_sum[stage_slot] <= stage_column_sum;
     end
   end
 
@@ -196,7 +257,7 @@ module reconstruction
   ) u_cfl_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(stage_fire & pair_complete),
+    .in_valid(stage_fire & stage_paired),
     .in_ready(cfl_room),
     .in_data(stage_cfl),
     .out_valid(cfl_valid),
@@ -223,7 +284,7 @@ module reconstruction
     .rst_n(rst_n),
     .in_valid(stage_fire),
     .in_ready(wb_room),
-    .in_data({pair_complete, stage_group}),
+    .in_data({stage_paired, stage_group}),
     .out_valid(wb_head_valid),
     .out_ready(wb_take),
     .out_data({wb_head_paired, wb_group}),
@@ -244,7 +305,7 @@ module reconstruction
     end
   end
 
-  assign idle = ~pred_head_valid & ~res_head_valid & ~out_valid_q & ~stage_valid & ~wb_head_valid & ~cfl_valid;
+  assign idle = ~pred_head_valid & ~res_head_valid & ~sum_valid & ~out_valid_q & ~stage_valid & ~wb_head_valid & ~cfl_valid;
 
   assign clk_en = pred_valid | res_valid | ~idle;
 
