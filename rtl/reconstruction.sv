@@ -87,12 +87,7 @@ module reconstruction
   logic [3:0] above_range;
   logic [3:0] above_byte;
   group_t clipped;
-  logic sum_valid;
-  logic sum_fire;
-  group_t sum_group;
-  logic [15:0] sum_tag;
-
-  assign add_fire = pred_head_valid & res_head_valid & (~sum_valid | sum_fire);
+  logic [15:0] clipped_tag;
 
   always_comb begin
     clipped = pred_head;
@@ -113,63 +108,95 @@ module reconstruction
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else if (add_fire) begin
-      sum_valid <= 1'b1;
-    end else if (sum_fire) begin
-      sum_valid <= 1'b0;
-    end
-  end
+  assign clipped_tag = {pred_head.last_sb, pred_head.last_tx, pred_head.y[5:0], pred_head.x[5:0], pred_head.plane};
 
-  always_ff @(posedge clk) begin
-    if (add_fire) begin
-      sum_group <= clipped;
-    end
-  end
-
-  assign sum_tag = {sum_group.last_sb, sum_group.last_tx, sum_group.y[5:0], sum_group.x[5:0], sum_group.plane};
-
-  // output beats
+  // output queue
+  // out_ready arrives late, so the read side keeps state of its own: each ring entry
+  // is full while its write and read toggles differ, the output register loads only
+  // from the ring, and out_room ignores an entry freed in the same cycle
+  logic [55:0] out_ring [OUT_DEPTH];
+  logic [OUT_DEPTH-1:0] out_written;
+  logic [OUT_DEPTH-1:0] out_consumed;
+  logic [OUT_DEPTH-1:0] out_full;
+  logic [OUT_DEPTH-1:0] out_write_select;
+  logic [OUT_DEPTH-1:0] out_write_select_next;
+  logic [OUT_DEPTH-1:0] out_read_select;
+  logic [55:0] out_ring_data;
+  logic out_ring_valid;
+  logic out_take;
   logic out_room;
 
-  sync_fifo #(
-    .WIDTH(56),
-    .DEPTH(OUT_DEPTH),
-    .OUTPUT_REGISTER(1'b1),
-    .RESET_OUTPUT(1'b1)
-  ) u_out_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(sum_fire),
-    .in_ready(out_room),
-    .in_data({sum_tag, sum_group.sample}),
-    .out_valid(out_valid_q),
-    .out_ready(out_ready),
-    .out_data({out_tag, out_sample}),
-    .count()
-  );
+  assign out_full = out_written ^ out_consumed;
+  assign out_ring_valid = (out_full & out_read_select) != '0;
+  assign out_take = (~out_valid_q | out_ready) & out_ring_valid;
+  assign out_write_select_next = add_fire ? {out_write_select[OUT_DEPTH-2:0], out_write_select[OUT_DEPTH-1]} : out_write_select;
+
+  always_comb begin
+    out_ring_data = '0;
+    for (int k = 0; k < OUT_DEPTH; k++) begin
+      out_ring_data = out_ring_data | (out_ring[k] & {56{out_read_select[k]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OUT_DEPTH; k++) begin
+      if (add_fire & out_write_select[k]) begin
+        out_ring[k] <= {clipped_tag, clipped.sample};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_written <= '0;
+      out_write_select <= OUT_DEPTH'(1);
+      out_room <= 1'b1;
+    end else begin
+      out_written <= out_written ^ ({OUT_DEPTH{add_fire}} & out_write_select);
+      out_write_select <= out_write_select_next;
+      out_room <= (out_full & out_write_select_next) == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_consumed <= '0;
+      out_read_select <= OUT_DEPTH'(1);
+      out_valid_q <= 1'b0;
+    end else begin
+      if (out_take) begin
+        out_consumed <= out_consumed ^ out_read_select;
+        out_read_select <= {out_read_select[OUT_DEPTH-2:0], out_read_select[OUT_DEPTH-1]};
+      end
+      out_valid_q <= out_ring_valid | (out_valid_q & ~out_ready);
+    end
+  end
+
+  // the output register is cleared in reset because it drives tile outputs
+  always_ff @(posedge clk) begin
+    if (out_take | ~rst_n) begin
+      {out_tag, out_sample} <= out_ring_data & {56{rst_n}};
+    end
+  end
 
   // write-back stage register
-  // the stage takes its group with the pairing already looked up and both column
-  // sums formed, so that a single add is left between it and the cfl queue
+  // the stage takes its group with the pairing already looked up, which leaves the
+  // column sums and a single add between it and the cfl queue
   logic stage_valid;
   group_t stage_group;
   logic stage_fire;
   logic stage_luma;
   logic stage_paired;
   logic [3:0] stage_slot;
-  logic [1:0][10:0] stage_column_sum;
   logic [1:0][10:0] stage_partner;
   logic stage_opens_pair;
 
-  assign sum_fire = sum_valid & out_room & (~stage_valid | stage_fire);
+  assign add_fire = pred_head_valid & res_head_valid & out_room & (~stage_valid | stage_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (sum_fire) begin
+    end else if (add_fire) begin
       stage_valid <= 1'b1;
     end else if (stage_fire) begin
       stage_valid <= 1'b0;
@@ -181,22 +208,24 @@ module reconstruction
   // comes from, which pairs both column orders alike
   logic [15:0] pair_held;
   logic [1:0][10:0] pair_sum [16];
+  logic [1:0][10:0] column_sum;
   logic [3:0] next_slot;
   logic next_luma;
   logic next_held;
-  logic [1:0][10:0] next_column_sum;
   logic [1:0][10:0] next_partner;
   cfl_wr_t stage_cfl;
   logic cfl_room;
   logic wb_room;
 
+  assign column_sum[0] = 11'(stage_group.sample[0]) + 11'(stage_group.sample[1]);
+  assign column_sum[1] = 11'(stage_group.sample[2]) + 11'(stage_group.sample[3]);
   assign stage_opens_pair = stage_luma & ~stage_paired;
   assign stage_fire = stage_valid & wb_room & (~stage_paired | cfl_room);
 
   // a stage group leaving in the same cycle updates the pair state first
   always_comb begin
-    next_slot = sum_group.y[5:2];
-    next_luma = (sum_group.plane == 2'd0) & ~cfg.mono;
+    next_slot = pred_head.y[5:2];
+    next_luma = (pred_head.plane == 2'd0) & ~cfg.mono;
     next_held = pair_held[next_slot];
     next_partner = pair_sum[next_slot];
     if (stage_fire) begin
@@ -206,20 +235,17 @@ module reconstruction
         next_held = ~next_held;
       end
       if (stage_opens_pair & (stage_slot == next_slot)) begin
-        next_partner = stage_column_sum;
+        next_partner = column_sum;
       end
     end
-    next_column_sum[0] = 11'(sum_group.sample[0]) + 11'(sum_group.sample[1]);
-    next_column_sum[1] = 11'(sum_group.sample[2]) + 11'(sum_group.sample[3]);
   end
 
   always_ff @(posedge clk) begin
-    if (sum_fire) begin
-      stage_group <= sum_group;
+    if (add_fire) begin
+      stage_group <= clipped;
       stage_luma <= next_luma;
       stage_paired <= next_luma & next_held;
       stage_slot <= next_slot;
-      stage_column_sum <= next_column_sum;
       stage_partner <= next_partner;
     end
   end
@@ -228,7 +254,7 @@ module reconstruction
     stage_cfl.x = stage_group.x[5:1];
     stage_cfl.y = stage_group.y[5:1];
     for (int i = 0; i < 2; i++) begin
-      stage_cfl.value[i] = {3'd0, 12'(stage_partner[i]) + 12'(stage_column_sum[i]), 1'b0};
+      stage_cfl.value[i] = {3'd0, 12'(stage_partner[i]) + 12'(stage_group.sample[2 * i]) + 12'(stage_group.sample[2 * i + 1]), 1'b0};
     end
   end
 
@@ -246,7 +272,7 @@ module reconstruction
 
   always_ff @(posedge clk) begin
     if (stage_fire & stage_opens_pair) begin
-      pair_sum[stage_slot] <= stage_column_sum;
+      pair_sum[stage_slot] <= column_sum;
     end
   end
 
@@ -305,7 +331,7 @@ module reconstruction
     end
   end
 
-  assign idle = ~pred_head_valid & ~res_head_valid & ~sum_valid & ~out_valid_q & ~stage_valid & ~wb_head_valid & ~cfl_valid;
+  assign idle = ~pred_head_valid & ~res_head_valid & (out_full == '0) & ~out_valid_q & ~stage_valid & ~wb_head_valid & ~cfl_valid;
 
   assign clk_en = pred_valid | res_valid | ~idle;
 
