@@ -49,7 +49,7 @@ module input_parser
   logic [127:0] ring [2];
   logic [1:0] ring_full;
   logic ring_write;
-  logic ring_read;
+  logic [1:0] ring_read;
   logic ring_valid;
   logic head_load;
 
@@ -65,7 +65,7 @@ module input_parser
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head <= ring[ring_read];
+      head <= (ring[0] & {128{ring_read[0]}}) | (ring[1] & {128{ring_read[1]}});
     end
   end
 
@@ -73,14 +73,16 @@ module input_parser
     if (!rst_n) begin
       ring_full <= '0;
       ring_write <= 1'b0;
-      ring_read <= 1'b0;
+      ring_read <= 2'b01;
       head_valid <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        ring_full[i] <= (accept & (ring_write == 1'(i))) | (ring_full[i] & ~(head_load & (ring_read == 1'(i))));
+        ring_full[i] <= (accept & (ring_write == 1'(i))) | (ring_full[i] & ~(head_load & ring_read[i]));
       end
       ring_write <= ring_write ^ accept;
-      ring_read <= ring_read ^ head_load;
+      if (head_load) begin
+        ring_read <= {ring_read[0], ring_read[1]};
+      end
       head_valid <= ring_valid | (head_valid & ~skid_pop);
     end
   end
@@ -267,7 +269,7 @@ module input_parser
   logic room_if_idle;
   logic config_offered;
 
-  assign ring_left = ring_full & ~({2{head_load}} & {ring_read, ~ring_read});
+  assign ring_left = ring_full & ~({2{head_load}} & ring_read);
   assign drained = ~ring_valid & (~head_valid | skid_pop);
   assign hold_if_idle = hold & ~drained;
   assign room_if_taken = ring_left == 2'd0;

@@ -39,14 +39,20 @@ module reconstruction
   localparam int CFL_W = $bits(cfl_wr_t);
 
   // input buffers
+  // the pairing slot of a group travels decoded, so that no single register
+  // bit selects among all sixteen pair sums
   logic pred_head_valid;
   logic res_head_valid;
   group_t pred_head;
+  logic [15:0] pred_slot;
+  logic [15:0] head_slot;
   logic [3:0][RES_W-1:0] res_head;
   logic add_fire;
 
+  assign pred_slot = 16'(1) << pred_group.y[5:2];
+
   sync_fifo #(
-    .WIDTH(GROUP_W),
+    .WIDTH(GROUP_W + 16),
     .DEPTH(2),
     .OUTPUT_REGISTER(1'b1)
   ) u_pred_buffer (
@@ -54,10 +60,10 @@ module reconstruction
     .rst_n(rst_n),
     .in_valid(pred_valid),
     .in_ready(pred_ready),
-    .in_data(pred_group),
+    .in_data({pred_slot, pred_group}),
     .out_valid(pred_head_valid),
     .out_ready(add_fire),
-    .out_data(pred_head),
+    .out_data({head_slot, pred_head}),
     .count()
   );
 
@@ -187,7 +193,7 @@ module reconstruction
   logic stage_fire;
   logic stage_luma;
   logic stage_paired;
-  logic [3:0] stage_slot;
+  logic [15:0] stage_slot;
   logic [1:0][10:0] stage_partner;
   logic stage_opens_pair;
 
@@ -209,9 +215,9 @@ module reconstruction
   logic [15:0] pair_held;
   logic [1:0][10:0] pair_sum [16];
   logic [1:0][10:0] column_sum;
-  logic [3:0] next_slot;
   logic next_luma;
   logic next_held;
+  logic same_slot;
   logic [1:0][10:0] next_partner;
   cfl_wr_t stage_cfl;
   logic cfl_room;
@@ -221,20 +227,23 @@ module reconstruction
   assign column_sum[1] = 11'(stage_group.sample[2]) + 11'(stage_group.sample[3]);
   assign stage_opens_pair = stage_luma & ~stage_paired;
   assign stage_fire = stage_valid & wb_room & (~stage_paired | cfl_room);
+  assign same_slot = (stage_slot & head_slot) != '0;
 
   // a stage group leaving in the same cycle updates the pair state first
   always_comb begin
-    next_slot = pred_head.y[5:2];
     next_luma = (pred_head.plane == 2'd0) & ~cfg.mono;
-    next_held = pair_held[next_slot];
-    next_partner = pair_sum[next_slot];
+    next_held = (pair_held & head_slot) != '0;
+    next_partner = '0;
+    for (int k = 0; k < 16; k++) begin
+      next_partner = next_partner | (pair_sum[k] & {22{head_slot[k]}});
+    end
     if (stage_fire) begin
       if (stage_group.last_tx) begin
         next_held = 1'b0;
-      end else if (stage_luma & (stage_slot == next_slot)) begin
+      end else if (stage_luma & same_slot) begin
         next_held = ~next_held;
       end
-      if (stage_opens_pair & (stage_slot == next_slot)) begin
+      if (stage_opens_pair & same_slot) begin
         next_partner = column_sum;
       end
     end
@@ -245,7 +254,7 @@ module reconstruction
       stage_group <= clipped;
       stage_luma <= next_luma;
       stage_paired <= next_luma & next_held;
-      stage_slot <= next_slot;
+      stage_slot <= head_slot;
       stage_partner <= next_partner;
     end
   end
@@ -265,14 +274,16 @@ module reconstruction
       if (stage_group.last_tx) begin
         pair_held <= '0;
       end else if (stage_luma) begin
-        pair_held[stage_slot] <= ~pair_held[stage_slot];
+        pair_held <= pair_held ^ stage_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_fire & stage_opens_pair) begin
-      pair_sum[stage_slot] <= column_sum;
+    for (int k = 0; k < 16; k++) begin
+      if (stage_fire & stage_opens_pair & stage_slot[k]) begin
+        pair_sum[k] <= column_sum;
+      end
     end
   end
 
