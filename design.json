@@ -14,7 +14,6 @@
     "rtl/itx_engine.sv",
     "rtl/itx_four_point.sv",
     "rtl/itx_microcode.sv",
-    "rtl/itx_quad.sv",
     "rtl/pred_cfl.sv",
     "rtl/pred_cfl_write.sv",
     "rtl/pred_dir_lane.sv",

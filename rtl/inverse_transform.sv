@@ -64,10 +64,6 @@ module inverse_transform
 
   assign log2w = header.log2w_m2 + 3'd2;
   assign log2h = header.log2h_m2 + 3'd2;
-  assign width = 7'd1 << log2w;
-  assign height = 7'd1 << log2h;
-  assign row_batch = 7'd64 >> log2w;
-  assign col_batch = 7'd64 >> log2h;
   assign rectangular = log2w == log2h + 3'd1 || log2h == log2w + 3'd1;
 
   // header decode, registered with the header
@@ -132,6 +128,10 @@ module inverse_transform
 
   always_ff @(posedge clk) begin
     if (state == S_IDLE) begin
+      width <= 7'd1 << (txh.log2w_m2 + 3'd2);
+      height <= 7'd1 << (txh.log2h_m2 + 3'd2);
+      row_batch <= 7'd64 >> (txh.log2w_m2 + 3'd2);
+      col_batch <= 7'd64 >> (txh.log2h_m2 + 3'd2);
       row_shift <= next_row_shift;
       row_kernel <= next_row_kernel;
       col_kernel <= next_col_kernel;
@@ -147,15 +147,17 @@ module inverse_transform
   logic small_column_issue;
   logic [2:0] small_rows_issued;
   logic [2:0] small_rows_done;
+  logic small_row_written;
   logic [2:0] small_columns_issued;
-  logic [2:0] small_valid;
-  logic [2:0] small_column;
-  logic [2:0][1:0] small_row_index;
-  logic [2:0] small_flip;
+  logic [3:0] small_valid;
+  logic [3:0] small_column;
+  logic [3:0][1:0] small_row_index;
+  logic [3:0] small_flip;
   logic [1:0] small_operand_kernel;
   logic small_operand_column;
   logic [3:0][VALUE_W-1:0] small_operand;
   logic [3:0][15:0] small_result;
+  logic [3:0][VALUE_W-1:0] small_rounded;
   logic [3:0][3:0][15:0] small_store;
   logic [2:0] small_columns_in_flight;
   logic [1:0] small_position;
@@ -169,12 +171,40 @@ module inverse_transform
   logic [4:0] queue_count;
   logic [10:0] coef_remaining;
   logic coef_take;
+  logic coefficients_left;
+  logic queue_space;
+  logic [QUEUE_DEPTH-1:0] write_window;
+  logic [4:0] next_queue_count;
+  logic [3:0] next_queue_write;
   logic queue_pop;
   logic [2:0] push_count;
 
-  assign coef_ready = coef_remaining != '0 && queue_count <= 5'(QUEUE_DEPTH - COEFS_PER_BEAT);
+  // The ready flags and the entries of the next beat are registered, so that each queue entry's write
+  // enable is coef_valid and two registers.
+  assign coef_ready = coefficients_left & queue_space;
   assign coef_take = coef_valid & coef_ready;
   assign push_count = coef_remaining < 11'd7 ? coef_remaining[2:0] : 3'd7;
+  assign next_queue_count = queue_count - (queue_pop ? 5'd4 : 5'd0) + (coef_take ? 5'(push_count) : 5'd0);
+  assign next_queue_write = queue_write + (coef_take ? 4'(push_count) : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coefficients_left <= 1'b0;
+      queue_space <= 1'b1;
+      write_window <= QUEUE_DEPTH'((1 << COEFS_PER_BEAT) - 1);
+    end else begin
+      if (coef_take) begin
+        coefficients_left <= coef_remaining > 11'(COEFS_PER_BEAT);
+      end
+      if (state == S_IDLE && txh_valid) begin
+        coefficients_left <= txh.coef_rows != '0;
+      end
+      queue_space <= next_queue_count <= 5'(QUEUE_DEPTH - COEFS_PER_BEAT);
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        write_window[e] <= 4'(4'(e) - next_queue_write) < 4'(COEFS_PER_BEAT);
+      end
+    end
+  end
 
   // A beat is written whole at the write pointer, padding included, because at least seven
   // entries are free whenever a beat is taken. Reads take four entries at a time.
@@ -182,7 +212,7 @@ module inverse_transform
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       logic [3:0] lane;
       lane = 4'(e) - queue_write;
-      if (coef_take && lane < 4'(COEFS_PER_BEAT)) begin
+      if (coef_take && write_window[e]) begin
         queue[e] <= coef[lane[2:0]];
       end
     end
@@ -200,9 +230,18 @@ module inverse_transform
   logic [6:0] rows_left;
   logic [6:0] columns_left;
   logic [10:0] zero_count;
+  logic [6:0] rows_after;
+  logic [6:0] columns_after;
 
   assign rows_left = 7'(header.coef_rows) - batch_base;
   assign columns_left = width - batch_base;
+
+  // rows and columns left after the current batch, registered for the flush states, which last
+  // at least two cycles
+  always_ff @(posedge clk) begin
+    rows_after <= rows_left - 7'(batch_size);
+    columns_after <= columns_left - 7'(batch_size);
+  end
   assign last_element = state == S_COL_UNLOAD || state == S_COL_LOAD ? step_element == height - 7'd4 : step_element == width - 7'd4;
   assign last_step = last_element && step_transform == batch_size - 6'd1;
 
@@ -215,6 +254,9 @@ module inverse_transform
   logic run_scale;
   logic run_busy;
   logic [3:0][VALUE_W-1:0] read_value;
+  logic [3:0] read_negate;
+  logic engine_quad;
+  logic [3:0][VALUE_W-1:0] engine_quad_operand;
   logic column_pass;
   logic [2:0] pass_log2n;
   logic [1:0] pass_kernel;
@@ -224,14 +266,12 @@ module inverse_transform
   // The engine sees the pass one cycle late. A pass changes at least a cycle before its
   // first load reaches the engine.
   logic pass_wide;
-  logic pass_wht_shift;
   logic pass_scale;
 
   always_ff @(posedge clk) begin
     pass_log2n <= column_pass ? log2h : log2w;
     pass_kernel <= column_pass ? col_kernel : row_kernel;
     pass_wide <= header.bd10 & ~column_pass;
-    pass_wht_shift <= ~column_pass;
     pass_scale <= state == S_ROW_SCALE;
   end
 
@@ -241,7 +281,6 @@ module inverse_transform
     .log2n(pass_log2n),
     .kernel(pass_kernel),
     .wide_range(pass_wide),
-    .wht_shift(pass_wht_shift),
     .load_valid(load_valid),
     .load_transform(load_transform),
     .load_element(load_element),
@@ -252,7 +291,12 @@ module inverse_transform
     .run_busy(run_busy),
     .read_transform(step_transform),
     .read_element(6'(flip_ud && state == S_COL_UNLOAD ? height - 7'd4 - step_element : step_element)),
-    .read_value(read_value)
+    .read_reverse(flip_ud && state == S_COL_UNLOAD),
+    .read_value(read_value),
+    .read_negate(read_negate),
+    .quad_issued(engine_quad),
+    .quad_operand(engine_quad_operand),
+    .quad_result(small_rounded)
   );
 
   // row loads from the queue; the row input is clamped to bd + 8 bits
@@ -295,11 +339,16 @@ module inverse_transform
 
   assign zero_push = state == S_ZERO && output_count < 3'(OUTPUT_DEPTH) && small_columns_in_flight == '0;
 
-  // unload pipeline: engine read data two cycles after the request
-  logic [1:0] unload_valid;
-  logic [1:0][5:0] unload_transform;
-  logic [1:0][6:0] unload_element;
+  // Unload pipeline: engine read data two cycles after the request, and row-pass store writes a cycle
+  // later. The last stage carries row writes only, with their row, so a row flush ends before it
+  // drains. The next batch's loads go to the engine, and a column pass reads the store a cycle after
+  // that last write.
+  logic [2:0] unload_valid;
+  logic [6:0] unload_row;
+  logic [2:0][5:0] unload_transform;
+  logic [2:0][6:0] unload_element;
   logic unload_request;
+  logic [3:0][VALUE_W-1:0] row_value;
 
   assign unload_request = state == S_ROW_UNLOAD || state == S_COL_UNLOAD && column_space;
 
@@ -324,25 +373,30 @@ module inverse_transform
   always_comb begin
     logic signed [VALUE_W-1:0] value;
     logic signed [VALUE_W-1:0] rounded;
+    logic negate;
     output_push = 1'b0;
     output_value = '0;
     value = '0;
     rounded = '0;
+    negate = 1'b0;
     if (zero_push) begin
       output_push = 1'b1;
     end
-    if (small_valid[2] && small_column[2]) begin
+    if (small_valid[3] && small_column[3]) begin
       output_push = 1'b1;
       for (int i = 0; i < 4; i++) begin
-        output_value[i] = small_result[small_flip[2] ? 3 - i : i];
+        output_value[i] = small_result[small_flip[3] ? 3 - i : i];
       end
     end
+    // A negated output arrives complemented, and the one that completes it joins the rounding. The
+    // engine reverses the lanes of a flipped column.
     if (unload_valid[1] && column_pass) begin
       output_push = 1'b1;
       for (int i = 0; i < 4; i++) begin
-        value = $signed(flip_ud ? read_value[3 - i] : read_value[i]);
-        rounded = col_shift == 3'd0 ? value : (value + 20'sd8) >>> 4;
-        output_value[i] = rounded[RES_W-1:0];
+        value = $signed(read_value[i]);
+        negate = read_negate[i];
+        rounded = VALUE_W'(add_select(acc_t'(value), col_shift == 3'd0 ? '0 : acc_t'(8), negate));
+        output_value[i] = col_shift == 3'd0 ? rounded[RES_W-1:0] : rounded[RES_W+3:4];
       end
     end
   end
@@ -355,7 +409,10 @@ module inverse_transform
 
   // four-point path
   assign small_row_issue = state == S_SMALL && small_rows_issued < 3'(header.coef_rows) && queue_count >= 5'd4;
-  assign small_column_issue = state == S_SMALL && small_rows_done == 3'(header.coef_rows) && !small_columns_issued[2]
+  // the first column may issue while the last row is written, taking that row from the pipeline
+  assign small_row_written = small_valid[3] && !small_column[3];
+  assign small_column_issue = state == S_SMALL && small_rows_done + 3'(small_row_written) == 3'(header.coef_rows)
+    && !small_columns_issued[2]
     && 4'(small_columns_in_flight) + 4'(output_count) < 4'(OUTPUT_DEPTH);
   assign small_position = header.left_to_right ? small_columns_issued[1:0] : 2'd3 - small_columns_issued[1:0];
   assign small_read_column = flip_lr ? 2'd3 - small_position : small_position;
@@ -365,11 +422,19 @@ module inverse_transform
     .kernel(small_operand_kernel),
     .column_pass(small_operand_column),
     .operand(small_operand),
+    .rounded(small_rounded),
     .result(small_result)
   );
 
+  // The engine's ADST4 words are read from its register file into the operand register, beside its
+  // own read stage. They never meet a 4x4 block, whose columns have all entered the pipeline before
+  // the engine's first load.
   always_ff @(posedge clk) begin
-    if (small_row_issue) begin
+    if (engine_quad) begin
+      small_operand_kernel <= KERNEL_ADST;
+      small_operand_column <= 1'b0;
+      small_operand <= engine_quad_operand;
+    end else if (small_row_issue) begin
       small_operand_kernel <= row_kernel;
       small_operand_column <= 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -388,17 +453,20 @@ module inverse_transform
       small_operand_column <= 1'b1;
       for (int i = 0; i < 4; i++) begin
         small_operand[i] <= VALUE_W'($signed(small_store[i][small_read_column]));
+        if (small_row_written && small_row_index[3] == 2'(i)) begin
+          small_operand[i] <= VALUE_W'($signed(small_result[small_read_column]));
+        end
       end
     end
-    small_row_index <= {small_row_index[1:0], small_rows_issued[1:0]};
-    small_flip <= {small_flip[1:0], flip_ud};
+    small_row_index <= {small_row_index[2:0], small_rows_issued[1:0]};
+    small_flip <= {small_flip[2:0], flip_ud};
 
     // rows without coefficients stay zero; the columns of the block before have all been read by now
     if (state == S_IDLE && txh_valid) begin
       small_store <= '0;
     end
-    if (small_valid[2] && !small_column[2]) begin
-      small_store[small_row_index[2]] <= small_result;
+    if (small_valid[3] && !small_column[3]) begin
+      small_store[small_row_index[3]] <= small_result;
     end
   end
 
@@ -425,23 +493,21 @@ module inverse_transform
       small_columns_issued <= '0;
       small_columns_in_flight <= '0;
     end else begin
-      small_valid <= {small_valid[1:0], small_row_issue | small_column_issue};
-      small_column <= {small_column[1:0], small_column_issue};
+      small_valid <= {small_valid[2:0], small_row_issue | small_column_issue};
+      small_column <= {small_column[2:0], small_column_issue};
       if (small_row_issue) begin
         small_rows_issued <= small_rows_issued + 3'd1;
       end
       if (small_column_issue) begin
         small_columns_issued <= small_columns_issued + 3'd1;
       end
-      if (small_valid[2] && !small_column[2]) begin
+      if (small_valid[3] && !small_column[3]) begin
         small_rows_done <= small_rows_done + 3'd1;
       end
-      small_columns_in_flight <= small_columns_in_flight + 3'(small_column_issue) - 3'(small_valid[2] & small_column[2]);
+      small_columns_in_flight <= small_columns_in_flight + 3'(small_column_issue) - 3'(small_valid[3] & small_column[3]);
 
-      queue_count <= queue_count - (queue_pop ? 5'd4 : 5'd0) + (coef_take ? 5'(push_count) : 5'd0);
-      if (coef_take) begin
-        queue_write <= queue_write + 4'(push_count);
-      end
+      queue_count <= next_queue_count;
+      queue_write <= next_queue_write;
       if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
@@ -455,14 +521,14 @@ module inverse_transform
       if (output_pop) begin
         output_head <= output_head + 2'd1;
       end
-      unload_valid <= {unload_valid[0], unload_request};
+      unload_valid <= {unload_valid[1] & ~column_pass, unload_valid[0], unload_request};
       gather_valid <= {gather_valid[2:0], state == S_COL_LOAD};
       load_valid <= row_load || gather_valid[3];
       run_start <= 1'b0;
       store_request <= '0;
 
-      if (unload_valid[1] && !column_pass) begin
-        store_request[unload_transform[1][1:0] + batch_base[1:0]] <= 1'b1;
+      if (unload_valid[2]) begin
+        store_request[unload_row[1:0]] <= 1'b1;
       end
       if (state == S_COL_LOAD && step_element < 7'd32 && 7'(step_element) < 7'(header.coef_rows)) begin
         store_request <= 4'b1111;
@@ -527,8 +593,8 @@ module inverse_transform
           end
         end
         S_ROW_FLUSH: begin
-          if (unload_valid == '0) begin
-            if (7'(batch_size) == rows_left) begin
+          if (unload_valid[1:0] == '0) begin
+            if (rows_after == '0) begin
               state <= S_COL_LOAD;
             end else begin
               state <= S_ROW_LOAD;
@@ -558,7 +624,7 @@ module inverse_transform
         end
         S_COL_FLUSH: begin
           if (unload_valid == '0) begin
-            if (7'(batch_size) == columns_left) begin
+            if (columns_after == '0) begin
               state <= S_IDLE;
             end else begin
               state <= S_COL_LOAD;
@@ -608,13 +674,13 @@ module inverse_transform
       S_ROW_FLUSH: begin
         step_element <= '0;
         step_transform <= '0;
-        if (unload_valid == '0) begin
-          if (7'(batch_size) == rows_left) begin
+        if (unload_valid[1:0] == '0) begin
+          if (rows_after == '0) begin
             batch_base <= '0;
             batch_size <= 6'(col_batch < width ? col_batch : width);
           end else begin
             batch_base <= batch_base + 7'(batch_size);
-            batch_size <= 6'(rows_left - 7'(batch_size) < row_batch ? rows_left - 7'(batch_size) : row_batch);
+            batch_size <= 6'(rows_after < row_batch ? rows_after : row_batch);
           end
         end
       end
@@ -623,7 +689,7 @@ module inverse_transform
         step_transform <= '0;
         if (unload_valid == '0) begin
           batch_base <= batch_base + 7'(batch_size);
-          batch_size <= 6'(columns_left - 7'(batch_size) < col_batch ? columns_left - 7'(batch_size) : col_batch);
+          batch_size <= 6'(columns_after < col_batch ? columns_after : col_batch);
         end
       end
       default: ;
@@ -632,8 +698,9 @@ module inverse_transform
 
   // datapath registers
   always_ff @(posedge clk) begin
-    unload_transform <= {unload_transform[0], step_transform};
-    unload_element <= {unload_element[0], step_element};
+    unload_transform <= {unload_transform[1:0], step_transform};
+    unload_element <= {unload_element[1:0], step_element};
+    unload_row <= batch_base + 7'(unload_transform[1]);
     gather_transform <= {gather_transform[2:0], step_transform};
     gather_element <= {gather_element[2:0], step_element};
     gather_lane <= {gather_lane[2:0], gather_column[1:0]};
@@ -672,15 +739,18 @@ module inverse_transform
       store_write <= 1'b0;
       store_address <= {1'b0, step_element[4:2], gather_column[5:2]};
     end
-    if (unload_valid[1] && !column_pass) begin
+    // rounding of the row shift (the offset 1 << (row_shift - 1) equals row_shift), with the one that
+    // completes a negated output
+    for (int i = 0; i < 4; i++) begin
+      row_value[i] <= VALUE_W'(add_select(acc_t'($signed(read_value[i])), acc_t'(row_shift), read_negate[i]));
+    end
+
+    if (unload_valid[2]) begin
       store_write <= 1'b1;
-      store_address <= {1'b0, 3'(({1'b0, batch_base} + 8'(unload_transform[1])) >> 2), unload_element[1][5:2]};
+      store_address <= {1'b0, unload_row[4:2], unload_element[2][5:2]};
       for (int i = 0; i < 4; i++) begin
         logic signed [VALUE_W-1:0] value;
-        value = $signed(read_value[i]);
-        if (row_shift != 2'd0) begin
-          value = (value + (20'sd1 <<< (row_shift - 2'd1))) >>> row_shift;
-        end
+        value = $signed(row_value[i]) >>> row_shift;
         if (value > 20'sd32767) begin
           value = 20'sd32767;
         end

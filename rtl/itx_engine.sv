@@ -7,7 +7,6 @@ module itx_engine
   input  logic [2:0] log2n,
   input  logic [1:0] kernel,
   input  logic wide_range,
-  input  logic wht_shift,
 
   input  logic load_valid,
   input  logic [5:0] load_transform,
@@ -21,7 +20,13 @@ module itx_engine
 
   input  logic [5:0] read_transform,
   input  logic [5:0] read_element,
-  output logic [3:0][VALUE_W-1:0] read_value
+  input  logic read_reverse,
+  output logic [3:0][VALUE_W-1:0] read_value,
+  output logic [3:0] read_negate,
+
+  output logic quad_issued,
+  output logic [3:0][VALUE_W-1:0] quad_operand,
+  input  logic [3:0][VALUE_W-1:0] quad_result
 );
 
   localparam logic [1:0] MODE_STORE = 2'd0;
@@ -53,30 +58,6 @@ module itx_engine
       SCALE_IDENTITY32: return 16'sd16384;
       default: return 16'sd2896;
     endcase
-  endfunction
-
-  function automatic logic signed [VALUE_W-1:0] clamp(logic signed [25:0] value, logic wide);
-    logic signed [25:0] high;
-    logic signed [25:0] low;
-    high = wide ? 26'sd131071 : 26'sd32767;
-    low = wide ? -26'sd131072 : -26'sd32768;
-    if (value > high) begin
-      return VALUE_W'(high);
-    end
-    if (value < low) begin
-      return VALUE_W'(low);
-    end
-    return VALUE_W'(value);
-  endfunction
-
-  function automatic logic signed [VALUE_W-1:0] saturate(logic signed [25:0] value);
-    if (value > 26'sd524287) begin
-      return 20'sd524287;
-    end
-    if (value < -26'sd524288) begin
-      return -20'sd524288;
-    end
-    return VALUE_W'(value);
   endfunction
 
   // entry of each input element after the kernel's input permutation
@@ -112,6 +93,36 @@ module itx_engine
     return {1'b0, element};
   endfunction
 
+  // booth digit of a factor: the row takes the multiplicand once or twice, complemented when negative
+  typedef struct packed {
+    logic negative;
+    logic twice;
+    logic once;
+  } digit_t;
+
+  typedef digit_t [7:0] digits_t;
+
+  function automatic digits_t booth(logic signed [15:0] factor);
+    digits_t digits;
+    logic [16:0] bits;
+    bits = {factor, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] group;
+      group = bits[2 * k +: 3];
+      digits[k].negative = group[2] & ~(group[1] & group[0]);
+      digits[k].once = group[1] ^ group[0];
+      digits[k].twice = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+    end
+    return digits;
+  endfunction
+
+  // write kinds, applied between the write registers and the register file
+  localparam logic [1:0] WRITE_PLAIN = 2'd0;
+  localparam logic [1:0] WRITE_CLAMP = 2'd1;
+  localparam logic [1:0] WRITE_SATURATE = 2'd2;
+
+  localparam int HIGH_W = ACC_W - 12;
+
   // register file
   logic [ENTRIES-1:0][VALUE_W-1:0] values;
   logic [ENTRIES-1:0] pending;
@@ -120,28 +131,29 @@ module itx_engine
   logic active;
   logic [1:0] mode;
   logic [9:0] word_index;
-  logic [9:0] words;
+  logic [9:0] last_word;
   logic [5:0] transform;
-  logic [5:0] transforms;
+  logic [5:0] final_transform;
   logic [2:0] scale_select;
   logic [9:0] fetch_address;
-  itx_word_t fetched;
-  logic fetched_valid;
+  logic [3:0] fetch_select;
+  logic [9:0] next_fetch_address;
 
   itx_word_t stored;
   itx_word_t current;
+  itx_word_t following;
   logic current_ready;
   logic [5:0] base;
-  logic [5:0] entry_a0;
-  logic [5:0] entry_b0;
-  logic [5:0] entry_a1;
-  logic [5:0] entry_b1;
-  logic hazard;
+  logic [5:0] base_step;
+  logic [3:0][5:0] entry;
+  logic entry_second;
+  logic entry_hazard;
   logic issue;
   logic last_transform;
 
   itx_microcode u_microcode (
     .address(fetch_address),
+    .select(fetch_select),
     .word(stored)
   );
 
@@ -162,98 +174,202 @@ module itx_engine
       if (!run_scale) begin
         start_scale = 3'(log2n - 3'd1);
       end
-    end else if (kernel == KERNEL_WHT || log2n == 3'd2 && kernel == KERNEL_ADST) begin
+    end else if (log2n == 3'd2 && kernel == KERNEL_ADST) begin
       start_mode = MODE_QUAD;
       start_words = 10'd1;
     end else if (kernel == KERNEL_ADST) begin
-      start_address = log2n == 3'd3 ? 10'(START_ADST8) : 10'(START_ADST16);
       start_words = log2n == 3'd3 ? 10'(LENGTH_ADST8) : 10'(LENGTH_ADST16);
     end else begin
-      start_address = 10'(START_DCT[log2n - 3'd2]);
       start_words = 10'(LENGTH_DCT[log2n - 3'd2]);
+    end
+    // the address follows the pass alone, because the store reads it before the run starts
+    if (kernel == KERNEL_ADST) begin
+      start_address = log2n == 3'd3 ? 10'(START_ADST8) : 10'(START_ADST16);
+    end else begin
+      start_address = 10'(START_DCT[log2n - 3'd2]);
     end
   end
 
-  // current word
+  // Microcode words pass through a registered store read into a buffer of three. The buffer writes
+  // and the store reads depend on registers only, so the late issue decision enables no register here.
+  // While the engine is idle the store reads the first word of the pass's program, which is therefore
+  // in fetched when a run starts.
+  itx_word_t fetched;
+  logic fetched_valid;
+  itx_word_t [2:0] prefetched;
+  logic [1:0] prefetch_count;
+  logic [1:0] prefetch_head;
+  logic [1:0] prefetch_tail;
+  logic prefetch_read;
+  logic prefetch_pop;
+
+  function automatic logic [1:0] next_slot(logic [1:0] slot);
+    return slot == 2'd2 ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  assign prefetch_read = active && mode == MODE_STORE && 3'(prefetch_count) + 3'(fetched_valid) < 3'd3;
+  assign prefetch_pop = issue && last_transform && mode == MODE_STORE;
+
   always_comb begin
-    current = '0;
+    next_fetch_address = active ? fetch_address + 10'(prefetch_read) : start_address;
+    if (run_start) begin
+      next_fetch_address = start_address + 10'd1;
+    end
+  end
+
+  function automatic itx_word_t scale_word(logic [9:0] index, logic [2:0] select);
+    itx_word_t word;
+    word = '0;
+    word.first.kind = OP_SCALE;
+    word.first.angle = {4'd0, select};
+    word.first.a = {index[4:0], 1'b0};
+    word.first.b = {index[4:0], 1'b1};
+    return word;
+  endfunction
+
+  function automatic itx_word_t quad_word();
+    itx_word_t word;
+    word = '0;
+    word.first.kind = OP_ADST4;
+    word.first.a = 6'd0;
+    word.first.b = 6'd1;
+    word.second_valid = 1'b1;
+    word.second_a = 6'd2;
+    word.second_b = 6'd3;
+    return word;
+  endfunction
+
+  function automatic logic [3:0][5:0] word_entries(itx_word_t word, logic [5:0] offset);
+    return {offset | word.second_b, offset | word.second_a, offset | word.first.b, offset | word.first.a};
+  endfunction
+
+  // current word and the one after it; an empty buffer is being written from fetched this cycle
+  always_comb begin
     current_ready = 1'b1;
     case (mode)
       MODE_SCALE: begin
-        current.first.kind = OP_SCALE;
-        current.first.angle = {4'd0, scale_select};
-        current.first.a = {word_index[4:0], 1'b0};
-        current.first.b = {word_index[4:0], 1'b1};
+        current = scale_word(word_index, scale_select);
+        following = scale_word(word_index + 10'd1, scale_select);
       end
       MODE_QUAD: begin
-        current.first.kind = kernel == KERNEL_WHT ? OP_WHT : OP_ADST4;
-        current.first.a = 6'd0;
-        current.first.b = 6'd1;
-        current.second_valid = 1'b1;
-        current.second_a = 6'd2;
-        current.second_b = 6'd3;
+        current = quad_word();
+        following = quad_word();
       end
       default: begin
-        current = fetched;
-        current_ready = fetched_valid;
+        current = prefetch_count == 2'd0 ? fetched : prefetched[prefetch_head];
+        following = prefetch_count >= 2'd2 ? prefetched[next_slot(prefetch_head)] : fetched;
+        current_ready = prefetch_count != 2'd0;
       end
     endcase
   end
 
-  assign base = transform << log2n;
-  assign entry_a0 = base | current.first.a;
-  assign entry_b0 = base | current.first.b;
-  assign entry_a1 = base | current.second_a;
-  assign entry_b1 = base | current.second_b;
+  // The operation that may issue next cycle is the current one, the next transform of the current
+  // word, or the first transform of the following word. The entries and the hazard of each are found
+  // a cycle ahead from the scoreboard as it will be, and the issue decision only selects one, so the
+  // decision itself is a register and a gate.
+  logic [ENTRIES-1:0] claim_mask;
+  logic [ENTRIES-1:0] held;
+  logic [2:0][3:0][5:0] candidate;
+  logic [2:0] candidate_second;
+  logic [2:0] candidate_hazard;
 
-  assign hazard = pending[entry_a0] | pending[entry_b0] | current.second_valid & (pending[entry_a1] | pending[entry_b1]);
-  assign issue = active & current_ready & ~hazard;
-  assign last_transform = transform == transforms - 6'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      fetched_valid <= 1'b0;
-    end else if (run_start) begin
-      active <= 1'b1;
-      fetched_valid <= 1'b0;
-    end else begin
-      if (issue && last_transform && word_index == words - 10'd1) begin
-        active <= 1'b0;
-      end
-      if (mode == MODE_STORE && (!fetched_valid || issue && last_transform)) begin
-        fetched_valid <= 1'b1;
+  always_comb begin
+    candidate[0] = word_entries(current, base);
+    candidate[1] = word_entries(current, base_step);
+    candidate[2] = word_entries(following, 6'd0);
+    candidate_second = {following.second_valid, current.second_valid, current.second_valid};
+    for (int c = 0; c < 3; c++) begin
+      candidate_hazard[c] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        logic busy;
+        busy = c == 0 ? held[candidate[c][k]] : held[candidate[c][k]] | claim_mask[candidate[c][k]];
+        if (k < 2 || candidate_second[c]) begin
+          candidate_hazard[c] = candidate_hazard[c] | busy;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (run_start) begin
-      mode <= start_mode;
-      word_index <= '0;
-      words <= start_words;
-      transform <= '0;
-      transforms <= run_transforms;
-      scale_select <= start_scale;
-      fetch_address <= start_address;
+      entry <= start_mode == MODE_QUAD ? word_entries(quad_word(), 6'd0) : word_entries(scale_word('0, '0), 6'd0);
+      entry_second <= start_mode == MODE_QUAD;
+      entry_hazard <= 1'b0;
+    end else if (issue && last_transform) begin
+      entry <= candidate[2];
+      entry_second <= candidate_second[2];
+      entry_hazard <= candidate_hazard[2];
+    end else if (issue) begin
+      entry <= candidate[1];
+      entry_second <= candidate_second[1];
+      entry_hazard <= candidate_hazard[1];
     end else begin
-      if (issue) begin
-        if (last_transform) begin
-          transform <= '0;
-          word_index <= word_index + 10'd1;
-        end else begin
-          transform <= transform + 6'd1;
-        end
+      entry <= candidate[0];
+      entry_second <= candidate_second[0];
+      entry_hazard <= candidate_hazard[0];
+    end
+  end
+
+  assign issue = active & current_ready & ~entry_hazard;
+  assign last_transform = transform == final_transform;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      mode <= MODE_STORE;
+      fetched_valid <= 1'b0;
+      prefetch_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+    end else if (run_start) begin
+      active <= 1'b1;
+      mode <= start_mode;
+      fetched_valid <= start_mode == MODE_STORE;
+      prefetch_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+    end else begin
+      if (issue && last_transform && word_index == last_word) begin
+        active <= 1'b0;
       end
-      if (mode == MODE_STORE && (!fetched_valid || issue && last_transform)) begin
-        fetched <= stored;
-        fetch_address <= fetch_address + 10'd1;
+      fetched_valid <= prefetch_read;
+      prefetch_count <= prefetch_count + 2'(fetched_valid) - 2'(prefetch_pop);
+      if (prefetch_pop) begin
+        prefetch_head <= next_slot(prefetch_head);
       end
+      if (fetched_valid) begin
+        prefetch_tail <= next_slot(prefetch_tail);
+      end
+    end
+  end
+
+  // the counters advance by arithmetic rather than by enable, for the same reason as the buffer
+  always_ff @(posedge clk) begin
+    if (run_start) begin
+      word_index <= '0;
+      last_word <= start_words - 10'd1;
+      transform <= '0;
+      final_transform <= run_transforms - 6'd1;
+      base <= '0;
+      base_step <= 6'd1 << log2n;
+      scale_select <= start_scale;
+    end else begin
+      transform <= issue && last_transform ? '0 : transform + 6'(issue);
+      base <= issue && last_transform ? '0 : issue ? base_step : base;
+      base_step <= issue && last_transform ? 6'd1 << log2n : base_step + (issue ? 6'd1 << log2n : 6'd0);
+      word_index <= word_index + 10'(issue && last_transform);
+    end
+    fetch_address <= next_fetch_address;
+    fetch_select <= 4'd1 << next_fetch_address[1:0];
+    fetched <= stored;
+    if (fetched_valid) begin
+      prefetched[prefetch_tail] <= fetched;
     end
   end
 
   // issue stage
   logic issue_valid;
+  logic issue_quad;
   logic [2:0] issue_kind;
   logic issue_flip;
   logic [6:0] issue_angle;
@@ -264,85 +380,128 @@ module itx_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_quad <= 1'b0;
     end else begin
       issue_valid <= issue;
+      issue_quad <= issue && mode == MODE_QUAD;
     end
   end
 
   always_ff @(posedge clk) begin
+    issue_kind <= issue ? current.first.kind : OP_NONE;
+    issue_flip <= current.first.flip;
+    issue_angle <= current.first.angle;
+    issue_second <= issue & entry_second;
+    for (int j = 0; j < 4; j++) begin
+      logic [6:0] mapped;
+      mapped = output_entry(kernel, log2n, read_element + 6'(read_reverse ? 3 - j : j));
+      issue_entry[j] <= (read_transform << log2n) | mapped[5:0];
+      issue_negate[j] <= ~issue & mapped[6];
+    end
     if (issue) begin
-      issue_kind <= current.first.kind;
-      issue_flip <= current.first.flip;
-      issue_angle <= current.first.angle;
-      issue_second <= current.second_valid;
-      issue_entry <= {entry_b1, entry_a1, entry_b0, entry_a0};
-      issue_negate <= '0;
-    end else begin
-      issue_kind <= OP_NONE;
-      issue_second <= 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        logic [6:0] mapped;
-        mapped = output_entry(kernel, log2n, read_element + 6'(j));
-        issue_entry[j] <= (read_transform << log2n) | mapped[5:0];
-        issue_negate[j] <= mapped[6];
-      end
+      issue_entry <= entry;
     end
   end
 
-  // read stage
+  // read stage: the register file read, complemented for a negated output, and the booth digits
+  // of the factors, which are (cos, -sin, sin, cos), (s, 0, 0, s) or (4096, 4096, 4096, -4096)
   logic read_stage_valid;
+  logic read_quad;
   logic [2:0] read_kind;
   logic read_flip;
   logic read_second;
   logic [3:0][5:0] read_entry;
-  logic [3:0] read_negate;
-  logic signed [3:0][VALUE_W-1:0] operand;
-  logic signed [3:0][15:0] factor;
+  logic [3:0][VALUE_W-1:0] operand;
+  digits_t [3:0] digits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage_valid <= 1'b0;
+      read_quad <= 1'b0;
     end else begin
       read_stage_valid <= issue_valid;
+      read_quad <= issue_quad;
     end
   end
 
   always_ff @(posedge clk) begin
+    logic signed [3:0][15:0] factor;
     read_kind <= issue_kind;
     read_flip <= issue_flip;
     read_second <= issue_second;
     read_entry <= issue_entry;
     read_negate <= issue_negate;
     for (int j = 0; j < 4; j++) begin
-      operand[j] <= values[issue_entry[j]];
+      operand[j] <= quad_operand[j] ^ {VALUE_W{issue_negate[j]}};
     end
     case (issue_kind)
-      OP_ROTATE: factor <= {cosine(issue_angle), sine(issue_angle), -sine(issue_angle), cosine(issue_angle)};
-      OP_SCALE: factor <= {scale_factor(issue_angle[2:0]), 16'sd0, 16'sd0, scale_factor(issue_angle[2:0])};
-      default: factor <= {-16'sd4096, 16'sd4096, 16'sd4096, 16'sd4096};
+      OP_ROTATE: factor = {cosine(issue_angle), sine(issue_angle), -sine(issue_angle), cosine(issue_angle)};
+      OP_SCALE: factor = {scale_factor(issue_angle[2:0]), 16'sd0, 16'sd0, scale_factor(issue_angle[2:0])};
+      default: factor = {-16'sd4096, 16'sd4096, 16'sd4096, 16'sd4096};
     endcase
+    for (int j = 0; j < 4; j++) begin
+      digits[j] <= booth(factor[j]);
+    end
   end
 
-  for (genvar j = 0; j < 4; j++) begin : g_read
-    assign read_value[j] = read_negate[j] ? -operand[j] : operand[j];
+  // an ADST4 word's operands go straight to the four-point pipeline's operand register
+  for (genvar j = 0; j < 4; j++) begin : g_quad_operand
+    assign quad_operand[j] = values[issue_entry[j]];
   end
 
-  // first multiply stage: partial products of each operand and factor
+  assign quad_issued = issue_quad;
+  assign read_value = operand;
+
+  // product stage: eight booth rows for each product, two products for each output (a * f0 + b * f1
+  // and a * f2 + b * f3), reduced to four rows. The one that completes a complemented row is placed
+  // in the free low bits of the next row of its product. The last two, and the rounding of Round2
+  // by 12, take a row of their own.
   logic product_valid;
   logic [2:0] product_kind;
   logic product_flip;
   logic product_second;
   logic [3:0][5:0] product_entry;
-  logic signed [26:0] partial_low [4];
-  logic signed [25:0] partial_high [4];
+  acc_t product [2][4];
   logic signed [VALUE_W-1:0] pass_a;
   logic signed [VALUE_W-1:0] pass_b;
+  acc_t product_next [2][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= read_stage_valid;
+      product_valid <= read_stage_valid && !read_quad;
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      rows_t rows;
+      for (int r = 0; r < ROWS_MAX; r++) begin
+        rows[r] = '0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        acc_t multiplicand;
+        multiplicand = acc_t'($signed(operand[p][17:0]));
+        for (int k = 0; k < 8; k++) begin
+          digit_t digit;
+          acc_t partial;
+          digit = digits[2 * o + p][k];
+          partial = digit.once ? multiplicand : digit.twice ? multiplicand << 1 : '0;
+          partial = digit.negative ? ~partial : partial;
+          rows[8 * p + k] = partial << (2 * k);
+          if (k > 0) begin
+            rows[8 * p + k][2 * k - 2] = digits[2 * o + p][k - 1].negative;
+          end
+        end
+      end
+      rows[16][11] = 1'b1;
+      rows[16][14] = digits[2 * o][7].negative ^ digits[2 * o + 1][7].negative;
+      rows[16][15] = digits[2 * o][7].negative & digits[2 * o + 1][7].negative;
+      rows = reduce(rows, 17, 4);
+      for (int r = 0; r < 4; r++) begin
+        product_next[o][r] = rows[r];
+      end
     end
   end
 
@@ -351,24 +510,20 @@ module itx_engine
     product_flip <= read_flip;
     product_second <= read_second;
     product_entry <= read_entry;
-    for (int j = 0; j < 4; j++) begin
-      logic signed [17:0] multiplicand;
-      multiplicand = j[0] ? operand[1][17:0] : operand[0][17:0];
-      partial_low[j] <= multiplicand * $signed({1'b0, factor[j][7:0]});
-      partial_high[j] <= multiplicand * $signed(factor[j][15:8]);
-    end
+    product <= product_next;
     pass_a <= operand[2];
     pass_b <= operand[3];
   end
 
-  // second multiply stage: products summed per output
+  // sum stage: two rows for each output, the integer part of each and the carry out of its 12
+  // fraction bits; the second sum and difference
   logic sum_valid;
   logic [2:0] sum_kind;
   logic sum_flip;
   logic sum_second;
   logic [3:0][5:0] sum_entry;
-  logic signed [35:0] sum_x;
-  logic signed [35:0] sum_y;
+  logic [1:0][1:0][HIGH_W-1:0] sum_whole;
+  logic [1:0] sum_carry;
   logic signed [VALUE_W:0] second_sum;
   logic signed [VALUE_W:0] second_difference;
 
@@ -385,57 +540,79 @@ module itx_engine
     sum_flip <= product_flip;
     sum_second <= product_second;
     sum_entry <= product_entry;
-    sum_x <= 36'(partial_low[0]) + (36'(partial_high[0]) <<< 8) + 36'(partial_low[1]) + (36'(partial_high[1]) <<< 8);
-    sum_y <= 36'(partial_low[2]) + (36'(partial_high[2]) <<< 8) + 36'(partial_low[3]) + (36'(partial_high[3]) <<< 8);
-    second_sum <= pass_a + pass_b;
-    second_difference <= pass_a - pass_b;
+    for (int o = 0; o < 2; o++) begin
+      rows_t rows;
+      logic [12:0] fraction;
+      for (int r = 0; r < ROWS_MAX; r++) begin
+        rows[r] = r < 4 ? product[o][r] : '0;
+      end
+      rows = reduce(rows, 4, 2);
+      fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
+      sum_carry[o] <= fraction[12];
+      sum_whole[o][0] <= rows[0][ACC_W-1:12];
+      sum_whole[o][1] <= rows[1][ACC_W-1:12];
+    end
+    second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
+    second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
   end
 
-  // four-point kernels without butterflies
-  logic signed [3:0][VALUE_W-1:0] quad_result;
+  // ADST4 runs through the four-point pipeline, whose rounded results arrive three cycles after the
+  // read stage; the entries of a quad word are the four of its transform
+  logic [2:0] quad_pending;
+  logic [2:0][3:0] quad_transform;
 
-  itx_quad u_quad (
-    .clk(clk),
-    .operand(operand),
-    .wht(read_kind == OP_WHT),
-    .wht_shift(wht_shift),
-    .result(quad_result)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quad_pending <= '0;
+    end else begin
+      quad_pending <= {quad_pending[1:0], read_quad};
+    end
+  end
 
-  // rounding, clamping and write back
-  logic signed [25:0] rounded_x;
-  logic signed [25:0] rounded_y;
-  logic signed [3:0][VALUE_W-1:0] result;
+  always_ff @(posedge clk) begin
+    quad_transform <= {quad_transform[1:0], read_entry[0][5:2]};
+  end
+
+  // write back: Round2 by 12 of each output, merged with loads and quad results; the clamps follow
+  // the write registers
+  logic [1:0][HIGH_W-1:0] rounded;
   logic [3:0] next_enable;
   logic [3:0][5:0] next_entry;
-  logic [3:0][VALUE_W-1:0] next_value;
+  logic [3:0][HIGH_W-1:0] next_value;
+  logic [3:0][1:0] next_kind;
   logic [3:0] write_enable;
   logic [3:0][5:0] write_entry;
-  logic [3:0][VALUE_W-1:0] write_value;
+  logic [3:0][HIGH_W-1:0] write_value;
+  logic [3:0][1:0] write_kind;
+  logic [3:0][VALUE_W-1:0] limited;
   logic [ENTRIES-1:0] set_mask;
   logic [ENTRIES-1:0] clear_mask;
 
-  assign rounded_x = 26'((sum_x + 36'sd2048) >>> 12);
-  assign rounded_y = 26'((sum_y + 36'sd2048) >>> 12);
+  // the values of the write registers are chosen by one-hot selects in a single level after the adders
+  logic select_load;
+  logic select_quad;
+  logic select_sum;
+
+  assign select_load = load_valid;
+  assign select_quad = quad_pending[2] & ~load_valid;
+  assign select_sum = ~quad_pending[2] & ~load_valid;
 
   always_comb begin
-    result[0] = clamp(rounded_x, wide_range);
-    result[1] = clamp(rounded_y, wide_range);
-    result[2] = clamp(26'(second_sum), wide_range);
-    result[3] = clamp(26'(second_difference), wide_range);
-    if (sum_kind == OP_SCALE) begin
-      result[0] = saturate(rounded_x);
-      result[1] = saturate(rounded_y);
-    end
-    if (sum_kind == OP_ADST4 || sum_kind == OP_WHT) begin
-      result = quad_result;
+    for (int o = 0; o < 2; o++) begin
+      rounded[o] = HIGH_W'(add_select(acc_t'(sum_whole[o][0]), acc_t'(sum_whole[o][1]), sum_carry[o]));
     end
   end
 
   always_comb begin
     next_enable = '0;
     next_entry = sum_entry;
-    next_value = result;
+    next_value = {HIGH_W'(second_difference), HIGH_W'(second_sum), rounded[1], rounded[0]};
+    for (int j = 0; j < 4; j++) begin
+      next_value[j] = {HIGH_W{select_sum}} & next_value[j] | {HIGH_W{select_quad}} & HIGH_W'($signed(quad_result[j]))
+        | {HIGH_W{select_load}} & HIGH_W'($signed(load_value[j]));
+    end
+    next_kind = {WRITE_CLAMP, WRITE_CLAMP, sum_kind == OP_SCALE ? WRITE_SATURATE : WRITE_CLAMP,
+      sum_kind == OP_SCALE ? WRITE_SATURATE : WRITE_CLAMP};
     if (sum_valid) begin
       next_enable = {sum_second, sum_second, 2'b11};
       if (sum_kind == OP_ROTATE && sum_flip) begin
@@ -443,16 +620,22 @@ module itx_engine
         next_entry[1] = sum_entry[0];
       end
     end
+    if (quad_pending[2]) begin
+      next_enable = 4'b1111;
+      for (int j = 0; j < 4; j++) begin
+        next_entry[j] = {quad_transform[2], 2'(j)};
+        next_kind[j] = WRITE_PLAIN;
+      end
+    end
     if (load_valid) begin
       next_enable = 4'b1111;
       for (int j = 0; j < 4; j++) begin
         next_entry[j] = (load_transform << log2n) | input_entry(kernel, log2n, load_element + 6'(j));
+        next_kind[j] = WRITE_PLAIN;
       end
-      next_value = load_value;
     end
   end
 
-  // results and loads are registered once more before the register file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= '0;
@@ -464,13 +647,37 @@ module itx_engine
   always_ff @(posedge clk) begin
     write_entry <= next_entry;
     write_value <= next_value;
+    write_kind <= next_kind;
+  end
+
+  // range of the written values: the kernel range, or 20 bits after a scale
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic signed [HIGH_W-1:0] value;
+      logic signed [HIGH_W-1:0] high;
+      logic signed [HIGH_W-1:0] low;
+      value = $signed(write_value[p]);
+      high = wide_range ? HIGH_W'(131071) : HIGH_W'(32767);
+      low = wide_range ? -HIGH_W'(131072) : -HIGH_W'(32768);
+      if (write_kind[p] == WRITE_SATURATE) begin
+        high = HIGH_W'(524287);
+        low = -HIGH_W'(524288);
+      end
+      limited[p] = value[VALUE_W-1:0];
+      if (write_kind[p] != WRITE_PLAIN && value > high) begin
+        limited[p] = high[VALUE_W-1:0];
+      end
+      if (write_kind[p] != WRITE_PLAIN && value < low) begin
+        limited[p] = low[VALUE_W-1:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int p = 0; p < 4; p++) begin
         if (write_enable[p] && write_entry[p] == 6'(e)) begin
-          values[e] <= write_value[p];
+          values[e] <= limited[p];
         end
       end
     end
@@ -479,31 +686,41 @@ module itx_engine
   // scoreboard of entries with a write in flight; an entry is released one cycle before its write,
   // because a dependent operation issued then reads the register file only after the write
   always_comb begin
-    set_mask = '0;
-    clear_mask = '0;
-    if (issue) begin
-      set_mask[entry_a0] = 1'b1;
-      set_mask[entry_b0] = 1'b1;
-      if (current.second_valid) begin
-        set_mask[entry_a1] = 1'b1;
-        set_mask[entry_b1] = 1'b1;
+    claim_mask = '0;
+    claim_mask[entry[0]] = 1'b1;
+    claim_mask[entry[1]] = 1'b1;
+    if (entry_second) begin
+      claim_mask[entry[2]] = 1'b1;
+      claim_mask[entry[3]] = 1'b1;
+    end
+  end
+
+  // the release mask is decoded a stage early, from the product stage and the quad pipeline
+  always_ff @(posedge clk) begin
+    clear_mask <= '0;
+    if (product_valid) begin
+      clear_mask[product_entry[0]] <= 1'b1;
+      clear_mask[product_entry[1]] <= 1'b1;
+      if (product_second) begin
+        clear_mask[product_entry[2]] <= 1'b1;
+        clear_mask[product_entry[3]] <= 1'b1;
       end
     end
-    if (sum_valid) begin
-      clear_mask[sum_entry[0]] = 1'b1;
-      clear_mask[sum_entry[1]] = 1'b1;
-      if (sum_second) begin
-        clear_mask[sum_entry[2]] = 1'b1;
-        clear_mask[sum_entry[3]] = 1'b1;
+    if (quad_pending[1]) begin
+      for (int j = 0; j < 4; j++) begin
+        clear_mask[{quad_transform[1], 2'(j)}] <= 1'b1;
       end
     end
   end
+
+  assign set_mask = issue ? claim_mask : '0;
+  assign held = pending & ~clear_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= pending & ~clear_mask | set_mask;
+      pending <= held | set_mask;
     end
   end
 

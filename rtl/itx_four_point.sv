@@ -5,168 +5,230 @@ module itx_four_point
   input  logic [1:0] kernel,
   input  logic column_pass,
   input  logic [3:0][VALUE_W-1:0] operand,
+  output logic [3:0][VALUE_W-1:0] rounded,
   output logic [3:0][15:0] result
 );
 
-  localparam int INPUT_W = 18;
-  localparam int PRODUCT_W = INPUT_W + 14;
-
-  function automatic logic signed [VALUE_W-1:0] round12(logic signed [PRODUCT_W+1:0] value);
-    logic signed [PRODUCT_W+1:0] rounded;
-    rounded = (value + (PRODUCT_W+2)'(2048)) >>> 12;
-    return VALUE_W'(rounded);
-  endfunction
-
-  function automatic logic signed [15:0] clamp16(logic signed [VALUE_W:0] value);
-    if (value > (VALUE_W+1)'(32767)) begin
-      return 16'sd32767;
-    end
-    if (value < -(VALUE_W+1)'(32768)) begin
-      return -16'sd32768;
-    end
-    return value[15:0];
-  endfunction
+  localparam int HIGH_W = ACC_W - 12;
 
   // row inputs have at most 18 bits and column inputs 16
-  logic signed [INPUT_W-1:0] t [4];
+  logic [3:0][17:0] t;
+  logic [3:0][17:0] w;
 
-  for (genvar i = 0; i < 4; i++) begin : g_operand
-    assign t[i] = $signed(operand[i][INPUT_W-1:0]);
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      t[i] = operand[i][17:0];
+      // the row pass of the walsh-hadamard transform drops two bits first
+      w[i] = column_pass ? t[i] : 18'($signed(t[i]) >>> 2);
+    end
+  end
+
+  // The Walsh-Hadamard steps are written as sums over a, c, d and b (the inputs in that order) scaled
+  // by 2048, so that the rounding shift of the other kernels gives the halving of the lifting step.
+  acc_t dct_rows [4][4];
+  acc_t adst_rows [4][4];
+  acc_t identity_rows [4][4];
+  acc_t wht_rows [4][4];
+
+  always_comb begin
+    rows_t rows [4];
+    int count [4];
+    rows[0] = product_rows(t, 2896, 0, 2896, 0, 2048, count[0]);
+    rows[1] = product_rows(t, 2896, 0, -2896, 0, 2048, count[1]);
+    rows[2] = product_rows(t, 0, 1567, 0, -3784, 2048, count[2]);
+    rows[3] = product_rows(t, 0, 3784, 0, 1567, 2048, count[3]);
+    for (int i = 0; i < 4; i++) begin
+      rows[i] = reduce(rows[i], count[i], 4);
+      for (int r = 0; r < 4; r++) begin
+        dct_rows[i][r] = rows[i][r];
+      end
+    end
+  end
+
+  always_comb begin
+    rows_t rows [4];
+    int count [4];
+    rows[0] = product_rows(t, 1321, 3344, 3803, 2482, 2048, count[0]);
+    rows[1] = product_rows(t, 2482, 3344, -1321, -3803, 2048, count[1]);
+    rows[2] = product_rows(t, 3344, 0, -3344, 3344, 2048, count[2]);
+    rows[3] = product_rows(t, 3803, -3344, 2482, -1321, 2048, count[3]);
+    for (int i = 0; i < 4; i++) begin
+      rows[i] = reduce(rows[i], count[i], 4);
+      for (int r = 0; r < 4; r++) begin
+        adst_rows[i][r] = rows[i][r];
+      end
+    end
+  end
+
+  always_comb begin
+    rows_t rows [4];
+    int count [4];
+    rows[0] = product_rows(t, 5793, 0, 0, 0, 2048, count[0]);
+    rows[1] = product_rows(t, 0, 5793, 0, 0, 2048, count[1]);
+    rows[2] = product_rows(t, 0, 0, 5793, 0, 2048, count[2]);
+    rows[3] = product_rows(t, 0, 0, 0, 5793, 2048, count[3]);
+    for (int i = 0; i < 4; i++) begin
+      rows[i] = reduce(rows[i], count[i], 4);
+      for (int r = 0; r < 4; r++) begin
+        identity_rows[i][r] = rows[i][r];
+      end
+    end
+  end
+
+  always_comb begin
+    rows_t rows [4];
+    int count [4];
+    rows[0] = product_rows(w, 4096, 4096, 0, 0, 0, count[0]);
+    rows[1] = product_rows(w, 2048, 2048, -2048, -2048, 0, count[1]);
+    rows[2] = product_rows(w, 2048, -2048, -2048, 2048, 0, count[2]);
+    rows[3] = product_rows(w, 0, 0, 4096, -4096, 0, count[3]);
+    for (int i = 0; i < 4; i++) begin
+      rows[i] = reduce(rows[i], count[i], 4);
+      for (int r = 0; r < 4; r++) begin
+        wht_rows[i][r] = rows[i][r];
+      end
+    end
   end
 
   // products
   logic [1:0] product_kernel;
   logic product_column;
-  logic signed [PRODUCT_W-1:0] dct [6];
-  logic signed [PRODUCT_W-1:0] adst [10];
-  logic signed [PRODUCT_W-1:0] identity [4];
-  logic signed [VALUE_W-1:0] wht_a;
-  logic signed [VALUE_W-1:0] wht_b;
-  logic signed [VALUE_W-1:0] wht_c;
-  logic signed [VALUE_W-1:0] wht_d;
+  acc_t product [4][4];
 
   always_ff @(posedge clk) begin
-    logic signed [INPUT_W-1:0] a;
-    logic signed [INPUT_W-1:0] b;
-    logic signed [INPUT_W-1:0] c;
-    logic signed [INPUT_W-1:0] d;
     product_kernel <= kernel;
     product_column <= column_pass;
-
-    // dct inputs in bit-reversed order
-    dct[0] <= t[0] * 14'sd2896;
-    dct[1] <= t[2] * 14'sd2896;
-    dct[2] <= t[1] * 14'sd1567;
-    dct[3] <= t[1] * 14'sd3784;
-    dct[4] <= t[3] * 14'sd1567;
-    dct[5] <= t[3] * 14'sd3784;
-
-    adst[0] <= t[0] * 14'sd1321;
-    adst[1] <= t[0] * 14'sd2482;
-    adst[2] <= t[1] * 14'sd3344;
-    adst[3] <= t[2] * 14'sd3803;
-    adst[4] <= t[2] * 14'sd1321;
-    adst[5] <= t[3] * 14'sd2482;
-    adst[6] <= t[3] * 14'sd3803;
-    adst[7] <= t[0] * 14'sd3344;
-    adst[8] <= t[2] * 14'sd3344;
-    adst[9] <= t[3] * 14'sd3344;
-
     for (int i = 0; i < 4; i++) begin
-      identity[i] <= t[i] * 14'sd5793;
+      for (int r = 0; r < 4; r++) begin
+        case (kernel)
+          KERNEL_DCT: product[i][r] <= dct_rows[i][r];
+          KERNEL_ADST: product[i][r] <= adst_rows[i][r];
+          KERNEL_IDENTITY: product[i][r] <= identity_rows[i][r];
+          default: product[i][r] <= wht_rows[i][r];
+        endcase
+      end
     end
-
-    // the row pass of the walsh-hadamard transform drops two bits first
-    a = column_pass ? t[0] : t[0] >>> 2;
-    c = column_pass ? t[1] : t[1] >>> 2;
-    d = column_pass ? t[2] : t[2] >>> 2;
-    b = column_pass ? t[3] : t[3] >>> 2;
-    wht_a <= VALUE_W'(a) + VALUE_W'(c);
-    wht_d <= VALUE_W'(d) - VALUE_W'(b);
-    wht_b <= b;
-    wht_c <= c;
   end
 
-  // sums and rounding
-  logic [1:0] sum_kernel;
-  logic sum_column;
-  logic signed [VALUE_W-1:0] rotated [4];
-  logic signed [VALUE_W-1:0] wht_e;
+  // Round2 by 12 and the butterflies in one step: each rounded value is the integer part of its two rows
+  // plus the carry out of their fraction bits, so a butterfly adds integer parts and carries.
+  logic [3:0][1:0][HIGH_W-1:0] whole;
+  logic [3:0] carry;
 
-  always_ff @(posedge clk) begin
-    logic signed [PRODUCT_W+1:0] s0;
-    logic signed [PRODUCT_W+1:0] s1;
-    logic signed [PRODUCT_W+1:0] s3;
-    logic signed [PRODUCT_W+1:0] x [4];
-    logic signed [VALUE_W-1:0] e;
-    sum_kernel <= product_kernel;
-    sum_column <= product_column;
-
-    s0 = (PRODUCT_W+2)'(adst[0]) + (PRODUCT_W+2)'(adst[3]) + (PRODUCT_W+2)'(adst[5]);
-    s1 = (PRODUCT_W+2)'(adst[1]) - (PRODUCT_W+2)'(adst[4]) - (PRODUCT_W+2)'(adst[6]);
-    s3 = (PRODUCT_W+2)'(adst[2]);
-    e = (wht_a - wht_d) >>> 1;
-    case (product_kernel)
-      KERNEL_DCT: begin
-        x[0] = (PRODUCT_W+2)'(dct[0]) + (PRODUCT_W+2)'(dct[1]);
-        x[1] = (PRODUCT_W+2)'(dct[0]) - (PRODUCT_W+2)'(dct[1]);
-        x[2] = (PRODUCT_W+2)'(dct[2]) - (PRODUCT_W+2)'(dct[5]);
-        x[3] = (PRODUCT_W+2)'(dct[3]) + (PRODUCT_W+2)'(dct[4]);
-      end
-      KERNEL_ADST: begin
-        x[0] = s0 + s3;
-        x[1] = s1 + s3;
-        x[2] = (PRODUCT_W+2)'(adst[7]) - (PRODUCT_W+2)'(adst[8]) + (PRODUCT_W+2)'(adst[9]);
-        x[3] = s0 + s1 - s3;
-      end
-      default: begin
-        for (int i = 0; i < 4; i++) begin
-          x[i] = (PRODUCT_W+2)'(identity[i]);
-        end
-      end
-    endcase
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rotated[i] <= round12(x[i]);
+      rows_t rows;
+      logic [12:0] fraction;
+      for (int r = 0; r < ROWS_MAX; r++) begin
+        rows[r] = r < 4 ? product[i][r] : '0;
+      end
+      rows = reduce(rows, 4, 2);
+      fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
+      carry[i] = fraction[12];
+      whole[i][0] = rows[0][ACC_W-1:12];
+      whole[i][1] = rows[1][ACC_W-1:12];
+    end
+  end
+
+  // butterfly partners: first, second and whether the second is subtracted
+  logic [3:0][1:0] first;
+  logic [3:0][1:0] second;
+  logic [3:0] second_used;
+  logic [3:0] subtract;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      first[i] = 2'(i);
+      second[i] = 2'(i);
+      second_used[i] = 1'b0;
+      subtract[i] = 1'b0;
+    end
+    if (product_kernel == KERNEL_DCT) begin
+      first = {2'd0, 2'd1, 2'd1, 2'd0};
+      second = {2'd3, 2'd2, 2'd2, 2'd3};
+      second_used = 4'b1111;
+      subtract = 4'b1100;
     end
     if (product_kernel == KERNEL_WHT) begin
-      rotated[0] <= wht_a;
-      rotated[1] <= e - wht_b;
-      rotated[2] <= e - wht_c;
-      rotated[3] <= wht_d;
+      first = {2'd3, 2'd2, 2'd1, 2'd0};
+      second = {2'd2, 2'd2, 2'd1, 2'd1};
+      second_used = 4'b1001;
+      subtract = 4'b0001;
     end
   end
 
-  // final butterflies, clamps and the column shift
+  // The constant ones of a complemented pair and the rounding of the column shift join the butterfly's
+  // rows. The fraction carries, which come last, take the final adder's carry input and the free low
+  // bit of the carry row.
+  logic [1:0] sum_kernel;
+  logic sum_column;
+  logic [3:0][1:0][HIGH_W-1:0] sum_rows;
+  logic [3:0] sum_carry;
+
+  always_ff @(posedge clk) begin
+    sum_kernel <= product_kernel;
+    sum_column <= product_column;
+    for (int i = 0; i < 4; i++) begin
+      rows_t rows;
+      for (int r = 0; r < ROWS_MAX; r++) begin
+        rows[r] = '0;
+      end
+      rows[0] = acc_t'(whole[first[i]][0]);
+      rows[1] = acc_t'(whole[first[i]][1]);
+      if (second_used[i]) begin
+        rows[2] = acc_t'(HIGH_W'(whole[second[i]][0] ^ {HIGH_W{subtract[i]}}));
+        rows[3] = acc_t'(HIGH_W'(whole[second[i]][1] ^ {HIGH_W{subtract[i]}}));
+      end
+      rows[4] = acc_t'(subtract[i]) + (product_column && product_kernel != KERNEL_WHT ? acc_t'(8) : '0);
+      rows = reduce(rows, 5, 2);
+      sum_rows[i][0] <= rows[0][HIGH_W-1:0];
+      sum_rows[i][1] <= {rows[1][HIGH_W-1:1], second_used[i] & (carry[second[i]] ^ subtract[i])};
+      sum_carry[i] <= carry[first[i]];
+    end
+  end
+
+  // final sums
+  logic [1:0] final_kernel;
+  logic final_column;
+  logic [3:0][HIGH_W-1:0] final_value;
+
+  always_ff @(posedge clk) begin
+    final_kernel <= sum_kernel;
+    final_column <= sum_column;
+    for (int i = 0; i < 4; i++) begin
+      final_value[i] <= HIGH_W'(add_select(acc_t'(sum_rows[i][0]), acc_t'(sum_rows[i][1]), sum_carry[i]));
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_rounded
+    assign rounded[i] = final_value[i][VALUE_W-1:0];
+  end
+
+  // Clamps. The row pass clamps to 16 bits. The column pass shifts by 4 (its rounding was added
+  // above), and for a DCT the 16-bit clamp is applied after the shift, where it limits to 2048.
   always_comb begin
-    logic signed [VALUE_W:0] y [4];
     for (int i = 0; i < 4; i++) begin
-      y[i] = (VALUE_W+1)'(rotated[i]);
-    end
-    if (sum_kernel == KERNEL_DCT) begin
-      y[0] = (VALUE_W+1)'(rotated[0]) + (VALUE_W+1)'(rotated[3]);
-      y[1] = (VALUE_W+1)'(rotated[1]) + (VALUE_W+1)'(rotated[2]);
-      y[2] = (VALUE_W+1)'(rotated[1]) - (VALUE_W+1)'(rotated[2]);
-      y[3] = (VALUE_W+1)'(rotated[0]) - (VALUE_W+1)'(rotated[3]);
-    end
-    if (sum_kernel == KERNEL_WHT) begin
-      y[0] = (VALUE_W+1)'(rotated[0]) - (VALUE_W+1)'(rotated[1]);
-      y[3] = (VALUE_W+1)'(rotated[3]) + (VALUE_W+1)'(rotated[2]);
-    end
-    // the column clamp is applied after the rounding shift, where it limits to +-2048
-    for (int i = 0; i < 4; i++) begin
-      logic signed [VALUE_W:0] shifted;
-      shifted = (y[i] + (VALUE_W+1)'(8)) >>> 4;
-      result[i] = clamp16(y[i]);
-      if (sum_column) begin
+      logic signed [HIGH_W-1:0] y;
+      logic signed [HIGH_W-1:0] shifted;
+      y = $signed(final_value[i]);
+      shifted = y >>> 4;
+      result[i] = y[15:0];
+      if (y > HIGH_W'(32767)) begin
+        result[i] = 16'sd32767;
+      end
+      if (y < -HIGH_W'(32768)) begin
+        result[i] = -16'sd32768;
+      end
+      if (final_column) begin
         result[i] = shifted[15:0];
-        if (sum_kernel == KERNEL_DCT && shifted > (VALUE_W+1)'(2048)) begin
+        if (final_kernel == KERNEL_DCT && shifted > HIGH_W'(2048)) begin
           result[i] = 16'sd2048;
         end
-        if (sum_kernel == KERNEL_DCT && shifted < -(VALUE_W+1)'(2048)) begin
+        if (final_kernel == KERNEL_DCT && shifted < -HIGH_W'(2048)) begin
           result[i] = -16'sd2048;
         end
-        if (sum_kernel == KERNEL_WHT) begin
-          result[i] = y[i][15:0];
+        if (final_kernel == KERNEL_WHT) begin
+          result[i] = y[15:0];
         end
       end
     end

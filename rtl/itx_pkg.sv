@@ -15,7 +15,6 @@ package itx_pkg;
   localparam logic [2:0] OP_SUMDIFF = 3'd2;
   localparam logic [2:0] OP_SCALE = 3'd3;
   localparam logic [2:0] OP_ADST4 = 3'd4;
-  localparam logic [2:0] OP_WHT = 3'd5;
 
   // scale factors of the elementwise passes, in units of 1/4096
   localparam logic [2:0] SCALE_RECT = 3'd0;
@@ -345,6 +344,123 @@ package itx_pkg;
       return program_word(PROGRAM_DCT8, address - START_DCT8);
     end
     return program_word(PROGRAM_DCT4, address);
+  endfunction
+
+  // carry-save arithmetic
+  localparam int ACC_W = 33;
+  localparam int ROWS_MAX = 20;
+
+  typedef logic [ACC_W-1:0] acc_t;
+  typedef acc_t rows_t [ROWS_MAX];
+
+  // one level of 3:2 compressors over the first count rows, results packed from row 0
+  function automatic rows_t compress(rows_t rows, int count);
+    rows_t next;
+    int groups;
+    groups = count / 3;
+    for (int r = 0; r < ROWS_MAX; r++) begin
+      next[r] = '0;
+    end
+    for (int g = 0; g < ROWS_MAX / 3; g++) begin
+      if (g < groups) begin
+        next[2 * g] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+        next[2 * g + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g + 2] & (rows[3 * g] | rows[3 * g + 1]))) << 1;
+      end
+    end
+    for (int r = 0; r < ROWS_MAX; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        next[r - groups] = rows[r];
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic rows_t reduce(rows_t rows, int count, int target);
+    int left;
+    left = count;
+    for (int level = 0; level < 8; level++) begin
+      if (left > target) begin
+        rows = compress(rows, left);
+        left = left - left / 3;
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic acc_t term(logic signed [17:0] value, int shift, bit negative);
+    acc_t wide;
+    wide = acc_t'(value) << shift;
+    return negative ? ~wide : wide;
+  endfunction
+
+  // Carry-select sum of 7-bit blocks. A plain adder is mapped as a ripple chain, which does not fit
+  // in a stage beyond about 12 bits; callers keep the bits they need.
+  function automatic acc_t add_select(acc_t a, acc_t b, logic carry_in);
+    logic [34:0] wide_a;
+    logic [34:0] wide_b;
+    logic [34:0] sum;
+    logic carry;
+    wide_a = 35'(a);
+    wide_b = 35'(b);
+    carry = carry_in;
+    for (int k = 0; k < 35; k += 7) begin
+      logic [7:0] plain;
+      logic [7:0] plus_one;
+      plain = {1'b0, wide_a[k +: 7]} + {1'b0, wide_b[k +: 7]};
+      plus_one = {1'b0, wide_a[k +: 7]} + {1'b0, wide_b[k +: 7]} + 8'd1;
+      sum[k +: 7] = carry ? plus_one[6:0] : plain[6:0];
+      carry = carry ? plus_one[7] : plain[7];
+    end
+    return sum[ACC_W-1:0];
+  endfunction
+
+  // Rows of the sum of coefficient[j] * value[j] plus rounding, one row per nonzero digit of each
+  // coefficient in non-adjacent form. A negative term is stored as its complement, which is one short,
+  // so the constant collects a one for each. The constant fills the free low bits of the positive term
+  // with the largest shift, or takes a row of its own.
+  function automatic rows_t product_rows(logic [3:0][17:0] value, int c0, int c1, int c2, int c3, int rounding,
+                                         output int count);
+    rows_t rows;
+    int coefficient [4];
+    int constant;
+    int host;
+    int host_shift;
+    coefficient = '{c0, c1, c2, c3};
+    for (int r = 0; r < ROWS_MAX; r++) begin
+      rows[r] = '0;
+    end
+    count = 0;
+    constant = rounding;
+    host = -1;
+    host_shift = 0;
+    for (int j = 0; j < 4; j++) begin
+      int c;
+      c = coefficient[j];
+      for (int b = 0; b < 16; b++) begin
+        if (c % 2 != 0) begin
+          int digit;
+          digit = 2 - (c % 4 + 4) % 4;
+          rows[count] = term(value[j], b, digit < 0);
+          if (digit < 0) begin
+            constant++;
+          end
+          if (digit > 0 && b > host_shift) begin
+            host = count;
+            host_shift = b;
+          end
+          count++;
+          c = c - digit;
+        end
+        c = c / 2;
+      end
+    end
+    if (host >= 0 && constant < (1 << host_shift)) begin
+      rows[host] = rows[host] | acc_t'(constant);
+    end else if (constant != 0) begin
+      rows[count] = acc_t'(constant);
+      count++;
+    end
+    return rows;
   endfunction
 
   // 4096 * cos(angle * pi / 128) for angle 0 to 64

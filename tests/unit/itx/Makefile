@@ -3,7 +3,7 @@ RTL ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/itx
 SUITES ?= all random dense tx4 mixed
 
-SOURCES = $(RTL)/recon_pkg.sv $(RTL)/itx_pkg.sv $(RTL)/itx_quad.sv $(RTL)/itx_four_point.sv $(RTL)/itx_microcode.sv $(RTL)/itx_engine.sv \
+SOURCES = $(RTL)/recon_pkg.sv $(RTL)/itx_pkg.sv $(RTL)/itx_four_point.sv $(RTL)/itx_microcode.sv $(RTL)/itx_engine.sv \
   $(RTL)/inverse_transform.sv $(RTL)/sram_256x64.sv $(ROOT)/sim/fakeram_256x64.sv
 BENCH = tb_inverse_transform.sv
 BINARY = $(BUILD)/obj/Vtb_inverse_transform

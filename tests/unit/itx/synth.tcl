@@ -26,7 +26,7 @@ foreach lib $merged {
   read_liberty -lib $lib
 }
 read_verilog -sv -lib $root/sim/fakeram_256x64.sv
-read_slang $root/rtl/recon_pkg.sv $root/rtl/itx_pkg.sv $root/rtl/itx_quad.sv $root/rtl/itx_four_point.sv $root/rtl/itx_microcode.sv \
+read_slang $root/rtl/recon_pkg.sv $root/rtl/itx_pkg.sv $root/rtl/itx_four_point.sv $root/rtl/itx_microcode.sv \
   $root/rtl/itx_engine.sv $root/rtl/sram_256x64.sv $root/rtl/inverse_transform.sv --top inverse_transform
 synth -top inverse_transform -flatten
 opt_clean -purge
