@@ -515,14 +515,15 @@ module itx_engine
     pass_b <= operand[3];
   end
 
-  // sum stage: two rows for each output, the integer part of each and the carry out of its 12
-  // fraction bits; the second sum and difference
+  // sum stage: two rows for each output and the carry out of their 12 fraction bits, which selects
+  // the sum of the low 7 bits of the integer part; the second sum and difference
   logic sum_valid;
   logic [2:0] sum_kind;
   logic sum_flip;
   logic sum_second;
   logic [3:0][5:0] sum_entry;
-  logic [1:0][1:0][HIGH_W-1:0] sum_whole;
+  logic [1:0][1:0][HIGH_W-8:0] sum_whole;
+  logic [1:0][6:0] sum_low;
   logic [1:0] sum_carry;
   logic signed [VALUE_W:0] second_sum;
   logic signed [VALUE_W:0] second_difference;
@@ -543,14 +544,18 @@ module itx_engine
     for (int o = 0; o < 2; o++) begin
       rows_t rows;
       logic [12:0] fraction;
+      logic [7:0] low_plain;
+      logic [7:0] low_plus_one;
       for (int r = 0; r < ROWS_MAX; r++) begin
         rows[r] = r < 4 ? product[o][r] : '0;
       end
       rows = reduce(rows, 4, 2);
       fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
-      sum_carry[o] <= fraction[12];
-      sum_whole[o][0] <= rows[0][ACC_W-1:12];
-      sum_whole[o][1] <= rows[1][ACC_W-1:12];
+      low_plain = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]};
+      low_plus_one = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]} + 8'd1;
+      {sum_carry[o], sum_low[o]} <= fraction[12] ? low_plus_one : low_plain;
+      sum_whole[o][0] <= rows[0][ACC_W-1:19];
+      sum_whole[o][1] <= rows[1][ACC_W-1:19];
     end
     second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
     second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
@@ -599,7 +604,7 @@ module itx_engine
 
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      rounded[o] = HIGH_W'(add_select(acc_t'(sum_whole[o][0]), acc_t'(sum_whole[o][1]), sum_carry[o]));
+      rounded[o] = {(HIGH_W-7)'(add_select(acc_t'(sum_whole[o][0]), acc_t'(sum_whole[o][1]), sum_carry[o])), sum_low[o]};
     end
   end
 
