@@ -56,7 +56,6 @@ module inverse_transform
   logic flip_lr;
   logic rectangular;
   logic [1:0] row_shift;
-  logic [2:0] col_shift;
   logic [6:0] width;
   logic [6:0] height;
   logic [6:0] row_batch;
@@ -139,8 +138,6 @@ module inverse_transform
       flip_lr <= next_flip_lr;
     end
   end
-
-  assign col_shift = header.lossless ? 3'd0 : 3'd4;
 
   // four-point path of 4x4 blocks
   logic small_row_issue;
@@ -256,6 +253,7 @@ module inverse_transform
   logic [3:0][VALUE_W-1:0] read_value;
   logic [3:0] read_negate;
   logic engine_quad;
+  logic small_operand_quad;
   logic [3:0][VALUE_W-1:0] engine_quad_operand;
   logic column_pass;
   logic [2:0] pass_log2n;
@@ -389,14 +387,15 @@ module inverse_transform
       end
     end
     // A negated output arrives complemented, and the one that completes it joins the rounding. The
-    // engine reverses the lanes of a flipped column.
+    // engine reverses the lanes of a flipped column. Lossless blocks are 4x4, so the engine's columns
+    // always take the shift by 4.
     if (unload_valid[1] && column_pass) begin
       output_push = 1'b1;
       for (int i = 0; i < 4; i++) begin
         value = $signed(read_value[i]);
         negate = read_negate[i];
-        rounded = VALUE_W'(add_select(acc_t'(value), col_shift == 3'd0 ? '0 : acc_t'(8), negate));
-        output_value[i] = col_shift == 3'd0 ? rounded[RES_W-1:0] : rounded[RES_W+3:4];
+        rounded = VALUE_W'(add_select(acc_t'(value), acc_t'(8), negate));
+        output_value[i] = rounded[RES_W+3:4];
       end
     end
   end
@@ -419,6 +418,8 @@ module inverse_transform
 
   itx_four_point u_four_point (
     .clk(clk),
+    .rst_n(rst_n),
+    .valid(small_valid[0] | small_operand_quad),
     .kernel(small_operand_kernel),
     .column_pass(small_operand_column),
     .operand(small_operand),
@@ -487,6 +488,7 @@ module inverse_transform
       run_start <= 1'b0;
       store_request <= '0;
       small_valid <= '0;
+      small_operand_quad <= 1'b0;
       small_column <= '0;
       small_rows_issued <= '0;
       small_rows_done <= '0;
@@ -494,6 +496,7 @@ module inverse_transform
       small_columns_in_flight <= '0;
     end else begin
       small_valid <= {small_valid[2:0], small_row_issue | small_column_issue};
+      small_operand_quad <= engine_quad;
       small_column <= {small_column[2:0], small_column_issue};
       if (small_row_issue) begin
         small_rows_issued <= small_rows_issued + 3'd1;
@@ -741,8 +744,10 @@ module inverse_transform
     end
     // rounding of the row shift (the offset 1 << (row_shift - 1) equals row_shift), with the one that
     // completes a negated output
-    for (int i = 0; i < 4; i++) begin
-      row_value[i] <= VALUE_W'(add_select(acc_t'($signed(read_value[i])), acc_t'(row_shift), read_negate[i]));
+    if (unload_valid[1]) begin
+      for (int i = 0; i < 4; i++) begin
+        row_value[i] <= VALUE_W'(add_select(acc_t'($signed(read_value[i])), acc_t'(row_shift), read_negate[i]));
+      end
     end
 
     if (unload_valid[2]) begin

@@ -464,7 +464,6 @@ module itx_engine
   acc_t product [2][4];
   logic signed [VALUE_W-1:0] pass_a;
   logic signed [VALUE_W-1:0] pass_b;
-  acc_t product_next [2][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -474,45 +473,44 @@ module itx_engine
     end
   end
 
-  always_comb begin
-    for (int o = 0; o < 2; o++) begin
-      rows_t rows;
-      for (int r = 0; r < ROWS_MAX; r++) begin
-        rows[r] = '0;
-      end
-      for (int p = 0; p < 2; p++) begin
-        acc_t multiplicand;
-        multiplicand = acc_t'($signed(operand[p][17:0]));
-        for (int k = 0; k < 8; k++) begin
-          digit_t digit;
-          acc_t partial;
-          digit = digits[2 * o + p][k];
-          partial = digit.once ? multiplicand : digit.twice ? multiplicand << 1 : '0;
-          partial = digit.negative ? ~partial : partial;
-          rows[8 * p + k] = partial << (2 * k);
-          if (k > 0) begin
-            rows[8 * p + k][2 * k - 2] = digits[2 * o + p][k - 1].negative;
-          end
-        end
-      end
-      rows[16][11] = 1'b1;
-      rows[16][14] = digits[2 * o][7].negative ^ digits[2 * o + 1][7].negative;
-      rows[16][15] = digits[2 * o][7].negative & digits[2 * o + 1][7].negative;
-      rows = reduce(rows, 17, 4);
-      for (int r = 0; r < 4; r++) begin
-        product_next[o][r] = rows[r];
-      end
-    end
-  end
-
+  // the product and sum stages compute only for a valid operation, so they are clock gated when idle
   always_ff @(posedge clk) begin
     product_kind <= read_kind;
     product_flip <= read_flip;
     product_second <= read_second;
     product_entry <= read_entry;
-    product <= product_next;
     pass_a <= operand[2];
     pass_b <= operand[3];
+    if (read_stage_valid && !read_quad) begin
+      for (int o = 0; o < 2; o++) begin
+        rows_t rows;
+        for (int r = 0; r < ROWS_MAX; r++) begin
+          rows[r] = '0;
+        end
+        for (int p = 0; p < 2; p++) begin
+          acc_t multiplicand;
+          multiplicand = acc_t'($signed(operand[p][17:0]));
+          for (int k = 0; k < 8; k++) begin
+            digit_t digit;
+            acc_t partial;
+            digit = digits[2 * o + p][k];
+            partial = digit.once ? multiplicand : digit.twice ? multiplicand << 1 : '0;
+            partial = digit.negative ? ~partial : partial;
+            rows[8 * p + k] = partial << (2 * k);
+            if (k > 0) begin
+              rows[8 * p + k][2 * k - 2] = digits[2 * o + p][k - 1].negative;
+            end
+          end
+        end
+        rows[16][11] = 1'b1;
+        rows[16][14] = digits[2 * o][7].negative ^ digits[2 * o + 1][7].negative;
+        rows[16][15] = digits[2 * o][7].negative & digits[2 * o + 1][7].negative;
+        rows = reduce(rows, 17, 4);
+        for (int r = 0; r < 4; r++) begin
+          product[o][r] <= rows[r];
+        end
+      end
+    end
   end
 
   // sum stage: two rows for each output and the carry out of their 12 fraction bits, which selects
@@ -541,24 +539,26 @@ module itx_engine
     sum_flip <= product_flip;
     sum_second <= product_second;
     sum_entry <= product_entry;
-    for (int o = 0; o < 2; o++) begin
-      rows_t rows;
-      logic [12:0] fraction;
-      logic [7:0] low_plain;
-      logic [7:0] low_plus_one;
-      for (int r = 0; r < ROWS_MAX; r++) begin
-        rows[r] = r < 4 ? product[o][r] : '0;
+    if (product_valid) begin
+      for (int o = 0; o < 2; o++) begin
+        rows_t rows;
+        logic [12:0] fraction;
+        logic [7:0] low_plain;
+        logic [7:0] low_plus_one;
+        for (int r = 0; r < ROWS_MAX; r++) begin
+          rows[r] = r < 4 ? product[o][r] : '0;
+        end
+        rows = reduce(rows, 4, 2);
+        fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
+        low_plain = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]};
+        low_plus_one = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]} + 8'd1;
+        {sum_carry[o], sum_low[o]} <= fraction[12] ? low_plus_one : low_plain;
+        sum_whole[o][0] <= rows[0][ACC_W-1:19];
+        sum_whole[o][1] <= rows[1][ACC_W-1:19];
       end
-      rows = reduce(rows, 4, 2);
-      fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
-      low_plain = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]};
-      low_plus_one = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]} + 8'd1;
-      {sum_carry[o], sum_low[o]} <= fraction[12] ? low_plus_one : low_plain;
-      sum_whole[o][0] <= rows[0][ACC_W-1:19];
-      sum_whole[o][1] <= rows[1][ACC_W-1:19];
+      second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
+      second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
     end
-    second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
-    second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
   end
 
   // ADST4 runs through the four-point pipeline, whose rounded results arrive three cycles after the

@@ -456,7 +456,7 @@ package itx_pkg;
     end
     if (host >= 0 && constant < (1 << host_shift)) begin
       rows[host] = rows[host] | acc_t'(constant);
-    end else if (constant != 0) begin
+    end else begin
       rows[count] = acc_t'(constant);
       count++;
     end
