@@ -337,10 +337,9 @@ module inverse_transform
 
   assign zero_push = state == S_ZERO && output_count < 3'(OUTPUT_DEPTH) && small_columns_in_flight == '0;
 
-  // Unload pipeline: engine read data two cycles after the request, and row-pass store writes a cycle
-  // later. The last stage carries row writes only, with their row, so a row flush ends before it
-  // drains. The next batch's loads go to the engine, and a column pass reads the store a cycle after
-  // that last write.
+  // unload pipeline: engine read data two cycles after the request, row-pass store writes a cycle later
+  // The last stage carries row writes only, with their row, so a row flush ends before it drains.
+  // A column pass then reads the store a cycle after that last write.
   logic [2:0] unload_valid;
   logic [6:0] unload_row;
   logic [2:0][5:0] unload_transform;
@@ -386,9 +385,8 @@ module inverse_transform
         output_value[i] = small_result[small_flip[3] ? 3 - i : i];
       end
     end
-    // A negated output arrives complemented, and the one that completes it joins the rounding. The
-    // engine reverses the lanes of a flipped column. Lossless blocks are 4x4, so the engine's columns
-    // always take the shift by 4.
+    // A negated output arrives complemented, and the one that completes it joins the rounding.
+    // Lossless blocks are 4x4, so the engine's columns always take the shift by 4.
     if (unload_valid[1] && column_pass) begin
       output_push = 1'b1;
       for (int i = 0; i < 4; i++) begin
@@ -427,9 +425,8 @@ module inverse_transform
     .result(small_result)
   );
 
-  // The engine's ADST4 words are read from its register file into the operand register, beside its
-  // own read stage. They never meet a 4x4 block, whose columns have all entered the pipeline before
-  // the engine's first load.
+  // The engine's ADST4 operands never meet a 4x4 block, whose columns have all entered the pipeline
+  // before the engine's first load.
   always_ff @(posedge clk) begin
     if (engine_quad) begin
       small_operand_kernel <= KERNEL_ADST;

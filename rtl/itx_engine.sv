@@ -190,10 +190,8 @@ module itx_engine
     end
   end
 
-  // Microcode words pass through a registered store read into a buffer of three. The buffer writes
-  // and the store reads depend on registers only, so the late issue decision enables no register here.
-  // While the engine is idle the store reads the first word of the pass's program, which is therefore
-  // in fetched when a run starts.
+  // Buffer writes and store reads depend on registers only, so the late issue decision gates no clock.
+  // While the engine is idle the store reads the first word of the pass's program.
   itx_word_t fetched;
   logic fetched_valid;
   itx_word_t [2:0] prefetched;
@@ -263,10 +261,8 @@ module itx_engine
     endcase
   end
 
-  // The operation that may issue next cycle is the current one, the next transform of the current
-  // word, or the first transform of the following word. The entries and the hazard of each are found
-  // a cycle ahead from the scoreboard as it will be, and the issue decision only selects one, so the
-  // decision itself is a register and a gate.
+  // The next operation is the current one, the next transform, or the following word's first transform.
+  // Entries and hazards of all three are found a cycle ahead, so the issue decision is a register and a gate.
   logic [ENTRIES-1:0] claim_mask;
   logic [ENTRIES-1:0] held;
   logic [2:0][3:0][5:0] candidate;
@@ -375,7 +371,10 @@ module itx_engine
   logic [6:0] issue_angle;
   logic issue_second;
   logic [3:0][5:0] issue_entry;
+  logic [3:0][5:0] next_issue_entry;
+  logic [3:0][3:0][5:0] read_select;
   logic [3:0] issue_negate;
+  logic [3:0] next_negate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,19 +386,31 @@ module itx_engine
     end
   end
 
+  // The read selects of the register file reach over a thousand loads, so each port's entry is kept
+  // in four copies, one for each 5-bit slice of the value, stored with different inversions so that
+  // synthesis keeps them apart.
+  localparam logic [3:0][5:0] SLICE_INVERT = {6'h2a, 6'h15, 6'h3f, 6'h00};
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [6:0] mapped;
+      mapped = output_entry(kernel, log2n, read_element + 6'(read_reverse ? 3 - j : j));
+      next_issue_entry[j] = issue ? entry[j] : (read_transform << log2n) | mapped[5:0];
+      next_negate[j] = ~issue & mapped[6];
+    end
+  end
+
   always_ff @(posedge clk) begin
     issue_kind <= issue ? current.first.kind : OP_NONE;
     issue_flip <= current.first.flip;
     issue_angle <= current.first.angle;
     issue_second <= issue & entry_second;
+    issue_entry <= next_issue_entry;
+    issue_negate <= next_negate;
     for (int j = 0; j < 4; j++) begin
-      logic [6:0] mapped;
-      mapped = output_entry(kernel, log2n, read_element + 6'(read_reverse ? 3 - j : j));
-      issue_entry[j] <= (read_transform << log2n) | mapped[5:0];
-      issue_negate[j] <= ~issue & mapped[6];
-    end
-    if (issue) begin
-      issue_entry <= entry;
+      for (int c = 0; c < 4; c++) begin
+        read_select[j][c] <= next_issue_entry[j] ^ SLICE_INVERT[c];
+      end
     end
   end
 
@@ -444,18 +455,20 @@ module itx_engine
     end
   end
 
-  // an ADST4 word's operands go straight to the four-point pipeline's operand register
-  for (genvar j = 0; j < 4; j++) begin : g_quad_operand
-    assign quad_operand[j] = values[issue_entry[j]];
+  // register file read ports, also the operands of an ADST4 word for the four-point pipeline
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        quad_operand[j][5 * c +: 5] = values[read_select[j][c] ^ SLICE_INVERT[c]][5 * c +: 5];
+      end
+    end
   end
 
   assign quad_issued = issue_quad;
   assign read_value = operand;
 
-  // product stage: eight booth rows for each product, two products for each output (a * f0 + b * f1
-  // and a * f2 + b * f3), reduced to four rows. The one that completes a complemented row is placed
-  // in the free low bits of the next row of its product. The last two, and the rounding of Round2
-  // by 12, take a row of their own.
+  // product stage: booth rows of a * f0 + b * f1 and a * f2 + b * f3, reduced to four rows
+  // The one that completes a complemented row sits in the free low bits of the next row.
   logic product_valid;
   logic [2:0] product_kind;
   logic product_flip;

@@ -185,8 +185,8 @@ module itx_four_point
     assign rounded[i] = final_value[i][VALUE_W-1:0];
   end
 
-  // Clamps. The row pass clamps to 16 bits. The column pass shifts by 4 (its rounding was added
-  // above), and for a DCT the 16-bit clamp is applied after the shift, where it limits to 2048.
+  // clamps and the column shift, whose rounding was added above
+  // For a DCT column the 16-bit clamp is applied after the shift, where it limits to 2048.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic signed [HIGH_W-1:0] y;

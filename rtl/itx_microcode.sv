@@ -8,8 +8,7 @@ module itx_microcode
 
   // The store is a function of the address rather than a table of elaborated constants, because
   // the Verilator release in use elaborates the program builders wrongly; synthesis folds it to a ROM.
-  // It is read as four stores of the upper address bits, chosen by select, a one-hot copy of the
-  // two lower bits kept in its own register, which takes two levels off the decode.
+  // Four stores of the upper address bits are chosen by a one-hot copy of the two lower bits.
   always_comb begin
     word = '0;
     for (int k = 0; k < 4; k++) begin

@@ -414,10 +414,8 @@ package itx_pkg;
     return sum[ACC_W-1:0];
   endfunction
 
-  // Rows of the sum of coefficient[j] * value[j] plus rounding, one row per nonzero digit of each
-  // coefficient in non-adjacent form. A negative term is stored as its complement, which is one short,
-  // so the constant collects a one for each. The constant fills the free low bits of the positive term
-  // with the largest shift, or takes a row of its own.
+  // Rows of the sum of coefficient[j] * value[j], one per nonzero digit in non-adjacent form.
+  // A negative term is one short as a complement, so the constant collects a one for each.
   function automatic rows_t product_rows(logic [3:0][17:0] value, int c0, int c1, int c2, int c3, int rounding,
                                          output int count);
     rows_t rows;
