@@ -190,10 +190,8 @@ module itx_engine
     end
   end
 
-  // Microcode words pass through a registered store read into a buffer of three. The buffer writes
-  // and the store reads depend on registers only, so the late issue decision enables no register here.
-  // While the engine is idle the store reads the first word of the pass's program, which is therefore
-  // in fetched when a run starts.
+  // Buffer writes and store reads depend on registers only, so the late issue decision gates no clock.
+  // While the engine is idle the store reads the first word of the pass's program.
   itx_word_t fetched;
   logic fetched_valid;
   itx_word_t [2:0] prefetched;
@@ -263,10 +261,8 @@ module itx_engine
     endcase
   end
 
-  // The operation that may issue next cycle is the current one, the next transform of the current
-  // word, or the first transform of the following word. The entries and the hazard of each are found
-  // a cycle ahead from the scoreboard as it will be, and the issue decision only selects one, so the
-  // decision itself is a register and a gate.
+  // The next operation is the current one, the next transform, or the following word's first transform.
+  // Entries and hazards of all three are found a cycle ahead, so the issue decision is a register and a gate.
   logic [ENTRIES-1:0] claim_mask;
   logic [ENTRIES-1:0] held;
   logic [2:0][3:0][5:0] candidate;
@@ -375,7 +371,10 @@ module itx_engine
   logic [6:0] issue_angle;
   logic issue_second;
   logic [3:0][5:0] issue_entry;
+  logic [3:0][5:0] next_issue_entry;
+  logic [3:0][3:0][5:0] read_select;
   logic [3:0] issue_negate;
+  logic [3:0] next_negate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,19 +386,31 @@ module itx_engine
     end
   end
 
+  // The read selects of the register file reach over a thousand loads, so each port's entry is kept
+  // in four copies, one for each 5-bit slice of the value, stored with different inversions so that
+  // synthesis keeps them apart.
+  localparam logic [3:0][5:0] SLICE_INVERT = {6'h2a, 6'h15, 6'h3f, 6'h00};
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [6:0] mapped;
+      mapped = output_entry(kernel, log2n, read_element + 6'(read_reverse ? 3 - j : j));
+      next_issue_entry[j] = issue ? entry[j] : (read_transform << log2n) | mapped[5:0];
+      next_negate[j] = ~issue & mapped[6];
+    end
+  end
+
   always_ff @(posedge clk) begin
     issue_kind <= issue ? current.first.kind : OP_NONE;
     issue_flip <= current.first.flip;
     issue_angle <= current.first.angle;
     issue_second <= issue & entry_second;
+    issue_entry <= next_issue_entry;
+    issue_negate <= next_negate;
     for (int j = 0; j < 4; j++) begin
-      logic [6:0] mapped;
-      mapped = output_entry(kernel, log2n, read_element + 6'(read_reverse ? 3 - j : j));
-      issue_entry[j] <= (read_transform << log2n) | mapped[5:0];
-      issue_negate[j] <= ~issue & mapped[6];
-    end
-    if (issue) begin
-      issue_entry <= entry;
+      for (int c = 0; c < 4; c++) begin
+        read_select[j][c] <= next_issue_entry[j] ^ SLICE_INVERT[c];
+      end
     end
   end
 
@@ -444,18 +455,20 @@ module itx_engine
     end
   end
 
-  // an ADST4 word's operands go straight to the four-point pipeline's operand register
-  for (genvar j = 0; j < 4; j++) begin : g_quad_operand
-    assign quad_operand[j] = values[issue_entry[j]];
+  // register file read ports, also the operands of an ADST4 word for the four-point pipeline
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        quad_operand[j][5 * c +: 5] = values[read_select[j][c] ^ SLICE_INVERT[c]][5 * c +: 5];
+      end
+    end
   end
 
   assign quad_issued = issue_quad;
   assign read_value = operand;
 
-  // product stage: eight booth rows for each product, two products for each output (a * f0 + b * f1
-  // and a * f2 + b * f3), reduced to four rows. The one that completes a complemented row is placed
-  // in the free low bits of the next row of its product. The last two, and the rounding of Round2
-  // by 12, take a row of their own.
+  // product stage: booth rows of a * f0 + b * f1 and a * f2 + b * f3, reduced to four rows
+  // The one that completes a complemented row sits in the free low bits of the next row.
   logic product_valid;
   logic [2:0] product_kind;
   logic product_flip;
@@ -464,7 +477,6 @@ module itx_engine
   acc_t product [2][4];
   logic signed [VALUE_W-1:0] pass_a;
   logic signed [VALUE_W-1:0] pass_b;
-  acc_t product_next [2][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -474,45 +486,44 @@ module itx_engine
     end
   end
 
-  always_comb begin
-    for (int o = 0; o < 2; o++) begin
-      rows_t rows;
-      for (int r = 0; r < ROWS_MAX; r++) begin
-        rows[r] = '0;
-      end
-      for (int p = 0; p < 2; p++) begin
-        acc_t multiplicand;
-        multiplicand = acc_t'($signed(operand[p][17:0]));
-        for (int k = 0; k < 8; k++) begin
-          digit_t digit;
-          acc_t partial;
-          digit = digits[2 * o + p][k];
-          partial = digit.once ? multiplicand : digit.twice ? multiplicand << 1 : '0;
-          partial = digit.negative ? ~partial : partial;
-          rows[8 * p + k] = partial << (2 * k);
-          if (k > 0) begin
-            rows[8 * p + k][2 * k - 2] = digits[2 * o + p][k - 1].negative;
-          end
-        end
-      end
-      rows[16][11] = 1'b1;
-      rows[16][14] = digits[2 * o][7].negative ^ digits[2 * o + 1][7].negative;
-      rows[16][15] = digits[2 * o][7].negative & digits[2 * o + 1][7].negative;
-      rows = reduce(rows, 17, 4);
-      for (int r = 0; r < 4; r++) begin
-        product_next[o][r] = rows[r];
-      end
-    end
-  end
-
+  // the product and sum stages compute only for a valid operation, so they are clock gated when idle
   always_ff @(posedge clk) begin
     product_kind <= read_kind;
     product_flip <= read_flip;
     product_second <= read_second;
     product_entry <= read_entry;
-    product <= product_next;
     pass_a <= operand[2];
     pass_b <= operand[3];
+    if (read_stage_valid && !read_quad) begin
+      for (int o = 0; o < 2; o++) begin
+        rows_t rows;
+        for (int r = 0; r < ROWS_MAX; r++) begin
+          rows[r] = '0;
+        end
+        for (int p = 0; p < 2; p++) begin
+          acc_t multiplicand;
+          multiplicand = acc_t'($signed(operand[p][17:0]));
+          for (int k = 0; k < 8; k++) begin
+            digit_t digit;
+            acc_t partial;
+            digit = digits[2 * o + p][k];
+            partial = digit.once ? multiplicand : digit.twice ? multiplicand << 1 : '0;
+            partial = digit.negative ? ~partial : partial;
+            rows[8 * p + k] = partial << (2 * k);
+            if (k > 0) begin
+              rows[8 * p + k][2 * k - 2] = digits[2 * o + p][k - 1].negative;
+            end
+          end
+        end
+        rows[16][11] = 1'b1;
+        rows[16][14] = digits[2 * o][7].negative ^ digits[2 * o + 1][7].negative;
+        rows[16][15] = digits[2 * o][7].negative & digits[2 * o + 1][7].negative;
+        rows = reduce(rows, 17, 4);
+        for (int r = 0; r < 4; r++) begin
+          product[o][r] <= rows[r];
+        end
+      end
+    end
   end
 
   // sum stage: two rows for each output and the carry out of their 12 fraction bits, which selects
@@ -541,24 +552,26 @@ module itx_engine
     sum_flip <= product_flip;
     sum_second <= product_second;
     sum_entry <= product_entry;
-    for (int o = 0; o < 2; o++) begin
-      rows_t rows;
-      logic [12:0] fraction;
-      logic [7:0] low_plain;
-      logic [7:0] low_plus_one;
-      for (int r = 0; r < ROWS_MAX; r++) begin
-        rows[r] = r < 4 ? product[o][r] : '0;
+    if (product_valid) begin
+      for (int o = 0; o < 2; o++) begin
+        rows_t rows;
+        logic [12:0] fraction;
+        logic [7:0] low_plain;
+        logic [7:0] low_plus_one;
+        for (int r = 0; r < ROWS_MAX; r++) begin
+          rows[r] = r < 4 ? product[o][r] : '0;
+        end
+        rows = reduce(rows, 4, 2);
+        fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
+        low_plain = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]};
+        low_plus_one = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]} + 8'd1;
+        {sum_carry[o], sum_low[o]} <= fraction[12] ? low_plus_one : low_plain;
+        sum_whole[o][0] <= rows[0][ACC_W-1:19];
+        sum_whole[o][1] <= rows[1][ACC_W-1:19];
       end
-      rows = reduce(rows, 4, 2);
-      fraction = {1'b0, rows[0][11:0]} + {1'b0, rows[1][11:0]};
-      low_plain = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]};
-      low_plus_one = {1'b0, rows[0][18:12]} + {1'b0, rows[1][18:12]} + 8'd1;
-      {sum_carry[o], sum_low[o]} <= fraction[12] ? low_plus_one : low_plain;
-      sum_whole[o][0] <= rows[0][ACC_W-1:19];
-      sum_whole[o][1] <= rows[1][ACC_W-1:19];
+      second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
+      second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
     end
-    second_sum <= HIGH_W'(add_select(acc_t'(pass_a), acc_t'(pass_b), 1'b0));
-    second_difference <= HIGH_W'(add_select(acc_t'(pass_a), ~acc_t'(pass_b), 1'b1));
   end
 
   // ADST4 runs through the four-point pipeline, whose rounded results arrive three cycles after the
