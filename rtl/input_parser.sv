@@ -39,9 +39,9 @@ module input_parser
   localparam int COEF_BEAT_W = COEFS_PER_BEAT * COEF_W;
 
   // input buffer
-  // in_valid and in_data arrive late, so a beat is written straight into one of
-  // two ring entries and reaches the head register a cycle later, and the next
-  // in_ready is chosen between two precomputed values by the beat just offered
+  // in_valid and in_data arrive late, so a beat is written straight into one of two
+  // ring entries and reaches the head register a cycle later. The next in_ready is
+  // chosen by the offered beat between two values formed ahead of it.
   logic accept;
   logic skid_pop;
   logic head_valid;

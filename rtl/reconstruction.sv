@@ -186,8 +186,8 @@ module reconstruction
   end
 
   // write-back stage register
-  // the stage takes its group with the pairing already looked up, which leaves the
-  // column sums and a single add between it and the cfl queue
+  // the stage takes its group with the pairing and the partner sum already looked
+  // up, so that only a three-input add lies between it and the cfl queue
   logic stage_valid;
   group_t stage_group;
   logic stage_fire;

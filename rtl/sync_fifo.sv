@@ -23,9 +23,9 @@ module sync_fifo #(
   // with an output register, the ring holds the entries behind it
   localparam int RING = OUTPUT_REGISTER ? DEPTH - 1 : DEPTH;
 
-  // out_valid and out_ready can both come late in the cycle, so occupancy is kept
-  // as a thermometer and the ring pointers as one-hot words, which leaves only a
-  // select or two between either handshake input and any register
+  // in_valid and out_ready can both come late in the cycle, so occupancy is kept
+  // as a thermometer and the ring pointers as one-hot words, which keeps the logic
+  // between either handshake input and a register to a few gates
   logic push;
   logic pop;
   logic ring_valid;
@@ -112,34 +112,20 @@ module sync_fifo #(
   generate
     if (OUTPUT_REGISTER) begin : g_output_register
       logic advance;
-      logic load;
-      logic [WIDTH-1:0] out_data_next;
 
-      // an entry goes around the ring only while the output register keeps its own
+      // the output register holds the first entry, so the ring holds any second one
+      // and takes a pushed entry only while the output register keeps its own
       assign ring_valid = fill[1];
       assign advance = ~out_valid | out_ready;
       assign ring_push = push & (ring_valid | ~advance);
       assign ring_pop = advance & ring_valid;
-      assign load = advance & (ring_valid | push);
-      assign out_data_next = ring_valid ? ring_data : in_data;
 
-      if (RESET_OUTPUT) begin : g_reset_data
-        // for tile outputs, which must be known from reset on
-        // both outcomes of out_ready are formed first, so that it only selects
-        logic [WIDTH-1:0] data_if_ready;
-        logic [WIDTH-1:0] data_if_held;
-
-        assign data_if_ready = !rst_n ? '0 : ((ring_valid | push) ? out_data_next : out_data);
-        assign data_if_held = !rst_n ? '0 : ((~out_valid & (ring_valid | push)) ? out_data_next : out_data);
-
-        always_ff @(posedge clk) begin
-          out_data <= out_ready ? data_if_ready : data_if_held;
-        end
-      end else begin : g_data
-        always_ff @(posedge clk) begin
-          if (load) begin
-            out_data <= out_data_next;
-          end
+      // for tile outputs, which must be known from reset on
+      always_ff @(posedge clk) begin
+        if (RESET_OUTPUT & !rst_n) begin
+          out_data <= '0;
+        end else if (advance & (ring_valid | push)) begin
+          out_data <= ring_valid ? ring_data : in_data;
         end
       end
     end else begin : g_ring_output
