@@ -40,7 +40,7 @@ module pred_cfl
   logic [3:0] cols_m1;
   logic [4:0] origin_x;
   logic origin_band;
-  logic [1:0] origin_quarter;
+  logic [3:0] origin_quarter;
   logic [3:0] edge_row;
   logic [15:0] replicate;
   logic [15:0] lane_used;
@@ -57,7 +57,7 @@ module pred_cfl
       cols_m1 <= desc.cfl_cols_m1[3:0];
       origin_x <= desc.x[4:0];
       origin_band <= desc.y[4];
-      origin_quarter <= desc.y[3:2];
+      origin_quarter <= 4'd1 << desc.y[3:2];
       edge_row <= desc.y[3:0] + desc.cfl_rows_m1[3:0];
       for (int i = 0; i < 16; i++) begin
         replicate[i] <= (4'(i) > desc.cfl_rows_m1[3:0]);
@@ -311,7 +311,10 @@ module pred_cfl
   // blocks are aligned to their height, so the rows start at a multiple of four
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      shifted[i] = word[4'({origin_quarter, 2'b00} + 4'(i))];
+      shifted[i] = '0;
+      for (int q = 0; q < 4; q++) begin
+        shifted[i] = shifted[i] | (origin_quarter[q] ? word[4'(4 * q + i)] : '0);
+      end
     end
     edge_value = word[edge_row];
   end
@@ -539,17 +542,20 @@ module pred_cfl
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [15:0] sample;
-      logic signed [15:0] sample_3;
+      logic [20:0] sample;
+      logic [20:0] mean;
+      logic [1:0][20:0] triple;
 
-      sample = $signed({3'd0, group_values_q[k]});
-      sample_3 = $signed({3'd0, group_values_q[k]}) + $signed({2'd0, group_values_q[k], 1'b0});
+      sample = 21'(group_values_q[k]);
+      mean = 21'(average);
       if (negative) begin
-        difference[k] <= 14'($signed({3'd0, average}) - sample);
-        difference_3[k] <= $signed({1'd0, average_3}) - sample_3;
+        triple = carry_save(21'(average_3), ~sample, ~(sample << 1));
+        difference[k] <= 14'(mean - sample);
+        difference_3[k] <= 16'(triple[0] + triple[1] + 21'd2);
       end else begin
-        difference[k] <= 14'(sample - $signed({3'd0, average}));
-        difference_3[k] <= sample_3 - $signed({1'd0, average_3});
+        triple = carry_save(sample, sample << 1, ~21'(average_3));
+        difference[k] <= 14'(sample - mean);
+        difference_3[k] <= 16'(triple[0] + triple[1] + 21'd1);
       end
     end
     difference_last <= group_final;
@@ -597,23 +603,23 @@ module pred_cfl
       logic [4:0] high;
       logic [4:0] high_carry;
       logic [4:0] top;
-      logic below;
-      logic above;
+      logic underflow;
+      logic overflow;
 
       low = {1'b0, scaled_high[k][0][7:0]} + {1'b0, scaled_high[k][1][7:0]} + 9'(scaled_carry[k]);
       high = scaled_high[k][0][12:8] + scaled_high[k][1][12:8];
       high_carry = scaled_high[k][0][12:8] + scaled_high[k][1][12:8] + 5'd1;
       top = low[8] ? high_carry : high;
       if (low[8]) begin
-        below = high_carry[4];
-        above = bd10 ? (high_carry[3:2] != 2'd0) : (high_carry[3:0] != 4'd0);
+        underflow = high_carry[4];
+        overflow = bd10 ? (high_carry[3:2] != 2'd0) : (high_carry[3:0] != 4'd0);
       end else begin
-        below = high[4];
-        above = bd10 ? (high[3:2] != 2'd0) : (high[3:0] != 4'd0);
+        underflow = high[4];
+        overflow = bd10 ? (high[3:2] != 2'd0) : (high[3:0] != 4'd0);
       end
-      if (below) begin
+      if (underflow) begin
         predicted[k] <= '0;
-      end else if (above) begin
+      end else if (overflow) begin
         predicted[k] <= bd10 ? 10'd1023 : 10'd255;
       end else begin
         predicted[k] <= {top[1:0], low[7:0]};
@@ -634,16 +640,22 @@ module pred_cfl
     end
   end
 
-  // output queue, reserved at each read
-
+  // output queue, reserved at each read; its head is a one-hot pointer, so
+  // that the read needs no decode
   logic [SAMPLE_W*4:0] queue [QUEUE_DEPTH];
-  logic [2:0] queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_head;
   logic [2:0] queue_tail;
   logic [3:0] queue_count;
   logic out_last;
 
   assign out_transfer = out_valid & out_ready;
-  assign {out_last, out_sample} = queue[queue_head];
+
+  always_comb begin
+    {out_last, out_sample} = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      {out_last, out_sample} = {out_last, out_sample} | (queue_head[i] ? queue[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (predicted_valid) begin
@@ -653,12 +665,14 @@ module pred_cfl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 3'd0;
+      queue_head <= QUEUE_DEPTH'(1);
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
       out_valid <= 1'b0;
     end else begin
-      queue_head <= queue_head + 3'(out_transfer);
+      if (out_transfer) begin
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
+      end
       queue_tail <= queue_tail + 3'(predicted_valid);
       queue_count <= queue_count + 4'(predicted_valid) - 4'(out_transfer);
       out_valid <= (queue_count + 4'(predicted_valid) - 4'(out_transfer)) != 4'd0;

@@ -1,12 +1,14 @@
 module pred_dir_lane
   import recon_pkg::*;
 #(
-  parameter int LEFT_WINDOW = 15
+  parameter int LEFT_WINDOW = 15,
+  parameter int ABOVE_WINDOWS = 36
 ) (
   input  logic clk,
   input  logic advance,
   input  logic [EDGE_LEN-1:0][SAMPLE_W-1:0] above,
   input  logic [13:0] position,
+  input  logic [ABOVE_WINDOWS-1:0] window,
   input  logic from_left,
   input  logic [3:0] left_offset,
   input  logic [LEFT_WINDOW*SAMPLE_W-1:0] left_window,
@@ -17,11 +19,12 @@ module pred_dir_lane
   // windows start at multiples of four, the last one at 140
   localparam int ABOVE_PADDED = 148;
   localparam int ABOVE_WINDOW = 5;
-  localparam int ABOVE_WINDOWS = 36;
 
-  // coarse select
+  // coarse select, by a one-hot copy of position[13:8] so that no select
+  // bit drives the whole window
   logic [ABOVE_PADDED*SAMPLE_W-1:0] above_padded;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_candidate [ABOVE_WINDOWS];
+  logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_selected;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_window_q;
   logic [1:0] above_offset_q;
   logic [4:0] above_shift_q;
@@ -34,9 +37,16 @@ module pred_dir_lane
     assign above_candidate[c] = above_padded[4 * SAMPLE_W * c +: ABOVE_WINDOW * SAMPLE_W];
   end
 
+  always_comb begin
+    above_selected = '0;
+    for (int c = 0; c < ABOVE_WINDOWS; c++) begin
+      above_selected = above_selected | (window[c] ? above_candidate[c] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      above_window_q <= above_candidate[position[13:8]];
+      above_window_q <= above_selected;
       above_offset_q <= position[7:6];
       above_shift_q <= position[5:1];
       from_left_q <= from_left;

@@ -322,23 +322,23 @@ module pred_fi_patch
       logic [7:0] high;
       logic [7:0] high_carry;
       logic [7:0] top;
-      logic below;
-      logic above;
+      logic underflow;
+      logic overflow;
 
       low = {1'b0, sum_q[k][7:0]} + {1'b0, carry_q[k][7:0]};
       high = sum_q[k][15:8] + carry_q[k][15:8];
       high_carry = sum_q[k][15:8] + carry_q[k][15:8] + 8'd1;
       top = low[8] ? high_carry : high;
       if (low[8]) begin
-        below = high_carry[7];
-        above = bd10 ? high_carry[6] : (high_carry[6:4] != 3'd0);
+        underflow = high_carry[7];
+        overflow = bd10 ? high_carry[6] : (high_carry[6:4] != 3'd0);
       end else begin
-        below = high[7];
-        above = bd10 ? high[6] : (high[6:4] != 3'd0);
+        underflow = high[7];
+        overflow = bd10 ? high[6] : (high[6:4] != 3'd0);
       end
-      if (below) begin
+      if (underflow) begin
         result_next[k] = '0;
-      end else if (above) begin
+      end else if (overflow) begin
         result_next[k] = bd10 ? 10'd1023 : 10'd255;
       end else begin
         result_next[k] = {top[5:0], low[7:4]};

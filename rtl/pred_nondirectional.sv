@@ -248,6 +248,24 @@ module pred_nondirectional
 
   // blends and Paeth choice
 
+  // the base only reaches the upper eleven bits, which are added for both
+  // carries out of the lower eight
+  function automatic logic [18:0] blend(input logic [SAMPLE_W-1:0] base, input logic [1:0][18:0] weighted_pair);
+    logic [8:0] low;
+    logic [10:0] sum;
+    logic [10:0] carry;
+    logic [10:0] high;
+    logic [10:0] high_carry;
+
+    low = {1'b0, weighted_pair[0][7:0]} + {1'b0, weighted_pair[1][7:0]};
+    sum = 11'(base) ^ weighted_pair[0][18:8] ^ weighted_pair[1][18:8];
+    carry = ((11'(base) & weighted_pair[0][18:8]) | (11'(base) & weighted_pair[1][18:8])
+            | (weighted_pair[0][18:8] & weighted_pair[1][18:8])) << 1;
+    high = sum + carry;
+    high_carry = sum + carry + 11'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
+  endfunction
+
   logic s4_valid;
   logic s4_last;
   logic [3:0][18:0] s4_vertical;
@@ -259,13 +277,8 @@ module pred_nondirectional
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [18:0] vertical;
-      logic [18:0] horizontal;
-
-      vertical = {1'b0, vertical_base, 8'd0} + s3_vertical[k][0] + s3_vertical[k][1];
-      horizontal = {1'b0, horizontal_base, 8'd0} + s3_horizontal[k][0] + s3_horizontal[k][1];
-      s4_vertical[k] <= vertical;
-      s4_horizontal[k] <= horizontal;
+      s4_vertical[k] <= blend(vertical_base, s3_vertical[k]);
+      s4_horizontal[k] <= blend(horizontal_base, s3_horizontal[k]);
     end
     for (int k = 0; k < 4; k++) begin
       s4_take_left[k] <= (s3_distance_left <= s3_distance_above[k]) & (12'(s3_distance_left) <= s3_distance_corner[k]);
