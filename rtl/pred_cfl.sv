@@ -540,23 +540,21 @@ module pred_cfl
   logic predicted_valid;
   logic predicted_last;
 
+  // With the sign of alpha negative, a - b is taken as the complement of
+  // b - a - 1, so that both signs share one carry chain.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       logic [20:0] sample;
-      logic [20:0] mean;
+      logic [20:0] single;
       logic [1:0][20:0] triple;
+      logic [20:0] tripled;
 
       sample = 21'(group_values_q[k]);
-      mean = 21'(average);
-      if (negative) begin
-        triple = carry_save(21'(average_3), ~sample, ~(sample << 1));
-        difference[k] <= 14'(mean - sample);
-        difference_3[k] <= 16'(triple[0] + triple[1] + 21'd2);
-      end else begin
-        triple = carry_save(sample, sample << 1, ~21'(average_3));
-        difference[k] <= 14'(sample - mean);
-        difference_3[k] <= 16'(triple[0] + triple[1] + 21'd1);
-      end
+      single = sample + ~21'(average) + {20'd0, ~negative};
+      triple = carry_save(sample, sample << 1, ~21'(average_3));
+      tripled = triple[0] + {triple[1][20:1], ~negative};
+      difference[k] <= 14'(negative ? ~single : single);
+      difference_3[k] <= 16'(negative ? ~tripled : tripled);
     end
     difference_last <= group_final;
   end

@@ -1,14 +1,12 @@
 module pred_dir_lane
   import recon_pkg::*;
 #(
-  parameter int LEFT_WINDOW = 15,
-  parameter int ABOVE_WINDOWS = 36
+  parameter int LEFT_WINDOW = 15
 ) (
   input  logic clk,
   input  logic advance,
   input  logic [EDGE_LEN-1:0][SAMPLE_W-1:0] above,
   input  logic [13:0] position,
-  input  logic [ABOVE_WINDOWS-1:0] window,
   input  logic from_left,
   input  logic [3:0] left_offset,
   input  logic [LEFT_WINDOW*SAMPLE_W-1:0] left_window,
@@ -19,11 +17,13 @@ module pred_dir_lane
   // windows start at multiples of four, the last one at 140
   localparam int ABOVE_PADDED = 148;
   localparam int ABOVE_WINDOW = 5;
+  localparam int ABOVE_WINDOWS = 36;
 
-  // coarse select, by a one-hot copy of position[13:8] so that no select
-  // bit drives the whole window
+  // coarse select through a decode of position[13:8], so that each of those
+  // bits drives the decoder rather than the whole window
   logic [ABOVE_PADDED*SAMPLE_W-1:0] above_padded;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_candidate [ABOVE_WINDOWS];
+  logic [ABOVE_WINDOWS-1:0] window;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_selected;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_window_q;
   logic [1:0] above_offset_q;
@@ -36,6 +36,8 @@ module pred_dir_lane
   for (genvar c = 0; c < ABOVE_WINDOWS; c++) begin : g_above_candidate
     assign above_candidate[c] = above_padded[4 * SAMPLE_W * c +: ABOVE_WINDOW * SAMPLE_W];
   end
+
+  assign window = ABOVE_WINDOWS'(1) << position[13:8];
 
   always_comb begin
     above_selected = '0;

@@ -22,7 +22,6 @@ module pred_directional
   // left windows start at entry 8 or at 16 + 8k, the last one at 136
   localparam int LEFT_WINDOW = 15;
   localparam int LEFT_PADDED = 151;
-  localparam int ABOVE_WINDOWS = 36;
 
   // positions are in 1/64 of an edge entry, so that bits [5:1] are the AV1 shift
   localparam int POSITION_W = 14;
@@ -253,7 +252,6 @@ module pred_directional
   logic signed [LEFT_W-1:0] column_left_q;
   logic signed [LEFT_W-1:0] left_q;
   logic [LANES-1:0][POSITION_W-1:0] position_q;
-  logic [LANES-1:0][ABOVE_WINDOWS-1:0] window_q;
   logic [LANES-1:0] from_left_q;
 
   assign column_end = row_group_q == row_groups_m1_q;
@@ -301,32 +299,18 @@ module pred_directional
     column_left_next = {left_low_difference[9] ? left_high_difference : left_high_borrow, left_low_difference[8:0]};
   end
 
-  // the left window is picked by a one-hot copy of left_q[12:9], with its
-  // top bit for a negative position
-  logic signed [LEFT_W-1:0] left_next;
-  logic [16:0] left_select_q;
-
-  function automatic logic [16:0] left_select(input logic signed [LEFT_W-1:0] position);
-    if (position[LEFT_W-1]) begin
-      return 17'h10000;
-    end
-    return 17'(16'd1 << position[12:9]);
-  endfunction
-
-  assign left_next = column_end ? column_left_next : left_q + (LEFT_W'(LANES * 64) << up_left_q);
-
   always_ff @(posedge clk) begin
     if (setup_q) begin
       next_column_q <= setup_next_column;
       column_left_q <= setup_left;
       left_q <= setup_left;
-      left_select_q <= left_select(setup_left);
     end else if (issue) begin
-      left_q <= left_next;
-      left_select_q <= left_select(left_next);
       if (column_end) begin
         next_column_q <= next_column_q - (8'd1 << up_above_q);
         column_left_q <= column_left_next;
+        left_q <= column_left_next;
+      end else begin
+        left_q <= left_q + (LEFT_W'(LANES * 64) << up_left_q);
       end
     end
   end
@@ -412,11 +396,9 @@ module pred_directional
     always_ff @(posedge clk) begin
       if (setup_q) begin
         position_q[l] <= setup_position;
-        window_q[l] <= ABOVE_WINDOWS'(1) << setup_position[13:8];
         from_left_q[l] <= setup_from_left;
       end else if (issue) begin
         position_q[l] <= position_next;
-        window_q[l] <= ABOVE_WINDOWS'(1) << position_next[13:8];
         from_left_q[l] <= from_left_next;
       end
     end
@@ -472,11 +454,17 @@ module pred_directional
     assign left_candidate[g] = left_padded[SAMPLE_W * (16 + 8 * g) +: LEFT_WINDOW * SAMPLE_W];
   end
 
-  // a negative position only feeds lanes that read at or after entry 14
+  // A negative position only feeds lanes that read at or after entry 14.
+  // The window is picked through a decode of left_q[12:9], so that each of
+  // those bits drives the decoder rather than the whole window.
+  logic [15:0] left_select;
+
+  assign left_select = left_negative ? 16'd0 : 16'd1 << left_q[12:9];
+
   always_comb begin
-    left_window = left_select_q[16] ? left_padded[8 * SAMPLE_W +: LEFT_WINDOW * SAMPLE_W] : '0;
+    left_window = left_negative ? left_padded[8 * SAMPLE_W +: LEFT_WINDOW * SAMPLE_W] : '0;
     for (int g = 0; g < 16; g++) begin
-      left_window = left_window | (left_select_q[g] ? left_candidate[g] : '0);
+      left_window = left_window | (left_select[g] ? left_candidate[g] : '0);
     end
   end
 
@@ -500,14 +488,12 @@ module pred_directional
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pred_dir_lane #(
-      .LEFT_WINDOW(LEFT_WINDOW),
-      .ABOVE_WINDOWS(ABOVE_WINDOWS)
+      .LEFT_WINDOW(LEFT_WINDOW)
     ) u_lane (
       .clk(clk),
       .advance(advance),
       .above(above),
       .position(position_q[l]),
-      .window(window_q[l]),
       .from_left(from_left_q[l]),
       .left_offset(left_offset[l]),
       .left_window(left_window_q),

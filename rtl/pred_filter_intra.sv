@@ -266,29 +266,38 @@ module pred_filter_intra
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full <= '0;
-    end else begin
-      for (int i = 0; i < 32; i++) begin
-        logic written;
+  logic [31:0] full_next;
 
-        written = 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          if (patch_valid && row_b[0] && slot_b[k] == 5'(i)) begin
-            written = 1'b1;
-          end
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic written;
+
+      written = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (patch_valid && row_b[0] && slot_b[k] == 5'(i)) begin
+          written = 1'b1;
         end
-        if (written) begin
-          full[i] <= 1'b1;
-        end else if (read_fire && read_slot == 5'(i)) begin
-          full[i] <= 1'b0;
-        end
+      end
+      if (written) begin
+        full_next[i] = 1'b1;
+      end else if (read_fire && read_slot == 5'(i)) begin
+        full_next[i] = 1'b0;
+      end else begin
+        full_next[i] = full[i];
       end
     end
   end
 
-  // output, with the slot of the next read registered ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      full <= full_next;
+    end
+  end
+
+  // output, with the slot of the next read and whether it is full registered
+  // ahead, so that the output enables start from flops
 
   logic reading;
   logic advance;
@@ -303,9 +312,11 @@ module pred_filter_intra
   logic column_done;
   logic read_last;
   logic out_last;
+  logic [4:0] read_slot_next;
+  logic read_ready;
 
   assign advance = ~out_valid | out_ready;
-  assign read_fire = reading & advance & full[read_slot];
+  assign read_fire = reading & advance & read_ready;
   assign read_last = (read_column == column_last) & (read_k == 2'd3) & (read_group == group_last);
   assign column_done = (read_group == group_last) & (read_k == 2'd3);
 
@@ -326,19 +337,40 @@ module pred_filter_intra
     end
   end
 
+  always_comb begin
+    if (start) begin
+      read_slot_next = 5'd0;
+    end else if (read_fire) begin
+      read_slot_next = slot_of(log2_groups, read_following_column, read_following_k, read_following_group,
+                               read_following_rotation);
+    end else begin
+      read_slot_next = read_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       read_column <= 3'd0;
       read_k <= 2'd0;
       read_group <= 3'd0;
       read_rotation <= 3'd0;
-      read_slot <= 5'd0;
     end else if (read_fire) begin
       read_column <= read_following_column;
       read_k <= read_following_k;
       read_group <= read_following_group;
       read_rotation <= read_following_rotation;
-      read_slot <= slot_of(log2_groups, read_following_column, read_following_k, read_following_group, read_following_rotation);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= read_slot_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= full_next[read_slot_next];
     end
   end
 
