@@ -19,9 +19,12 @@ module pred_dir_lane
   localparam int ABOVE_WINDOW = 5;
   localparam int ABOVE_WINDOWS = 36;
 
-  // coarse select
+  // coarse select through a decode of position[13:8], so that each of those
+  // bits drives the decoder rather than the whole window
   logic [ABOVE_PADDED*SAMPLE_W-1:0] above_padded;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_candidate [ABOVE_WINDOWS];
+  logic [ABOVE_WINDOWS-1:0] window;
+  logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_selected;
   logic [ABOVE_WINDOW*SAMPLE_W-1:0] above_window_q;
   logic [1:0] above_offset_q;
   logic [4:0] above_shift_q;
@@ -34,9 +37,18 @@ module pred_dir_lane
     assign above_candidate[c] = above_padded[4 * SAMPLE_W * c +: ABOVE_WINDOW * SAMPLE_W];
   end
 
+  assign window = ABOVE_WINDOWS'(1) << position[13:8];
+
+  always_comb begin
+    above_selected = '0;
+    for (int c = 0; c < ABOVE_WINDOWS; c++) begin
+      above_selected = above_selected | (window[c] ? above_candidate[c] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      above_window_q <= above_candidate[position[13:8]];
+      above_window_q <= above_selected;
       above_offset_q <= position[7:6];
       above_shift_q <= position[5:1];
       from_left_q <= from_left;

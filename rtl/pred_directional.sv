@@ -454,12 +454,17 @@ module pred_directional
     assign left_candidate[g] = left_padded[SAMPLE_W * (16 + 8 * g) +: LEFT_WINDOW * SAMPLE_W];
   end
 
-  // a negative position only feeds lanes that read at or after entry 14
+  // A negative position only feeds lanes that read at or after entry 14.
+  // The window is picked through a decode of left_q[12:9], so that each of
+  // those bits drives the decoder rather than the whole window.
+  logic [15:0] left_select;
+
+  assign left_select = left_negative ? 16'd0 : 16'd1 << left_q[12:9];
+
   always_comb begin
-    if (left_negative) begin
-      left_window = left_padded[8 * SAMPLE_W +: LEFT_WINDOW * SAMPLE_W];
-    end else begin
-      left_window = left_candidate[left_q[12:9]];
+    left_window = left_negative ? left_padded[8 * SAMPLE_W +: LEFT_WINDOW * SAMPLE_W] : '0;
+    for (int g = 0; g < 16; g++) begin
+      left_window = left_window | (left_select[g] ? left_candidate[g] : '0);
     end
   end
 
