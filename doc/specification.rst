@@ -117,6 +117,8 @@ core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_
 
 core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports.
 
+The clock tree is built after placement (flow/recon_tile/cts.tcl) from BUFx4 to BUFx16f in LVT, with sink clusters of up to 24 within 40 um, estimated on M5 wire, whose resistance is under half of the platform's default estimate. Each clock gate gets a tree of its own and the builder balances them. The SRAM clock pins are held off the tree while it is built, since the builder would otherwise put the seven macros on a tree of their own. Each then gets a BUFx8 beside its pin, driven from the tree of its own unit's gate, at 60 ps ahead of the mean latency of the registers at that SRAM's pins. The early clock gives the SRAM's read data that much more time and its inputs that much more hold margin, which the macros need (about 50 ps of hold at every corner). The scan chains are stitched again once the tree stands, each taking its own flops leaf by leaf, so that a shift step crosses clock skew only where the chain moves to another leaf. The project's clock report (scripts/clock_report.tcl) gives latency and skew at the registers and at the SRAM pins at SS and FF, each corner in a session of its own.
+
 Scan is full. Every flop is a scan flop (SDFH, which has only an inverted output, so data inverts along a chain), in 16 chains balanced by length and stitched by location, from scan_in to scan_out on the south edge. Mode func holds scan_en at 0. Mode shift holds it at 1 and clocks core_clk at 200 MHz.
 
 Power

@@ -39,6 +39,20 @@ close $file
 abc -D $clock_period -constr $constraints {*}[concat {*}[lmap lib [corner_libs ss] {list -liberty $lib}]] {*}$dont_use_args
 splitnets
 opt_clean -purge
+
+# clock gates that logic optimisation left with an enable of 1 are taken out, since a gate held open passes
+# no rising edge in OpenSTA and would leave its registers untimed
+set map $out_dir/icg_constant.v
+set file [open $map w]
+puts $file "module ICGx1_ASAP7_75t_$primary_tag (input ENA, input SE, input CLK, output GCLK);"
+puts $file "  parameter _TECHMAP_CONSTMSK_ENA_ = 0;"
+puts $file "  parameter _TECHMAP_CONSTVAL_ENA_ = 0;"
+puts $file "  wire _TECHMAP_FAIL_ = !(_TECHMAP_CONSTMSK_ENA_ && _TECHMAP_CONSTVAL_ENA_);"
+puts $file "  assign GCLK = CLK;"
+puts $file "endmodule"
+close $file
+techmap -map $map t:ICGx1_ASAP7_75t_$primary_tag
+opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 

@@ -210,6 +210,7 @@ source [file dirname [info script]]/../scan_restitch.tcl
 
 # repair
 # the SRAMs' inputs want 50 ps of hold at every corner, and the margin covers the fast corner's derate
+repair_timing -setup -repair_tns 50
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_connect
 detailed_placement

@@ -15,10 +15,12 @@ set_dont_use $dont_use
 disconnect_cell_supplies
 
 # repair
-# repair_timing is left out: on this netlist, with some 37,000 failing endpoints, it had not finished after
-# 42 minutes, and the paths it faces need RTL changes first (runs/placement.rst)
+# timing repair works on half of the failing endpoints at most, ranked by slack, so that a netlist that is far
+# off does not keep it for hours (runs/placement.rst)
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50
 global_connect
 detailed_placement
 check_placement -verbose

@@ -39,13 +39,13 @@ else
 fi
 
 mutate ext_first input_parser.sv "s/assign head_is_coef = coef_left != '0;/assign head_is_coef = (ext_left == '0) \\& (coef_left != '0);/"
-mutate no_hold input_parser.sv 's/in_ready_q <= ~hold_next & /in_ready_q <= /'
+mutate no_hold input_parser.sv 's/in_ready_q <= ~hold & ~config_offered & /in_ready_q <= /; s/in_ready_q <= ~hold_if_idle & /in_ready_q <= /'
 mutate coef_count input_parser.sv "s/coef_left - 11'd7/coef_left - 11'd6/"
 mutate clk_en_no_valid input_parser.sv 's/assign clk_en = in_valid | /assign clk_en = /'
 mutate config_busy input_parser.sv 's/queues_empty & tile_idle;/queues_empty;/'
 mutate ext_part input_parser.sv "s/(ext_part == 2'd2)/(ext_part == 2'd3)/"
 mutate ready_reset input_parser.sv "s/in_ready_q <= 1'b1;/in_ready_q <= 1'b0;/"
-mutate fifo_full sync_fifo.sv "s/in_ready <= count_next != COUNT_W'(DEPTH);/in_ready <= 1'b1;/"
+mutate fifo_full sync_fifo.sv "s/in_ready <= ~fill_next\[DEPTH-1\];/in_ready <= 1'b1;/"
 
 rm -rf "$work"
 exit $status

@@ -40,13 +40,13 @@ else
 fi
 
 mutate clip_high reconstruction.sv "s/10'd1023 : 10'd255;/10'd1023 : 10'd511;/"
-mutate clip_low reconstruction.sv 's/if (sum\[i\]\[16\]) begin/if (1'"'"'b0) begin/'
+mutate clip_low reconstruction.sv 's/if (below_zero\[i\]) begin/if (1'"'"'b0) begin/'
 mutate tag_order reconstruction.sv 's/pred_head.y\[5:0\], pred_head.x\[5:0\]/pred_head.x[5:0], pred_head.y[5:0]/'
 mutate wb_ahead reconstruction.sv "s/(~wb_head_paired | (cfl_credit != '0))/1'b1/"
-mutate pair_slot reconstruction.sv 's/assign pair_slot = stage_group.y\[5:2\];/assign pair_slot = stage_group.y[4:1];/'
-mutate mono_ignored reconstruction.sv 's/(stage_group.plane == 2'"'"'d0) & ~cfg.mono;/(stage_group.plane == 2'"'"'d0);/'
+mutate pair_slot reconstruction.sv 's/assign pred_slot = 16'"'"'(1) << pred_group.y\[5:2\];/assign pred_slot = 16'"'"'(1) << pred_group.y[4:1];/'
+mutate mono_ignored reconstruction.sv 's/(pred_head.plane == 2'"'"'d0) & ~cfg.mono;/(pred_head.plane == 2'"'"'d0);/'
 mutate clk_en_no_valid reconstruction.sv 's/assign clk_en = pred_valid | res_valid | ~idle;/assign clk_en = ~idle;/'
-mutate fifo_full sync_fifo.sv "s/in_ready <= count_next != COUNT_W'(DEPTH);/in_ready <= 1'b1;/"
+mutate fifo_full sync_fifo.sv "s/in_ready <= ~fill_next\[DEPTH-1\];/in_ready <= 1'b1;/"
 
 rm -rf "$work"
 exit $status
