@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is routing overflow from a global route, which no run has reached yet. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, and First whole-tile bench run.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, and Clock tree and routing.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -16,4 +16,14 @@ gpl-2       db0d0ff global placement           -982      -1,496      +7       no
                                                                                        run
 place-1     9e6819e repair_design, legalized   -647      -600        +7       not run  not   37,415 um2 with macros,
                     (no repair_timing)                                                 run   59% of the core
+cts-1       9e6819e clock tree, hold repair    -803      -760        -121     not run  not   12,943 hold buffers
+                    (netlist of place-1)                                               run
+grt-1       9e6819e global route, stopped      -803      -760        -121     8,112    not
+                    after 19 iterations                                                run
+synth-2     843c492 synthesis after the RTL                                                  153,991 cells, 21,851 um2
+                    timing rework
+gpl-3       843c492 global placement           -1,100    -174        +6       not run  not   transpose channel 60 um
+                                                                                       run
+place-2     843c492 repair_design,             -4.1      -0.05       +6       not run  not   35,447 um2 with macros,
+                    repair_timing, legalized                                           run   60% of the core
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
