@@ -41,6 +41,9 @@ set clock_buffers [lmap size {4 8 12 16f} {format BUFx%s_ASAP7_75t_%s $size $pri
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
+
+# scan chains in the order of the tree, before any parasitics are estimated on the old chains
+source [file dirname [info script]]/../scan_restitch.tcl
 estimate_parasitics -placement
 
 # SRAM clock pins on the register tree
@@ -205,8 +208,7 @@ foreach entry $sram_pins {
 }
 report_clock_skew -digits 1
 
-# scan chains in the order of the tree
-source [file dirname [info script]]/../scan_restitch.tcl
+save_stage 4_1_tree.odb
 
 # repair
 # the SRAMs' inputs want 50 ps of hold at every corner, and the margin covers the fast corner's derate
