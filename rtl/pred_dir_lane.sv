@@ -76,10 +76,21 @@ module pred_dir_lane
   logic [5:0] first_weight_q;
   logic [4:0] second_weight_q;
 
+  // the left taps are picked through a decode of their offset, as the window
+  logic [LEFT_WINDOW-1:0] left_pick;
+
+  assign left_pick = LEFT_WINDOW'(1) << left_offset_q;
+
   always_comb begin
     if (from_left_q) begin
-      tap_first = left_tap[left_offset_q];
-      tap_second = left_tap[left_offset_q + 4'd1];
+      tap_first = '0;
+      tap_second = '0;
+      for (int k = 0; k < LEFT_WINDOW; k++) begin
+        tap_first = tap_first | (left_pick[k] ? left_tap[k] : '0);
+      end
+      for (int k = 0; k < LEFT_WINDOW - 1; k++) begin
+        tap_second = tap_second | (left_pick[k] ? left_tap[k + 1] : '0);
+      end
       tap_shift = left_shift;
     end else begin
       tap_first = above_tap[3'(above_offset_q)];

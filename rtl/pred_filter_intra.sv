@@ -299,33 +299,38 @@ module pred_filter_intra
   // output, with the slot of the next read and whether it is full registered
   // ahead, so that the output enables start from flops
 
+  typedef struct packed {
+    logic [2:0] column;
+    logic [1:0] k;
+    logic [2:0] group;
+    logic [2:0] rotation;
+  } read_t;
+
+  function automatic read_t read_step(input read_t position, input logic [2:0] group_end);
+    read_t step;
+    logic column_end;
+
+    column_end = (position.group == group_end) & (position.k == 2'd3);
+    step.group = (position.group == group_end) ? 3'd0 : position.group + 3'd1;
+    step.k = (position.group == group_end) ? position.k + 2'd1 : position.k;
+    step.column = column_end ? position.column + 3'd1 : position.column;
+    step.rotation = column_end ? rotation_next(position.rotation) : position.rotation;
+    return step;
+  endfunction
+
   logic reading;
   logic advance;
-  logic [2:0] read_column;
-  logic [1:0] read_k;
-  logic [2:0] read_group;
-  logic [2:0] read_rotation;
-  logic [2:0] read_following_column;
-  logic [1:0] read_following_k;
-  logic [2:0] read_following_group;
-  logic [2:0] read_following_rotation;
-  logic column_done;
+  read_t read_position;
+  read_t read_after;
+  read_t read_after_next;
+  logic [4:0] after_slot;
   logic read_last;
   logic out_last;
-  logic [4:0] read_slot_next;
   logic read_ready;
 
   assign advance = ~out_valid | out_ready;
   assign read_fire = reading & advance & read_ready;
-  assign read_last = (read_column == column_last) & (read_k == 2'd3) & (read_group == group_last);
-  assign column_done = (read_group == group_last) & (read_k == 2'd3);
-
-  always_comb begin
-    read_following_group = (read_group == group_last) ? 3'd0 : read_group + 3'd1;
-    read_following_k = (read_group == group_last) ? read_k + 2'd1 : read_k;
-    read_following_column = column_done ? read_column + 3'd1 : read_column;
-    read_following_rotation = column_done ? rotation_next(read_rotation) : read_rotation;
-  end
+  assign read_last = (read_position.column == column_last) & (read_position.k == 2'd3) & (read_position.group == group_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,40 +342,37 @@ module pred_filter_intra
     end
   end
 
-  always_comb begin
+  // the read after the current one is tracked a step ahead, from the cycle
+  // after the start on, when the block constants are in place
+  assign read_after_next = read_step(starting ? read_t'(0) : read_after, group_last);
+
+  always_ff @(posedge clk) begin
     if (start) begin
-      read_slot_next = 5'd0;
+      read_position <= '0;
+      read_slot <= 5'd0;
     end else if (read_fire) begin
-      read_slot_next = slot_of(log2_groups, read_following_column, read_following_k, read_following_group,
-                               read_following_rotation);
-    end else begin
-      read_slot_next = read_slot;
+      read_position <= read_after;
+      read_slot <= after_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      read_column <= 3'd0;
-      read_k <= 2'd0;
-      read_group <= 3'd0;
-      read_rotation <= 3'd0;
-    end else if (read_fire) begin
-      read_column <= read_following_column;
-      read_k <= read_following_k;
-      read_group <= read_following_group;
-      read_rotation <= read_following_rotation;
+    if (starting || read_fire) begin
+      read_after <= read_after_next;
+      after_slot <= slot_of(log2_groups, read_after_next.column, read_after_next.k, read_after_next.group,
+                            read_after_next.rotation);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    read_slot <= read_slot_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
+    end else if (start) begin
+      read_ready <= full_next[0];
+    end else if (read_fire) begin
+      read_ready <= full_next[after_slot];
     end else begin
-      read_ready <= full_next[read_slot_next];
+      read_ready <= full_next[read_slot];
     end
   end
 

@@ -321,7 +321,7 @@ module pred_nondirectional
 
   logic queue_push;
   logic [SAMPLE_W*4:0] queue [QUEUE_DEPTH];
-  logic [2:0] queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_head;
   logic [2:0] queue_tail;
   logic [2:0] queue_count;
   logic out_last;
@@ -329,7 +329,14 @@ module pred_nondirectional
 
   assign queue_push = s4_valid;
   assign out_transfer = out_valid & out_ready;
-  assign {out_last, out_sample} = queue[queue_head];
+
+  // the head is a one-hot pointer, so that the read needs no decode
+  always_comb begin
+    {out_last, out_sample} = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      {out_last, out_sample} = {out_last, out_sample} | (queue_head[i] ? queue[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -339,14 +346,14 @@ module pred_nondirectional
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 3'd0;
+      queue_head <= QUEUE_DEPTH'(1);
       queue_tail <= 3'd0;
       queue_count <= 3'd0;
       reserved <= 3'd0;
       out_valid <= 1'b0;
     end else begin
       if (out_transfer) begin
-        queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
       end
       if (queue_push) begin
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
