@@ -322,7 +322,9 @@ module pred_filter_intra
   logic advance;
   read_t read_position;
   read_t read_after;
-  read_t read_after_next;
+  read_t read_later;
+  read_t start_after;
+  read_t start_later;
   logic [4:0] after_slot;
   logic read_last;
   logic out_last;
@@ -342,9 +344,23 @@ module pred_filter_intra
     end
   end
 
-  // the read after the current one is tracked a step ahead, from the cycle
-  // after the start on, when the block constants are in place
-  assign read_after_next = read_step(starting ? read_t'(0) : read_after, group_last);
+  // The two reads after the current one are tracked ahead, from the cycle
+  // after the start on, when the block constants are in place. The first
+  // three reads of a block share column 0 and rotation 0.
+  always_comb begin
+    start_after = '0;
+    start_later = '0;
+    if (group_last == 3'd0) begin
+      start_after.k = 2'd1;
+      start_later.k = 2'd2;
+    end else if (group_last == 3'd1) begin
+      start_after.group = 3'd1;
+      start_later.k = 2'd1;
+    end else begin
+      start_after.group = 3'd1;
+      start_later.group = 3'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -357,10 +373,14 @@ module pred_filter_intra
   end
 
   always_ff @(posedge clk) begin
-    if (starting || read_fire) begin
-      read_after <= read_after_next;
-      after_slot <= slot_of(log2_groups, read_after_next.column, read_after_next.k, read_after_next.group,
-                            read_after_next.rotation);
+    if (starting) begin
+      read_after <= start_after;
+      read_later <= start_later;
+      after_slot <= slot_of(log2_groups, start_after.column, start_after.k, start_after.group, start_after.rotation);
+    end else if (read_fire) begin
+      read_after <= read_later;
+      read_later <= read_step(read_later, group_last);
+      after_slot <= slot_of(log2_groups, read_later.column, read_later.k, read_later.group, read_later.rotation);
     end
   end
 

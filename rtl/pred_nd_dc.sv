@@ -156,8 +156,8 @@ module pred_nd_dc
     end
   end
 
-  // each sum is reduced to two vectors ahead of its carry chain, and the
-  // total stays in carry-save form up to the rounding
+  // The chunk sums stay in carry-save form up to the rounded total, so that
+  // the only carry chain is the one of the rounding.
   function automatic logic [1:0][16:0] carry_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
     carry_save[0] = a ^ b ^ c;
     carry_save[1] = ((a & b) | (a & c) | (b & c)) << 1;
@@ -172,8 +172,8 @@ module pred_nd_dc
   endfunction
 
   // quarters of each edge
-  logic [3:0][11:0] above_part;
-  logic [3:0][11:0] left_part;
+  logic [3:0][1:0][11:0] above_part;
+  logic [3:0][1:0][11:0] left_part;
   logic part_valid;
   logic part_first;
   logic part_final;
@@ -187,8 +187,10 @@ module pred_nd_dc
                                17'(above_lane[4 * q + 3]));
       left_pair = four_to_two(17'(left_lane[4 * q]), 17'(left_lane[4 * q + 1]), 17'(left_lane[4 * q + 2]),
                               17'(left_lane[4 * q + 3]));
-      above_part[q] <= above_pair[0][11:0] + above_pair[1][11:0];
-      left_part[q] <= left_pair[0][11:0] + left_pair[1][11:0];
+      above_part[q][0] <= above_pair[0][11:0];
+      above_part[q][1] <= above_pair[1][11:0];
+      left_part[q][0] <= left_pair[0][11:0];
+      left_part[q][1] <= left_pair[1][11:0];
     end
   end
 
@@ -212,11 +214,19 @@ module pred_nd_dc
   logic sum_final;
 
   always_ff @(posedge clk) begin
+    logic [1:0][16:0] above_low;
+    logic [1:0][16:0] above_high;
     logic [1:0][16:0] above_pair;
+    logic [1:0][16:0] left_low;
+    logic [1:0][16:0] left_high;
     logic [1:0][16:0] left_pair;
 
-    above_pair = four_to_two(17'(above_part[0]), 17'(above_part[1]), 17'(above_part[2]), 17'(above_part[3]));
-    left_pair = four_to_two(17'(left_part[0]), 17'(left_part[1]), 17'(left_part[2]), 17'(left_part[3]));
+    above_low = four_to_two(17'(above_part[0][0]), 17'(above_part[0][1]), 17'(above_part[1][0]), 17'(above_part[1][1]));
+    above_high = four_to_two(17'(above_part[2][0]), 17'(above_part[2][1]), 17'(above_part[3][0]), 17'(above_part[3][1]));
+    above_pair = four_to_two(above_low[0], above_low[1], above_high[0], above_high[1]);
+    left_low = four_to_two(17'(left_part[0][0]), 17'(left_part[0][1]), 17'(left_part[1][0]), 17'(left_part[1][1]));
+    left_high = four_to_two(17'(left_part[2][0]), 17'(left_part[2][1]), 17'(left_part[3][0]), 17'(left_part[3][1]));
+    left_pair = four_to_two(left_low[0], left_low[1], left_high[0], left_high[1]);
     above_sum[0] <= above_pair[0][13:0];
     above_sum[1] <= above_pair[1][13:0];
     left_sum[0] <= left_pair[0][13:0];
