@@ -22,40 +22,43 @@ module pred_cfl_write
   localparam int DEPTH = 4;
 
   cfl_wr_t [DEPTH-1:0] queue;
-  logic [2:0] queue_count;
-  logic [2:0] queue_count_next;
+  logic [DEPTH-1:0] filled;
   logic push;
   logic pop;
   logic queue_valid;
   cfl_wr_t head;
 
   assign push = cfl_valid & cfl_ready;
-  assign queue_valid = (queue_count != 3'd0);
+  assign queue_valid = filled[0];
   assign head = queue[0];
-  assign queue_count_next = queue_count + 3'(push) - 3'(pop);
 
-  // the entry written is the one past the last, or the last itself when the
-  // queue shifts in the same cycle
+  // An entry takes the one above it while that is filled, else the new
+  // transfer, so that only the enables see pop. An entry left empty by a pop
+  // may take a stale transfer, which is never read.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic fill;
+      logic next_filled;
+      logic first_free;
 
-      fill = pop ? (queue_count == 3'(i + 1)) : (queue_count == 3'(i));
-      if (push && fill) begin
-        queue[i] <= cfl_wr;
-      end else if (pop && i < DEPTH - 1) begin
-        queue[i] <= queue[(i + 1) % DEPTH];
+      next_filled = (i < DEPTH - 1) ? filled[(i + 1) % DEPTH] : 1'b0;
+      first_free = ~filled[i] & ((i == 0) ? 1'b1 : filled[(i + DEPTH - 1) % DEPTH]);
+      if (pop || (push && first_free)) begin
+        queue[i] <= next_filled ? queue[(i + 1) % DEPTH] : cfl_wr;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 3'd0;
+      filled <= '0;
       cfl_ready <= 1'b0;
     end else begin
-      queue_count <= queue_count_next;
-      cfl_ready <= (queue_count_next < 3'(DEPTH));
+      if (push & ~pop) begin
+        filled <= {filled[DEPTH-2:0], 1'b1};
+      end else if (pop & ~push) begin
+        filled <= {1'b0, filled[DEPTH-1:1]};
+      end
+      cfl_ready <= ~(push ? (pop ? filled[DEPTH-1] : filled[DEPTH-2]) : filled[DEPTH-1] & ~pop);
     end
   end
 

@@ -165,7 +165,13 @@ module pred_directional
   logic [LANES-1:0] reaches_end_q;
   logic [LANES-1:0][4:0] crosses_q;
   logic signed [SUM_W-1:0] row_step_q;
+  logic [LANES-1:0][SUM_W-1:0] start_lane_offset;
   logic [LANES-1:0][SUM_W-1:0] lane_offset_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_start_offset
+    assign start_lane_offset[l] = SUM_W'($signed(angle.lane_offset[l])) <<< start_up_above;
+  end
+
   logic signed [LEFT_W-1:0] column_step_q;
   logic [2:0] log2w_m2_q;
   logic [2:0] log2h_m2_q;
@@ -182,9 +188,7 @@ module pred_directional
       crosses_q <= angle.crosses;
       row_step_q <= SUM_W'($signed(angle.row_step)) <<< start_up_above;
       column_step_q <= LEFT_W'($signed(angle.column_step)) <<< start_up_left;
-      for (int l = 0; l < LANES; l++) begin
-        lane_offset_q[l] <= SUM_W'($signed(angle.lane_offset[l])) <<< start_up_above;
-      end
+      lane_offset_q <= start_lane_offset;
       log2w_m2_q <= desc.log2w_m2;
       log2h_m2_q <= desc.log2h_m2;
       up_above_q <= start_up_above;

@@ -253,11 +253,15 @@ module predictor
   logic source_valid;
   logic [3:0][SAMPLE_W-1:0] source_sample;
 
+  logic [ENGINES-1:0] head_engine;
+
+  assign head_engine = head.engine;
+
   always_comb begin
-    source_valid = |(head.engine & engine_valid);
+    source_valid = |(head_engine & engine_valid);
     source_sample = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      source_sample = source_sample | (head.engine[e] ? engine_sample[e] : '0);
+      source_sample = source_sample | (head_engine[e] ? engine_sample[e] : '0);
     end
   end
 
