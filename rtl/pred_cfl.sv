@@ -313,7 +313,7 @@ module pred_cfl
     for (int i = 0; i < 16; i++) begin
       shifted[i] = '0;
       for (int q = 0; q < 4; q++) begin
-        shifted[i] = shifted[i] | (origin_quarter[q] ? word[4'(4 * q + i)] : '0);
+        shifted[i] = shifted[i] | (origin_quarter[q] ? word[(4 * q + i) % 16] : '0);
       end
     end
     edge_value = word[edge_row];
