@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=filter_intra",

@@ -192,12 +192,12 @@ The 4x4 latency bound counts from the later of the block's last coefficient beat
      - 17,765
      - bench run test=split_tx
    * - chain_cycles_per_block
-     - recorded
-     - 21.33
+     - recorded, at most 23.0 in the bench
+     - 22.59
      - bench run test=chains_cfl
    * - cfl_cycles_per_block
      - recorded
-     - 44.14
+     - 45.09
      - bench run test=chains_cfl
 
 The filter-intra engine itself issues one 4x2 patch every two cycles on blocks of 16x16 and larger (measured in its unit bench). The blocks of the filter-intra run carry residual, so the figure of that run is set by the transform as well.
@@ -205,18 +205,18 @@ The filter-intra engine itself issues one 4x2 patch every two cycles on blocks o
 Cell budget and lane count
 --------------------------
 
-The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synthesis with clock gates, commit f9499dc).
+The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synth-3, commit 8f3c778, after the timing rework of the units; the first synthesis with clock gates, run synth-1, gave 179,840). The size check counts 141,070 of them, leaving buffers and tie cells aside, against its ceiling of 150,000.
 
 ========================= ========= =============== ========
 Unit                      Cells     Cell area (um2) SRAMs
 ========================= ========= =============== ========
-input_parser              9,124     1,496           0
-edge_builder              40,159    6,099           2
-predictor                 69,796    8,804           1
-inverse_transform         56,603    6,850           4
-reconstruction            4,122     652             0
+input_parser              6,866     1,395           0
+edge_builder              36,446    5,895           2
+predictor                 61,004    8,293           1
+inverse_transform         45,894    5,658           4
+reconstruction            3,648     657             0
 top                       36        4               0
-total                     179,840   23,904          7
+total                     153,894   21,902          7
 ========================= ========= =============== ========
 
 LANES stays at 4. The predictor's engines and the transform are built for groups of four samples, and the parameter does not yet change them. Two lanes would save about half of the directional engine's four tap selects, an estimated 10,000 of its 20,790 cells, which leaves the count far above the estimate, so no lane count comes near it. The largest parts are each predictor engine's own selection of samples from the 144-entry edge arrays and its multipliers, the edge builder's four arrays of 144 samples (presented and build buffers for each edge) with the left store, and the transform's register file and four-point path.

@@ -247,18 +247,32 @@ in_gap and out_stall are limited to 90%. Runs that fail on the current RTL are l
 Results
 -------
 
-All twelve runs pass bit-exactly on the RTL of commit db0d0ff (signoff run --only bench, in a clean checkout), in 43 s together. The mutant check passes its bars on the same commit: 27 of 30 mutants over all modules and 19 of 20 in control logic were caught, and four more in control logic were proved to change no output (signoff run --only mutants). The four survivors have no better test yet. The causes below come from reading the RTL and were not tested:
+All twelve runs pass bit-exactly on the RTL of commit 8f3c778 (signoff run --only bench), in 66 to 74 s together on a loaded machine, over the 40 s that gatesim and mutants assume. Coverage is 99.2% of lines and 98.4% of branches. The mutant check passes its bars on the same commit: 27 of 30 mutants over all modules and 16 of 20 in control logic were caught (signoff run --only mutants). Its reference run, in which Yosys's reading of the RTL must pass the bench before any mutant is drawn, also caught a fault that simulation of the RTL did not show (run record RTL timing rework).
+
+Two of the seven survivors now have a test that catches them, each planted by hand in a copy of the RTL and seen to fail the bench. For four others the reason below comes from reading the RTL, backed only by every run passing with them planted; none is a formal proof. One has neither.
 
 ============================================= ================================================================
-Survivor                                      Probable cause
+Survivor                                      Test or reason
 ============================================= ================================================================
-itx_quad, bit 18 of a Walsh-Hadamard sum      4x4 lossless blocks take the four-point path, so the engine's
-inverted                                      Walsh-Hadamard step sees no block; the logic is unused
-sram_256x256, bit 171 of the luma write       The top six bits of each 16-bit lane are always written as 0
-register stuck at 0                           and never read
-reconstruction, bit 2 of the CfL credit       The credit reaches 4 only when the CfL port is held back for
-counter's decrement stuck at 1                several groups, which no run does
-pred_cfl, start of the DC sum stuck at 1      Not analysed
+edge_builder, slot_above_extra[1] stuck at 1  Every edge build streams two or three extra above groups, which
+                                              lie past the samples that the predictor reads, so only time
+                                              changes. Run test=chains_cfl fails when chain_cycles_per_block
+                                              exceeds 23.0 (22.59 now; the mutant gives 23.33)
+itx_four_point, the clamp at 32767 stuck off  A 10-bit 4x4 row pass can exceed 16 bits only with extreme
+                                              coefficients. Case txfm now has four 10-bit 4x4 blocks with a
+                                              single coefficient of +47,000 or -47,000, which wrap without it
+sram_256x256, bit 171 of the luma write       Bit 11 of a 16-bit sample slot; the edge builder reads only the
+register stuck at 0                           low 10 bits and the write-back carries the rest through
+reconstruction, stage_luma stuck at 1         A group is marked paired from its own plane and configuration,
+                                              and every block's last group clears the pairing state, so no
+                                              CfL write, write-back or output changes
+pred_cfl, alpha loaded in every cycle         The descriptor copy holds a CfL block's alpha from its
+                                              acceptance until its release, after its last group has left
+reconstruction, the CfL room term of          A paired group leaves only against a credit from a taken CfL
+stage_fire stuck at 1                         write, and the CfL queue has the write-back queue's depth, so
+                                              wb_room already holds the stage when the CfL queue is full
+edge_writeback, reset of push_free inverted   No test yet. It could let a seventh block start while six
+                                              write-back entries are owed; no run owes more than five
 ============================================= ================================================================
 
 An earlier run, on commit cc7e0e7 before the edge builder's rework, left four more: a bit of a corner-store clear mask, the direct write of edge array entry 103, a bit of the CfL engine's row spacing, and a write-back token of the edge builder.

@@ -130,6 +130,23 @@ def make_coefs(rng, tx, style, bit_depth):
     raise RuntimeError('no conforming coefficients for a %dx%d block' % (tx.w, tx.h))
 
 
+def saturate_row_pass(txs, bit_depth, count=4):
+    """A lone first coefficient in some 4x4 blocks with a DCT column, large enough that the row pass
+    exceeds 16 bits and is clamped."""
+    types = (av1_itx.DCT_DCT, av1_itx.DCT_ADST, av1_itx.DCT_FLIPADST, av1_itx.V_DCT)
+    chosen = [tx for tx in txs if (tx.log2w, tx.log2h) == (2, 2) and tx.coefs and not tx.lossless
+              and tx.tx_type in types][:count]
+    if len(chosen) < count:
+        raise RuntimeError('only %d 4x4 blocks to saturate' % len(chosen))
+    for index, tx in enumerate(chosen):
+        value = 47000 if index % 2 == 0 else -47000
+        matrix = [[value, 0, 0, 0]] + [[0] * 4 for _ in range(3)]
+        residual = av1_itx.inverse_transform(matrix, 2, 2, tx.tx_type, False, bit_depth)
+        if max(abs(sample) for row in residual for sample in row) > (3 << bit_depth) // 2:
+            raise RuntimeError('the saturated block at (%d, %d) leaves the residual range' % (tx.x, tx.y))
+        tx.coefs = matrix[:1]
+
+
 def palette_samples(rng, count, bit_depth):
     colors = [rng.randrange(1 << bit_depth) for _ in range(rng.randint(2, 8))]
     return [rng.choice(colors) for _ in range(count)]
@@ -328,12 +345,16 @@ def case_txfm():
         txs = build_tile(config, rng, 16, policy, decorate, style, stop=lambda policy=policy: not policy.wanted)
         if policy.wanted:
             raise RuntimeError('txfm: %d transform blocks did not fit' % len(policy.wanted))
+        if bit_depth == 10:
+            saturate_row_pass(txs, bit_depth)
         tiles.append((config, txs))
     info = [
         'Transforms: every transform type at every transform size AV1 allows, dense coefficients.',
         'First tile 8-bit monochrome (all sizes with a 4-sample side and half of the others), second tile',
         '10-bit 4:2:0 (the other half). Types outside the intra sets come in mode-14 blocks as intra block copy',
-        'does. Lossless 4x4 Walsh-Hadamard blocks in both tiles.',
+        'does. Lossless 4x4 Walsh-Hadamard blocks in both tiles. In the second tile, four 4x4 blocks with',
+        'a DCT column carry only a first coefficient of +47000 or -47000, so that their row pass is clamped',
+        'to 16 bits before the column pass.',
     ]
     return tiles, info
 

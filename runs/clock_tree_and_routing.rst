@@ -37,3 +37,58 @@ Global route of that database (M2 to M7, 0.25 adjustment on every layer) did not
 Every overflowed edge lay between x = 80 and 120 um and y = 80 and 180 um, on the transform's nets: the 28 um channel between the transpose stacks and the east stack itself. The engine had spilled east of that stack, and its nets crossed the macro, where only M6 runs horizontally.
 
 Fixes, in the flow since commit 93a47fa: the transpose channel is 60 um wide, which holds the engine with the band below the stacks, and the strip between the east stack and the luma SRAM is soft-blocked; the chains are stitched again after the tree, each keeping its flops but taking them leaf by leaf (flow/scan_restitch.tcl); each SRAM clock pin gets a BUFx8 of its own, whose input is moved up to three times by the measured error, against a target of 60 ps ahead of the mean of the registers at that SRAM's pins.
+
+cts-2: the tree on the reworked RTL
+-----------------------------------
+
+Run cts-2 (commit 8f3c778, on the placement of place-3) used those fixes. The SRAM clock pins landed where they were aimed, and re-stitching by leaf more than halved the hold work:
+
+.. code-block:: text
+
+   [INFO FLW-0037] 31761 scan flops stitched again by clock leaf, 470 buffers left unloaded removed
+   [INFO FLW-0062] u_pred.u_cfl.u_cfl_store.u_macro/clk at 532 ps
+   [INFO RSZ-0046] Found 8406 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5466 hold buffers.
+
+====== ================= ======== ====== ===================== =======================
+Corner Register latency  Mean     Skew   SRAM pins             SRAM mean vs registers
+====== ================= ======== ====== ===================== =======================
+SS     545 to 769 ps     620 ps   224 ps 531 to 584 ps         -60 ps
+FF     338 to 541 ps     398 ps   202 ps 343 to 377 ps         -37 ps
+====== ================= ======== ====== ===================== =======================
+
+Setup after the tree and its repair was -260 ps (TNS -0.98 ns) on 15 endpoints, against -11 ps at placement, and hold -7 ps:
+
+.. code-block:: text
+
+   from   to      slack_ps   failing  startpoint                                    endpoint
+   top    top       -260.3         5  core_rst_n                                    u_itx_cg.u_icg/ENA
+   itx    top       -120.4         2  u_itx.output_count[1]$_SDFF_PN0_/QN           u_recon_cg.u_icg/ENA
+   top    itx        -10.8         1  core_rst_n                                    u_itx.state[11]$_DFF_P_/D
+   top    pred        -7.7         7  core_rst_n                                    u_pred.u_filter_intra.full[2]$_SDFF_PN0_/D
+
+Every failing endpoint is either the enable of one of the five unit clock gates or the reset. A unit gate sits at the root of its unit's tree, at about 125 ps, while the registers that compute its enable, and the port budget of core_rst_n, which counts from the registers' mean, sit some 500 ps further down. The gate's enable therefore has about half a cycle, and the skew report shows the cost directly:
+
+.. code-block:: text
+
+   673.0 source latency u_edge.request_history[0]$_SDFF_PN0_/CLK ^
+  -124.9 target latency u_edge_cg.u_icg/CLK ^
+   559.9 setup skew
+
+The 500 ps below each unit gate come from up to 22 buffer levels: every gated net below it gets a tree of at least two levels, and the builder balances them all to the deepest. Two changes address it, and neither is in yet. The tree should be shallower, with fewer and larger inferred gates (synthesis infers one for every bank of four or more flops) and larger leaf clusters. And each unit gate's enable should come from a register clocked at the gate's own level, or the gate should be cloned next to its leaf clusters so that its clock arrives late enough for an enable from the leaves. The skew of 224 ps at SS is over the 60 ps that the project's clock report allows, for the same reason.
+
+grt-2: global route of cts-2
+----------------------------
+
+The wider transpose channel cleared the transform's overflow. The router's extra iterations were again slow (about 40 s each at first, then longer), and each time it gave up a clock net's non-default rule it began them again. A run with the rules taken off the 1,316 clock nets that had them and five extra iterations gave the picture:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1204647        614663           51.02%             3 /  1 / 256
+   M3             1745559        958531           54.91%             0 /  2 / 47
+   M4             1344269        528372           39.31%             3 /  1 / 611
+   M6              985882        243965           24.75%             2 /  0 / 259
+   Total          7727777       2792056           36.13%            10 /  6 / 1258
+
+Of the overflow, 70% lies between x = 240 and 280 um and y = 0 and 80 um, in the south band where the edge builder (green in the picture) and the predictor (blue) interleave, and the nets there are mostly the edge arrays on their way to the prediction engines. The rest is in the transform's west corner above y = 140 um. The stage's own run with fifty iterations had not ended when the session closed, so detailed routing has not started. For the next run: placement at a lower density or routability-driven over that band, the clock nets' non-default rules applied only to the trunk, and a check of how many engines read each edge array.

@@ -26,4 +26,14 @@ gpl-3       843c492 global placement           -1,100    -174        +6       no
                                                                                        run
 place-2     843c492 repair_design,             -4.1      -0.05       +6       not run  not   35,447 um2 with macros,
                     repair_timing, legalized                                           run   60% of the core
+synth-3     8f3c778 synthesis, CfL select                                                    153,894 cells, 21,902 um2
+                    fixed
+gpl-4       8f3c778 global placement           -878      -265        +6       not run  not   31,919 scan flops
+                                                                                       run
+place-3     8f3c778 repair_design,             -11.1     -0.02       +6       not run  not   60% of the core
+                    repair_timing, legalized                                           run
+cts-2       8f3c778 clock tree, repair         -260      -0.98       -7       not run  not   5,466 hold buffers,
+                                                                                       run   skew 224 ps at SS
+grt-2       8f3c778 global route, five                                     1,258    not   probe with clock
+                    iterations                                                         run   non-default rules off
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

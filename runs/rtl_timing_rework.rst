@@ -23,3 +23,11 @@ Predictor. edge_release is registered, the descriptor is copied at acceptance an
 Reconstruction and input parser. The add and clip now splits the residual at bit 10, so that only a 10-bit add stands ahead of the clip. The pairing state and partner sum are looked up as a group enters the write-back stage, from a slot carried one-hot through the prediction buffer. The output queue writes every beat into a ring with a read side of its own, so that out_ready meets only registers, and sync_fifo keeps its occupancy as a thermometer with one-hot ring pointers. The parser writes input beats into a two-entry ring ahead of its head register. The tile's output and the parser's input each gained a cycle of latency, which no bench figure shows.
 
 Not reached: the stream ports are three gates from their registers (out_ready and in_valid), not one or two, because synthesis sees every input arriving at time zero; the logic optimizer moves a unit's worst slack by 30 to 50 ps between otherwise equal runs; the transform's register-file read selects still drive about 640 loads a bit; and the bench's twelve runs now take 44 to 56 s, over the 40 s that gatesim and mutants assume.
+
+The mutant check of commit 843c492 then stopped before drawing a mutant, because its reference run of the RTL as Yosys reads it failed where the bench on the RTL itself passed:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of recon_tile_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR cycle 63652: beat 4816 expected plane 1 column 35 row 8 last_tx 0 last_sb 0 samples 3ff 2b0 2be 308, got plane 1 column 35 row 8 last_tx 0 last_sb 0 samples 393 32f 273 1cd
+
+The same bench with one unit at a time taken from Yosys's reading (the rest from the RTL) failed only with the predictor, and within it only with pred_cfl. Its row-quarter select indexed the stored word with a size cast, word[4'(4 * q + i)]. The cast keeps the sign of the int expression, so Yosys read indices from 8 to 15 as negative and out of range, while Verilator took the four bits as unsigned. Synthesis reads the RTL as Yosys does, so the netlists of synth-2 and place-2 carry that fault. The index is now (4 * q + i) % 16 (commit 8f3c778), with which the predictor as Yosys reads it passes the workload run, and the mutant check passes its bars (27 of 30, 16 of 20). Runs synth-3 onwards are on that RTL.

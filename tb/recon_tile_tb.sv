@@ -51,6 +51,7 @@ module recon_tile_tb;
   int in_gap;
   int out_stall;
   int seed;
+  real chain_limit;
 
   // case
   logic [127:0] in_beats [MAX_IN_BEATS];
@@ -177,6 +178,8 @@ module recon_tile_tb;
     void'($value$plusargs("in_gap=%d", in_gap));
     void'($value$plusargs("out_stall=%d", out_stall));
     void'($value$plusargs("seed=%d", seed));
+    chain_limit = 23.0;
+    void'($value$plusargs("chain_limit=%f", chain_limit));
     if (in_gap < 0 || in_gap > 90 || out_stall < 0 || out_stall > 90) begin
       report("in_gap and out_stall must lie between 0 and 90 percent");
     end
@@ -601,6 +604,12 @@ module recon_tile_tb;
       return;
     end
     figures.push_back($sformatf("FIGURE chain_cycles_per_block %0.2f", real'(chain_sum) / real'(chain_count)));
+    // the limit is 2% above the measured 22.59 on purpose, because an edge build that takes two cycles
+    // longer adds only 0.74; retimed RTL that adds latency must raise it with +chain_limit
+    if (real'(chain_sum) / real'(chain_count) > chain_limit) begin
+      report($sformatf("chain_cycles_per_block %0.2f is above its limit of %0.2f", real'(chain_sum) / real'(chain_count),
+                       chain_limit));
+    end
     figures.push_back($sformatf("FIGURE cfl_cycles_per_block %0.2f", real'(cfl_sum) / real'(cfl_count)));
   endfunction
 

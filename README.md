@@ -2,43 +2,51 @@
 
 recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. It takes transform-block descriptors and dequantized coefficients from the entropy decoder on a 128-bit stream at its west edge, predicts each block from its reconstructed neighbors (directional with edge filter and upsampling, DC, smooth, Paeth, chroma from luma, filter-intra, or samples predicted upstream), inverse-transforms its residual (DCT 4 to 64, ADST, flipped ADST, identity, Walsh-Hadamard), and returns the reconstructed samples, four at a time with a position tag, to the loop filter at its east edge. It handles 4:2:0 and monochrome images at 8 and 10 bits, in tiles up to 4,096 luma samples wide, with 64x64 and 128x128 superblocks, bit-exactly to the AV1 reconstruction process. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with seven SRAM macros.
 
-![Global placement of recon_tile, cells coloured by unit](runs/recon_tile_gpl.png)
+![Placement of recon_tile, cells coloured by unit](runs/recon_tile_place.png)
 
-Global placement of run gpl-2 (commit db0d0ff): input parser red, inverse transform orange with its four transpose SRAMs, edge builder green with the two above-row SRAMs, predictor blue with the CfL SRAM, reconstruction purple, pins red at the edges.
+Placement of run place-3 (commit 8f3c778) after timing repair: input parser red, inverse transform orange around its four transpose SRAMs, edge builder green with the two above-row SRAMs, predictor blue with the CfL SRAM, reconstruction purple, pins red at the edges.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput, the 4x4 latency, size and timing miss their targets, and the back end has reached global placement only.
+**The design is not signed off.** Its function passes every bench run bit-exactly, and placed timing at SS is within 11 ps of the period, but throughput and the 4x4 latency miss their targets, the clock tree leaves the five unit clock gates' enables 260 ps short, and the back end has reached global route; detailed routing, the GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass | signoff --only bench, db0d0ff |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors listed | signoff --only mutants, db0d0ff |
-| sb_cycles x min(lanes, 4) / 4 | 1,700 | 20,166 | bench test=workload, db0d0ff |
-| tx4_latency | 20 | 44 | bench test=workload, db0d0ff |
-| fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | bench test=filter_intra, db0d0ff |
-| Cells (requirement estimate, about) | 50,000 | 179,840 | synthesis, f9499dc |
-| Cells (size check, 1.5 x locked 100,000) | 150,000 | 179,840 | synthesis, f9499dc |
-| Starting utilization | 54% | 54% (355.3 x 177.7 um core) | floorplan, f9499dc |
-| Outline aspect | about 2:1 | 2.0 | floorplan, f9499dc |
-| Placed WNS at SS, func | within 5% (-50 ps) | -647 ps after repair_design and legalization (-982 at global placement) | place-1, 9e6819e |
-| Scan chains | 16, balanced | 16 of 1,911 or 1,912 flops | gpl-2, db0d0ff |
-| signoff --early on the placed database (lock, taps, sdc, constrained, exceptions) | pass | pass (SIGNOFF PARTIAL, nothing failed) | CI on a clean checkout, db0d0ff |
-| Floorplan and scan check (21 items) | pass | 21 of 21 | CI on a clean checkout, db0d0ff |
-| Routing, DRC, LVS, IR drop, sign-off timing | pass | not run | |
+| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass | signoff --only bench, 8f3c778 |
+| Coverage, lines and branches | 90% | 99.2%, 98.4% | signoff --only coverage, 8f3c778 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20; survivors listed | signoff --only mutants, 8f3c778 |
+| sb_cycles x min(lanes, 4) / 4 | 1,700 | 20,166 | bench test=workload, 8f3c778 |
+| tx4_latency | 20 | 44 | bench test=workload, 8f3c778 |
+| fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | bench test=filter_intra, 8f3c778 |
+| Cells (requirement estimate, about) | 50,000 | 153,894 | synthesis, 8f3c778 |
+| Cells (size check: 1.5 x locked 100,000, buffers and ties aside) | 150,000 | 141,070 | signoff --only size, 843c492 |
+| Starting utilization | 54% | 54.0% (outline from the netlist) | floorplan, 8f3c778 |
+| Outline aspect | about 2:1 | 2.00 | floorplan, 8f3c778 |
+| Placed WNS at SS, func | within 5% (-50 ps) | -11.1 ps, TNS -0.02 ns after repair_timing | place-3, 8f3c778 |
+| Scan chains | 16, balanced | 16 of 1,994 or 1,995 flops, each shifted in simulation | gpl-4, 8f3c778 |
+| SLVT share of cells | at most 35% | about 8% | scripts/check_layout.tcl on 4_cts.odb of cts-1 |
+| signoff --early on the placed database | pass | see CI | make ci |
+| Floorplan and scan check (21 items) | pass | see CI | make ci |
+| Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | -260 ps, TNS -0.98 ns, 15 endpoints: unit clock-gate enables and core_rst_n | cts-2, 8f3c778 |
+| Hold after the clock tree | 0 ps | -7 ps, 5,466 hold buffers | cts-2, 8f3c778 |
+| Clock skew at the registers (project's clock report) | 60 ps | 224 ps at SS, 202 ps at FF; SRAM pins 60 ps ahead of their registers at SS | cts-2, 8f3c778 |
+| Global route overflow (M2 to M7) | 0 | 1,258 after five iterations, in the south band where the edge arrays reach the predictor; 8,112 in the first route (grt-1) | grt-2, 8f3c778 (probe, 5 iterations) |
+| Detailed routing, DRC, LVS, IR drop, sign-off timing | pass | not run | |
 | Vt ECO (RVT at least 30%, SLVT at most 35%) | | not started | |
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; mutants; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion and global placement; the floorplan check; CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 11 ps of the period at SS); the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf; the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix) and clock report, each seen to fail on a bad input; CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
-- Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs. Its rate has had one design so far; two later attempts (run record Inverse transform: three attempts) brought its 4x4 latency to 12 cycles and worked on its timing, and left that rate as it was.
+- Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 44 cycles against 20, for the same reason and for the cost of a same-plane dependent block.
-- Size: 179,840 cells, over the size check's 150,000 and far over the estimate of 50,000. LANES stays at 4, because the predictor and the transform do not yet scale with it (the parameter is accepted but changes nothing), and even two lanes would not bring the count near the estimate.
-- Timing: WNS -647 ps after repair_design and legalization (-982 ps at global placement), led by the edge builder's write-enable decode into its clock-gate enables, the DC dividers' start-cycle logic in two prediction engines, and the transform (run records Placement and Inverse transform: three attempts). These need RTL changes; repair_timing is not yet in the flow, since it did not converge on 37,000 failing endpoints.
-- Clock tree, routing, GDS, the whole sign-off run, the Vt ECO and the hand-off views are not yet built.
+- Detailed routing, fill, the GDS, the hand-off views and the whole sign-off run (every group, both modes, SS and FF) are scripted in the Makefile (make final, make views, make signoff) but have not yet been run on this netlist; IR drop with the bump feed points of the specification is therefore not measured either.
+- Timing after the clock tree: -260 ps on the enables of the five unit clock gates and on core_rst_n, which sit at the root of a tree some 500 ps deep, with skew of 224 ps at the registers (run record Clock tree and routing, which names the two changes planned).
+- The RTL is not frozen: the transform's rate needs an architectural change first, and the unit clock gates' enables need a change for the tree.
+- The mutant survivors of the current draw have no better test yet (doc/verification.rst).
+- The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
@@ -48,8 +56,13 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off groups lock, design, bench and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check. It takes about 50 minutes at THREADS=8 (mutants 21, synthesis 13, global placement 8, early check 5), well over the 20 that CI aims at |
-| `make place` | Repair at placement after global placement |
+| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It takes about an hour at THREADS=8, well over the 20 minutes that CI aims at |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | Placement with timing repair, clock tree, global route, detailed route, fill and the GDS (flow/gds.sh) |
+| `make views` | Hand-off views: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF and GDS |
+| `make signoff` | Every result from the sources, the whole `signoff run` with --record, then the scan shift simulation, layout checks, clock report and four-state simulation |
+| `make check_layout`, `make clock_report` | The project's own checks on the final database (scripts/check_layout.tcl, scripts/clock_report.tcl; scripts/check_selftest.sh shows each failing on a bad copy) |
+| `scripts/scan_shift.sh NETLIST` | Scan shift simulation through every chain at 200 MHz (`--selftest` cuts one chain and must see it fail) |
+| `scripts/unit_timing.sh MODULE` | One unit synthesized alone and timed at SS with ideal clocks and no wires, registers named by source line |
 | `python3 model/gen_cases.py` | Writes the cases in tests/cases/ |
 | `python3 model/test_model.py`, `python3 model/check_cases.py` | The model's own checks |
 | `make -C tests/unit/NAME` | Unit benches of the edge builder, predictor, engines, transform, parser and reconstruction |
