@@ -224,7 +224,7 @@ LANES stays at 4. The predictor's engines and the transform are built for groups
 Floorplan
 ---------
 
-The core holds the synthesized cells, the taps (about 240 um2) and the seven SRAMs (9,951 um2) at 54% utilization, as a rectangle twice as wide as it is high. With the cell area above, that is 355.3 x 177.7 um; the flow derives it from the netlist in flow/recon_tile/floorplan.tcl, so the outline follows the RTL until it is frozen.
+The core holds the synthesized cells, the taps (about 240 um2) and the seven SRAMs (9,951 um2) at 54% utilization, as a rectangle twice as wide as it is high. With the cell area above, that is 344.5 x 172.3 um (run floorplan of commit 8f3c778; 355.3 x 177.7 um before the timing rework); the flow derives it from the netlist in flow/recon_tile/floorplan.tcl, so the outline follows the RTL until it is frozen.
 
 ========================= ============================================================================
 Region                    Contents
