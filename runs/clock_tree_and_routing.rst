@@ -91,4 +91,4 @@ The wider transpose channel cleared the transform's overflow. The router's extra
    M6              985882        243965           24.75%             2 /  0 / 259
    Total          7727777       2792056           36.13%            10 /  6 / 1258
 
-Of the overflow, 70% lies between x = 240 and 280 um and y = 0 and 80 um, in the south band where the edge builder (green in the picture) and the predictor (blue) interleave, and the nets there are mostly the edge arrays on their way to the prediction engines. The rest is in the transform's west corner above y = 140 um. The stage's own run with fifty iterations had not ended when the session closed, so detailed routing has not started. For the next run: placement at a lower density or routability-driven over that band, the clock nets' non-default rules applied only to the trunk, and a check of how many engines read each edge array.
+Of the overflow, 70% lies between x = 240 and 280 um and y = 0 and 80 um, in the south band where the edge builder (green in the picture) and the predictor (blue) interleave, and the nets there are mostly the edge arrays on their way to the prediction engines. The rest is in the transform's west corner above y = 140 um. The same five-iteration route of the placement alone (place-3, before the tree and its 5,466 hold buffers) overflowed 262 times, so the tree, its non-default rules and the hold buffers account for most of the rest. Global placement with routability-driven mode on, tried once on the same floorplan, found the congestion estimate under its target and inflated nothing (GPL-0050), so it gave the same placement. The stage's own run with fifty iterations was stopped after about twenty, and detailed routing has not started. For the next run: placement at a lower density or routability-driven over that band, the clock nets' non-default rules applied only to the trunk, and a check of how many engines read each edge array.
