@@ -249,7 +249,7 @@ Results
 
 All twelve runs pass bit-exactly on the RTL of commit 8f3c778 (signoff run --only bench), in 66 to 74 s together on a loaded machine, over the 40 s that gatesim and mutants assume. Coverage is 99.2% of lines and 98.4% of branches. The mutant check passes its bars on the same commit: 27 of 30 mutants over all modules and 16 of 20 in control logic were caught (signoff run --only mutants). Its reference run, in which Yosys's reading of the RTL must pass the bench before any mutant is drawn, also caught a fault that simulation of the RTL did not show (run record RTL timing rework).
 
-Two of the seven survivors now have a test that catches them, each planted by hand in a copy of the RTL and seen to fail the bench. For four others the reason below comes from reading the RTL, backed only by every run passing with them planted; none is a formal proof. One has neither.
+Two of the seven survivors now have a test, each planted by hand in a copy of the RTL and seen to fail the bench; the mutant check of commit 6d313ae catches the first and still lists the second. For four others the reason below comes from reading the RTL, backed only by every run passing with them planted; none is a formal proof. One has neither.
 
 ============================================= ================================================================
 Survivor                                      Test or reason
@@ -260,7 +260,11 @@ edge_builder, slot_above_extra[1] stuck at 1  Every edge build streams two or th
                                               exceeds 23.0 (22.59 now; the mutant gives 23.33)
 itx_four_point, the clamp at 32767 stuck off  A 10-bit 4x4 row pass can exceed 16 bits only with extreme
                                               coefficients. Case txfm now has four 10-bit 4x4 blocks with a
-                                              single coefficient of +47,000 or -47,000, which wrap without it
+                                              single coefficient of +47,000 or -47,000, which reach the clamp
+                                              (the line is now covered), and a copy of the RTL with the clamp
+                                              taken out by hand fails the bench. The mutant check of commit
+                                              6d313ae still lists this mutant as a survivor; why is not yet
+                                              known
 sram_256x256, bit 171 of the luma write       Bit 11 of a 16-bit sample slot; the edge builder reads only the
 register stuck at 0                           low 10 bits and the write-back carries the rest through
 reconstruction, stage_luma stuck at 1         A group is marked paired from its own plane and configuration,
