@@ -247,7 +247,7 @@ in_gap and out_stall are limited to 90%. Runs that fail on the current RTL are l
 Results
 -------
 
-All twelve runs pass bit-exactly on the RTL of commit 8f3c778 (signoff run --only bench), in 66 to 74 s together on a loaded machine, over the 40 s that gatesim and mutants assume. Coverage is 99.2% of lines and 98.4% of branches. The mutant check passes its bars on the same commit: 27 of 30 mutants over all modules and 16 of 20 in control logic were caught (signoff run --only mutants). Its reference run, in which Yosys's reading of the RTL must pass the bench before any mutant is drawn, also caught a fault that simulation of the RTL did not show (run record RTL timing rework).
+All twelve runs pass bit-exactly on the RTL of commit 8f3c778 (signoff run --only bench), in 66 to 74 s together on a loaded machine, over the 40 s that gatesim and mutants assume. Coverage is 99.2% of lines and 98.4% of branches. The mutant check passes its bars on the same commit: 27 of 30 mutants over all modules and 16 of 20 in control logic were caught (signoff run --only mutants); on commit 6d313ae, with the tests below, 28 of 30 and 16 of 20, and coverage 99.4% of lines and 98.7% of branches. Its reference run, in which Yosys's reading of the RTL must pass the bench before any mutant is drawn, also caught a fault that simulation of the RTL did not show (run record RTL timing rework).
 
 Two of the seven survivors now have a test, each planted by hand in a copy of the RTL and seen to fail the bench; the mutant check of commit 6d313ae catches the first and still lists the second. For four others the reason below comes from reading the RTL, backed only by every run passing with them planted; none is a formal proof. One has neither.
 
