@@ -75,7 +75,7 @@ Every failing endpoint is either the enable of one of the five unit clock gates 
   -124.9 target latency u_edge_cg.u_icg/CLK ^
    559.9 setup skew
 
-The 500 ps below each unit gate come from up to 22 buffer levels: every gated net below it gets a tree of at least two levels, and the builder balances them all to the deepest. A tree built on the same placement with leaf clusters of up to 40 within 60 um, in place of 24 within 40 um, left the registers' mean where it was (612 ps against 611, with 230 delay buffers for balancing against 193 before), so the depth comes from balancing the gated branches rather than from the leaf clusters. Two changes address it, and neither is in yet. The tree should be shallower, with fewer and larger inferred gates (synthesis infers one for every bank of four or more flops) and larger leaf clusters. And each unit gate's enable should come from a register clocked at the gate's own level, or the gate should be cloned next to its leaf clusters so that its clock arrives late enough for an enable from the leaves. The skew of 224 ps at SS is over the 60 ps that the project's clock report allows, for the same reason.
+The 500 ps below each unit gate come from up to 22 buffer levels: every gated net below it gets a tree of at least two levels, and the builder balances them all to the deepest. A tree built on the same placement with leaf clusters of up to 40 within 60 um, in place of 24 within 40 um, left the registers' mean where it was (612 ps against 611, with 230 delay buffers for balancing against 193 before), so the depth comes from balancing the gated branches rather than from the leaf clusters. Two changes address it, and neither is in yet. The tree should be shallower, with fewer and larger inferred gates (synthesis infers one for every bank of four or more flops), so that fewer branches need balancing. And each unit gate's enable should come from a register clocked at the gate's own level, or the gate should be cloned next to its leaf clusters so that its clock arrives late enough for an enable from the leaves. The skew of 224 ps at SS is over the 60 ps that the project's clock report allows, for the same reason.
 
 grt-2: global route of cts-2
 ----------------------------
