@@ -23,7 +23,7 @@ Placement of run place-3 (commit 8f3c778) after timing repair: input parser red,
 | Starting utilization | 54% | 54.0% (outline from the netlist) | floorplan, 8f3c778 |
 | Outline aspect | about 2:1 | 2.00 | floorplan, 8f3c778 |
 | Placed WNS at SS, func | within 5% (-50 ps) | -11.1 ps, TNS -0.02 ns after repair_timing | place-3, 8f3c778 |
-| Scan chains | 16, balanced | 16 of 1,994 or 1,995 flops, each shifted in simulation | gpl-4, 8f3c778 |
+| Scan chains | 16, balanced | 16 of 1,994 or 1,995 flops, each shifted in simulation at global placement and again after the tree, the chains stitched again by leaf and holding their hold buffers | gpl-4 and cts-2, 8f3c778 |
 | SLVT share of cells | at most 35% | about 8% | scripts/check_layout.tcl on 4_cts.odb of cts-1 |
 | signoff --early on the placed database | pass | see CI | make ci |
 | Floorplan and scan check (21 items) | pass | see CI | make ci |
