@@ -57,7 +57,7 @@ SS     545 to 769 ps     620 ps   224 ps 531 to 584 ps         -60 ps
 FF     338 to 541 ps     398 ps   202 ps 343 to 377 ps         -37 ps
 ====== ================= ======== ====== ===================== =======================
 
-The project's scan shift simulation (scripts/scan_shift.sh) on the netlist of cts-2 passed on all 16 chains of 1,994 or 1,995 flops, each now carrying 100 to 160 buffers, most of them for hold.
+The project's scan shift simulation (scripts/scan_shift.sh) on the netlist of cts-2 passed on all 16 chains of 1,994 or 1,995 flops, each now carrying between about 100 and 280 buffers, most of them for hold.
 
 Setup after the tree and its repair was -260 ps (TNS -0.98 ns) on 15 endpoints, against -11 ps at placement, and hold -7 ps:
 
