@@ -24,9 +24,9 @@ Placement of run place-3 (commit 8f3c778) after timing repair: input parser red,
 | Outline aspect | about 2:1 | 2.00 | floorplan, 8f3c778 |
 | Placed WNS at SS, func | within 5% (-50 ps) | -11.1 ps, TNS -0.02 ns after repair_timing | place-3, 8f3c778 |
 | Scan chains | 16, balanced | 16 of 1,994 or 1,995 flops, each shifted in simulation at global placement and again after the tree, the chains stitched again by leaf and holding their hold buffers | gpl-4 and cts-2, 8f3c778 |
-| SLVT share of cells | at most 35% | about 8% | scripts/check_layout.tcl on 4_cts.odb of cts-1 |
-| signoff --early on the placed database | pass | see CI | make ci |
-| Floorplan and scan check (21 items) | pass | see CI | make ci |
+| SLVT share of cells | at most 35% | 8.2% (RVT 67.9%, LVT 23.8%) | scripts/check_layout.tcl on the database of cts-2, 8f3c778 |
+| signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | make ci on a clean checkout of 6d313ae |
+| Floorplan and scan check (21 items) | pass | 21 of 21 | make ci on a clean checkout of 6d313ae |
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | -260 ps, TNS -0.98 ns, 15 endpoints: unit clock-gate enables and core_rst_n | cts-2, 8f3c778 |
 | Hold after the clock tree | 0 ps | -7 ps, 5,466 hold buffers | cts-2, 8f3c778 |
 | Clock skew at the registers (project's clock report) | 60 ps | 224 ps at SS, 202 ps at FF; SRAM pins 60 ps ahead of their registers at SS | cts-2, 8f3c778 |
