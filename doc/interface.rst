@@ -25,7 +25,7 @@ scan_out                output    16      south Scan chain outputs
 
 Both streams transfer a beat on a rising edge of core_clk at which valid and ready are both high. A valid, once raised, is held with its data until the transfer. The tile keeps that rule on out_valid, and it expects it on in_valid. The tile may raise and lower in_ready in any cycle.
 
-Every input goes straight to a register, and every output comes from a register. in_ready and out_valid are the exception, as each is the AND of a register and core_rst_n, so that no beat moves in a cycle in which reset is sampled.
+Every input goes straight to a register, and every output comes from a register. in_ready and out_valid are the exception: out_valid is the AND of a register and core_rst_n, and in_ready the AND of two registers (the parser's room and its clock-gate enable) and core_rst_n, so that no beat moves in a cycle in which reset is sampled or the parser's clock is gated off.
 
 Input beats
 -----------

@@ -113,7 +113,7 @@ Every macro is single-port, with read data one cycle after the address, and sits
 Clocking, reset and test
 ------------------------
 
-core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_gate around ICGx1_ASAP7_75t_R), enabled by the unit's activity or by reset, since a gate that stayed closed in reset would leave its unit's state uncleared. The gates' test enable is scan_en. Synthesis also infers a gate for every register bank of four or more flops written under one enable (607 gates in run synth-3), and the scan stitch joins their test enables to scan_en, so that every flop shifts. At the floorplan each inferred gate is merged with its unit's gate: it takes the unit gate's input clock, and the AND of both enables (flow/merge_clock_gates.tcl). The gated clock is the same, because both gates latch while the clock is low and each has scan_en as its test enable. The unit gate keeps the registers without an enable of their own.
+core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_gate around ICGx1_ASAP7_75t_R), enabled by the unit's activity or by reset, since a gate that stayed closed in reset would leave its unit's state uncleared. The activity terms (the unit's own busy state and the valid signals offered to it) are registered on the free-running clock one cycle ahead of the cycle that they open, and the register drives the gate, since the terms cross the tile and the gates sit early on the clock tree (a combinational enable missed setup at the gates by up to 570 ps after global route in run grt-3). A unit that was asleep therefore wakes one cycle after a valid reaches it, and until then its ready outputs are held low at the top, so that nothing is taken while its clock is off. The edge builder, which clears its arrays in the cycle that marks a new tile, also wakes while a configuration beat waits at the parser's head (cfg_pending). The wake-up cycle added one cycle to tx4_latency (45 against 44, bench run test=workload). The gates' test enable is scan_en. Synthesis also infers a gate for every register bank of four or more flops written under one enable (607 gates in run synth-3), and the scan stitch joins their test enables to scan_en, so that every flop shifts. At the floorplan each inferred gate is merged with its unit's gate: it takes the unit gate's input clock, and the AND of both enables (flow/merge_clock_gates.tcl). The gated clock is the same, because both gates latch while the clock is low and each has scan_en as its test enable. The unit gate keeps the registers without an enable of their own.
 
 core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports.
 

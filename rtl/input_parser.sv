@@ -15,6 +15,7 @@ module input_parser
   input  logic tile_idle,
   output cfg_t cfg,
   output logic cfg_applied,
+  output logic cfg_pending,
 
   output logic desc_valid,
   input  logic desc_ready,
@@ -202,6 +203,10 @@ module input_parser
   logic config_apply;
 
   assign config_apply = head_valid & head_is_config & queues_empty & tile_idle;
+
+  // a configuration beat at the head, applied or not yet: wakes the units that clear state at a new
+  // tile one cycle ahead of cfg_applied, without the tile-wide idle term
+  assign cfg_pending = head_valid & head_is_config;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

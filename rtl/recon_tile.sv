@@ -35,38 +35,68 @@ module recon_tile
   logic itx_clk_en;
   logic recon_clk_en;
 
-  // a gate is held open in reset so that every unit sees the reset edge
+  // Each gate's enable comes from a register on the free-running clock, written one cycle ahead with
+  // the unit's activity terms. The terms cross the tile (another unit's valid, the unit's own idle
+  // tree), and the gates sit early on the clock tree, so a combinational enable missed setup at the
+  // gates by up to 570 ps after global route (run grt-3). A unit that was asleep wakes one cycle after
+  // a valid reaches it: until then its ready outputs are held low below, so nothing is lost.
+  logic parser_awake;
+  logic edge_awake;
+  logic pred_awake;
+  logic itx_awake;
+  logic recon_awake;
+  logic cfg_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      parser_awake <= 1'b1;
+      edge_awake <= 1'b1;
+      pred_awake <= 1'b1;
+      itx_awake <= 1'b1;
+      recon_awake <= 1'b1;
+    end else begin
+      parser_awake <= parser_clk_en;
+      // the edge builder clears its arrays in the cycle that marks a new tile, so it wakes while a
+      // configuration beat waits at the parser's head
+      edge_awake <= edge_clk_en | cfg_pending;
+      pred_awake <= pred_clk_en;
+      itx_awake <= itx_clk_en;
+      recon_awake <= recon_clk_en;
+    end
+  end
+
+  // a gate is also held open in reset, so that every unit sees the reset edge
   clock_gate u_parser_cg (
     .clk_in(core_clk),
-    .enable(parser_clk_en | ~core_rst_n),
+    .enable(parser_awake | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out(parser_clk)
   );
 
   clock_gate u_edge_cg (
     .clk_in(core_clk),
-    .enable(edge_clk_en | ~core_rst_n),
+    .enable(edge_awake | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out(edge_clk)
   );
 
   clock_gate u_pred_cg (
     .clk_in(core_clk),
-    .enable(pred_clk_en | ~core_rst_n),
+    .enable(pred_awake | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out(pred_clk)
   );
 
   clock_gate u_itx_cg (
     .clk_in(core_clk),
-    .enable(itx_clk_en | ~core_rst_n),
+    .enable(itx_awake | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out(itx_clk)
   );
 
   clock_gate u_recon_cg (
     .clk_in(core_clk),
-    .enable(recon_clk_en | ~core_rst_n),
+    .enable(recon_awake | ~core_rst_n),
     .test_enable(scan_en),
     .clk_out(recon_clk)
   );
@@ -125,10 +155,28 @@ module recon_tile
 
   logic out_valid_q;
 
+  // a unit takes nothing in a cycle in which its clock is gated off
+  logic desc_ready_unit;
+  logic wb_ready_unit;
+  logic ext_ready_unit;
+  logic cfl_ready_unit;
+  logic txh_ready_unit;
+  logic coef_ready_unit;
+  logic pred_ready_unit;
+  logic res_ready_unit;
+  assign desc_ready = desc_ready_unit & edge_awake;
+  assign wb_ready = wb_ready_unit & edge_awake;
+  assign ext_ready = ext_ready_unit & pred_awake;
+  assign cfl_ready = cfl_ready_unit & pred_awake;
+  assign txh_ready = txh_ready_unit & itx_awake;
+  assign coef_ready = coef_ready_unit & itx_awake;
+  assign pred_ready = pred_ready_unit & recon_awake;
+  assign res_ready = res_ready_unit & recon_awake;
+
   assign tile_idle = parser_idle & edge_idle & pred_idle & itx_idle & recon_idle;
 
   // no beat moves in a cycle that samples reset
-  assign in_ready = in_ready_q & core_rst_n;
+  assign in_ready = in_ready_q & parser_awake & core_rst_n;
   assign out_valid = out_valid_q & core_rst_n;
 
   input_parser u_parser (
@@ -140,6 +188,7 @@ module recon_tile
     .tile_idle(tile_idle),
     .cfg(cfg),
     .cfg_applied(cfg_applied),
+    .cfg_pending(cfg_pending),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc(desc),
@@ -162,7 +211,7 @@ module recon_tile
     .cfg(cfg),
     .cfg_applied(cfg_applied),
     .desc_valid(desc_valid),
-    .desc_ready(desc_ready),
+    .desc_ready(desc_ready_unit),
     .desc(desc),
     .edge_valid(edge_valid),
     .edge_release(edge_release),
@@ -172,7 +221,7 @@ module recon_tile
     .edge_upsample_above(edge_upsample_above),
     .edge_upsample_left(edge_upsample_left),
     .wb_valid(wb_valid),
-    .wb_ready(wb_ready),
+    .wb_ready(wb_ready_unit),
     .wb_group(wb_group),
     .idle(edge_idle),
     .clk_en(edge_clk_en)
@@ -192,10 +241,10 @@ module recon_tile
     .edge_upsample_above(edge_upsample_above),
     .edge_upsample_left(edge_upsample_left),
     .ext_valid(ext_valid),
-    .ext_ready(ext_ready),
+    .ext_ready(ext_ready_unit),
     .ext_sample(ext_sample),
     .cfl_valid(cfl_valid),
-    .cfl_ready(cfl_ready),
+    .cfl_ready(cfl_ready_unit),
     .cfl_wr(cfl_wr),
     .pred_valid(pred_valid),
     .pred_ready(pred_ready),
@@ -210,10 +259,10 @@ module recon_tile
     .clk(itx_clk),
     .rst_n(core_rst_n),
     .txh_valid(txh_valid),
-    .txh_ready(txh_ready),
+    .txh_ready(txh_ready_unit),
     .txh(txh),
     .coef_valid(coef_valid),
-    .coef_ready(coef_ready),
+    .coef_ready(coef_ready_unit),
     .coef(coef),
     .res_valid(res_valid),
     .res_ready(res_ready),
@@ -227,10 +276,10 @@ module recon_tile
     .rst_n(core_rst_n),
     .cfg(cfg),
     .pred_valid(pred_valid),
-    .pred_ready(pred_ready),
+    .pred_ready(pred_ready_unit),
     .pred_group(pred_group),
     .res_valid(res_valid),
-    .res_ready(res_ready),
+    .res_ready(res_ready_unit),
     .res(res),
     .out_valid_q(out_valid_q),
     .out_ready(out_ready),
