@@ -20,11 +20,15 @@ estimate_parasitics -placement
 # the chains stitched again after the tree leave long scan wires on some flop outputs (up to 35 fF on an SDFHx1)
 repair_design
 
+# setup
+# the tree moves every launch and capture; as at placement, repair works on half of the failing endpoints at most.
+# Before the unit clock-gate enables came from registers, their paths crossed the tile and repair_timing spent over
+# ten minutes on the first of them without a step (cts-4), so setup was left to later stages.
+repair_timing -setup -repair_tns 50
+
 # hold
 # the SRAMs' inputs want 50 ps of hold at every corner, and the margin covers the fast corner's derate
-# Setup is not repaired here. Its misses after the tree lie on the unit clock-gate enables, whose paths cross the
-# tile, and repair_timing spent over ten minutes on the first of them without a step (cts-4).
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 15
 global_connect
 detailed_placement
 check_placement -verbose
