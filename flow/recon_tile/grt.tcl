@@ -34,6 +34,24 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_grt_congestion.rpt
 
+# repair on the global route's parasitics
+# the placement estimate misses the detours that congestion forces: after grt-3 some drivers saw 50 fF and 800 ps
+# slews that the tree stage had not seen. Repaired cells are legalized and only the nets that they touched are
+# routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 50
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair.rpt
+global_connect
+check_placement -verbose
+
 # antennas
 # the kit's technology LEF states no antenna rules, so the check finds nothing and repair runs only if it does
 set antenna_nets [check_antennas -report_file $report_dir/5_grt_antennas.txt]
