@@ -14,6 +14,15 @@ set_dont_use $dont_use
 # cells off the supply nets until repair is done
 disconnect_cell_supplies
 
+# the reset's single-cycle terms, at the two port gates and the unit clock gates' enables, on wires of their own
+# from the pin (flow/reset_feeds.tcl)
+source [file dirname [info script]]/../reset_feeds.tcl
+set reset_targets {in_ready out_valid}
+foreach unit {parser edge pred itx recon} {
+  lappend reset_targets u_${unit}_cg.u_icg/ENA
+}
+feed_reset_to_gates core_rst_n $reset_targets
+
 # repair
 # timing repair works on half of the failing endpoints at most, ranked by slack, so that a netlist that is far
 # off does not keep it for hours (runs/placement.rst)
