@@ -28,6 +28,9 @@ ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 SOURCES_INPUTS := flow/power_sources.tcl
+# settings that change a stage's result join its stamp
+export ROUTE_END_ITER ?=
+ROUTE_SETTINGS := $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 OPENROAD := openroad -exit -no_init -no_splash
 # stage name, command, log
@@ -52,6 +55,7 @@ views: $(BUILD)/views/recon_tile.lef
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS)
 	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if [ -n "$($(shell echo $* | tr a-z A-Z)_SETTINGS)" ]; then echo "$($(shell echo $* | tr a-z A-Z)_SETTINGS)" >> $@.new; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256

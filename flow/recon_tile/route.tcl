@@ -13,9 +13,16 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
+# ROUTE_END_ITER bounds the router's passes, for a first whole pass whose violations are to be known rather than
+# cleared; by default the router runs until it has no violation left or gives up
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+  utl::info FLW 71 "detailed routing stops after pass $::env(ROUTE_END_ITER)"
+}
 detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $out_dir/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$end_iter
 
 # fillers after the wires, without decaps, which can break spacing to wires placed before them
 # with 212,092 fillers and decaps in the database, detailed routing on 14 threads outgrew the machine's 47 GB
