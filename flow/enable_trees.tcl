@@ -25,6 +25,23 @@ proc enable_tree_driver {net} {
   return ""
 }
 
+# the net that the gate computing an enable drives, back from one of its pins through buffers; "" where no gate does
+proc enable_tree_root {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [enable_tree_driver $net]
+  while {$driver ne "" && [enable_tree_is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [enable_tree_driver $net]
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  return $net
+}
+
 # the pins below net, through buffers, and the buffers passed
 proc enable_tree_loads {net loads_var buffers_var} {
   upvar $loads_var loads
@@ -51,17 +68,12 @@ proc build_enable_tree {gate_pin buffer_master_name fanout} {
   if {$pin eq "NULL"} {
     utl::error FLW 100 "no pin $gate_pin"
   }
-  # back from the unit gate's enable through buffers to the gate that computes it
-  set net [$pin getNet]
-  set driver [enable_tree_driver $net]
-  while {$driver ne "" && [enable_tree_is_buffer [$driver getInst]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-    set driver [enable_tree_driver $net]
-  }
-  if {$driver eq ""} {
+  # back from the gate's enable through buffers to the gate that computes it
+  set root [enable_tree_root $pin]
+  if {$root eq ""} {
     utl::error FLW 101 "nothing drives the enable at $gate_pin"
   }
-  set root $net
+  set driver [enable_tree_driver $root]
   set loads {}
   set buffers {}
   enable_tree_loads $root loads buffers
@@ -114,5 +126,40 @@ proc build_enable_tree {gate_pin buffer_master_name fanout} {
   }
   utl::info FLW 102 [format "%s: %d pins, %d buffers removed, %d placed in %d levels" [$root getName] \
     [llength $loads] [llength $buffers] $made $level]
+  return $made
+}
+
+# every clock gate's enable: the unit gates' first, then each merged gate's AND, whose output reaches that gate's
+# clones (a merged gate with 1,500 registers has some 30 clones, which repair_design had chained five deep)
+proc build_enable_trees {buffer_master_name fanout} {
+  set block [ord::get_db_block]
+  set made 0
+  set roots {}
+  set rebuilt {}
+  foreach unit {parser edge pred itx recon} {
+    set pin [$block findITerm u_${unit}_cg.u_icg/ENA]
+    if {$pin eq "NULL"} {
+      utl::error FLW 104 "no unit gate u_${unit}_cg.u_icg"
+    }
+    dict set roots [[enable_tree_root $pin] getName] ""
+    incr made [build_enable_tree u_${unit}_cg.u_icg/ENA $buffer_master_name $fanout]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [enable_tree_root [$inst findITerm ENA]]
+    if {$net eq ""} continue
+    set root [$net getName]
+    if {[dict exists $roots $root]} continue
+    dict set roots $root ""
+    set loads {}
+    set buffers {}
+    enable_tree_loads $net loads buffers
+    if {[llength $loads] > $fanout || [llength $buffers] > 0} {
+      lappend rebuilt "[$inst getName]/ENA"
+    }
+  }
+  foreach pin $rebuilt {
+    incr made [build_enable_tree $pin $buffer_master_name $fanout]
+  }
   return $made
 }

@@ -16,11 +16,9 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 estimate_parasitics -placement
 
-# each unit clock gate's enable on a balanced tree (flow/enable_trees.tcl)
+# every clock gate's enable on a balanced tree (flow/enable_trees.tcl)
 source [file dirname [info script]]/../enable_trees.tcl
-foreach unit {parser edge pred itx recon} {
-  build_enable_tree u_${unit}_cg.u_icg/ENA BUFx6f_ASAP7_75t_L 16
-}
+build_enable_trees BUFx6f_ASAP7_75t_L 16
 detailed_placement
 estimate_parasitics -placement
 
