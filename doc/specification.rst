@@ -115,7 +115,7 @@ Clocking, reset and test
 
 core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_gate around ICGx1_ASAP7_75t_R), enabled by the unit's activity or by reset, since a gate that stayed closed in reset would leave its unit's state uncleared. The activity terms (the unit's own busy state and the valid signals offered to it) are registered on the free-running clock one cycle ahead of the cycle that they open, and the register drives the gate, since the terms cross the tile and the gates sit early on the clock tree (a combinational enable missed setup at the gates by up to 570 ps after global route in run grt-3). A unit that was asleep therefore wakes one cycle after a valid reaches it, and until then its ready outputs are held low at the top, so that nothing is taken while its clock is off. The edge builder, which clears its arrays in the cycle that marks a new tile, also wakes while a configuration beat waits at the parser's head (cfg_pending). The wake-up cycle added one cycle to tx4_latency (45 against 44, bench run test=workload). The gates' test enable is scan_en. Synthesis also infers a gate for every register bank of four or more flops written under one enable (607 gates in run synth-3), and the scan stitch joins their test enables to scan_en, so that every flop shifts. At the floorplan each inferred gate is merged with its unit's gate: it takes the unit gate's input clock, and the AND of both enables (flow/merge_clock_gates.tcl). The gated clock is the same, because both gates latch while the clock is low and each has scan_en as its test enable. The unit gate keeps the registers without an enable of their own.
 
-core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports.
+core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports. A reset of one cycle must clear every unit, so the reset's term of each gate enable is a single-cycle path from the pin, which the port budget starts 150 ps after the registers' mean clock, to gates that sit some 170 ps ahead of that mean on the tree. Placement therefore feeds the reset to the five unit enables and to the two port gates (in_ready, out_valid) on buffers of their own from the pin (flow/reset_feeds.tcl), off the shared tree of the synchronous resets, which had taken them through the east edge; and after the tree every gate enable, the unit gates' and the merged gates' ANDs, is rebuilt as a balanced buffer tree of fanout 16 (flow/enable_trees.tcl), in place of the chains of up to eight buffers that slew repair leaves on such nets.
 
 The clock tree is built after placement (flow/recon_tile/cts.tcl) from BUFx4 to BUFx16f in LVT, with sink clusters of up to 24 within 40 um, estimated on M5 wire, whose resistance is under half of the platform's default estimate. Before it is built, every clock gate with more than 48 registers is cloned by location, each clone taking a group of up to 48 registers split at the median of the longer side (flow/clone_clock_gates.tcl), so that all gates sit at one level of the tree, each with a shallow tree below it. The builder balances the gates' branches. Only the root nets carry a non-default rule (double spacing). The SRAM clock pins are held off the tree while it is built, since the builder would otherwise put the seven macros on a tree of their own. Each then gets a clone of its unit's gate beside its pin, hung on the trunk above the gates at the net that brings the pin nearest 60 ps ahead of the mean latency of the registers at that SRAM's pins. The early clock gives the SRAM's read data that much more time and its inputs that much more hold margin, which the macros need (about 50 ps of hold at every corner). The scan chains are stitched again once the tree stands, each taking its own flops leaf by leaf, so that a shift step crosses clock skew only where the chain moves to another leaf. The project's clock report (scripts/clock_report.tcl) gives latency and skew at the registers and at the SRAM pins at SS and FF, each corner in a session of its own.
 
