@@ -231,16 +231,16 @@ The core holds the synthesized cells, the taps (about 240 um2) and the seven SRA
 ========================= ============================================================================
 Region                    Contents
 ========================= ============================================================================
-West strip                Input parser, next to the in_ pins
+West strip                Input parser, next to the ``in_`` pins
 West third, north edge    The four transpose SRAMs in two stacks of two, the west stack mirrored, so
                           that both pin edges face one 60 um channel, which the transform engine fills
 Middle, north edge        The two above-row SRAMs as a facing pair (luma mirrored) around a 25 um
                           channel for their port registers and merge logic
 East of the chroma SRAM   The CfL SRAM, pins facing west into a 14 um channel
 South band                Edge buffers and predictor lanes
-South-east band           Reconstruction, next to the out_ pins
+South-east band           Reconstruction, next to the ``out_`` pins
 ========================= ============================================================================
 
-The regions' x positions were laid out for a 240 um core and scale with the real width; the channels do not. Every macro has a 2 um halo, taps stop 2 um short of every macro, and the mouths of the three channels carry soft blockages, as does the strip between the east transpose stack and the luma SRAM, which faces no pins. The transpose channel was 28 um at first. The engine then spilled east of the east stack, and every global route overflowed on its nets crossing that stack (record Clock tree and routing), so the channel now holds the engine with the band below the stacks. in_ pins lie on the west edge and out_ pins on the east edge, on M4; core_clk, core_rst_n, scan_en, scan_in and scan_out lie in the middle of the south edge, on M5.
+The regions' x positions were laid out for a 240 um core and scale with the real width; the channels do not. Every macro has a 2 um halo, taps stop 2 um short of every macro, and the mouths of the three channels carry soft blockages, as does the strip between the east transpose stack and the luma SRAM, which faces no pins. The transpose channel was 28 um at first. The engine then spilled east of the east stack, and every global route overflowed on its nets crossing that stack (record Clock tree and routing), so the channel now holds the engine with the band below the stacks. ``in_`` pins lie on the west edge and ``out_`` pins on the east edge, on M4; core_clk, core_rst_n, scan_en, scan_in and scan_out lie in the middle of the south edge, on M5.
 
 Signals are routed on M2 to M7 and the clock on M4 to M7, and M8 and M9 carry only the grid. The global route reserves a quarter of every layer's tracks and gives no net a non-default rule, since the tree builder's rule on over 2,000 gated roots kept the router restarting its iterations (run record Clock gates merged and cloned). Fillers of each threshold flavour go in after detailed routing, and there are no decap cells.

@@ -47,4 +47,22 @@ M6       234,023 (23.7%)    288,359 (29.1%)
 M7       84,780 (8.0%)      119,955 (11.4%)
 ======== ================== ==================
 
+dr-3a and dr-3b: the same database again
+----------------------------------------
+
+Both runs of this series started from the same global route (grt-3) with the committed route stage, 8 threads, and the 48 GB swap file on.
+
+dr-3a ran alongside the first placement and tree of the next netlist (run record Clock-gate enables from registers). Its first pass gave the same 92,562 violations as dr-2 (the router is deterministic at a fixed thread count), after 1 hour 41 minutes; with the other runs' 8 GB the machine swapped up to 26 GB and the router ran at under one core for stretches. It was stopped 10 minutes into its second pass, at 10%, which had not changed the count.
+
+dr-3b ran alone, with the passes bounded by a new setting of the stage (ROUTE_END_ITER=1, part of the stage's stamp). Pin access took 20 minutes and the first pass 1 hour 31 minutes, again with 92,562 violations. The bound counts passes from 0, so the router went on into a second pass:
+
+.. code-block:: text
+
+   [INFO FLW-0071] detailed routing stops after pass 1
+   [INFO DRT-0199]   Number of violations = 92562.
+   [INFO DRT-0267] cpu time = 10:49:07, elapsed time = 01:31:39, memory = 47326.66 (MB), peak = 47775.12 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The machine's memory use (sampled every two minutes) rose from 5 GB at the start of the first pass to 40 GB at 20%, 45 GB at 50%, and past the 47 GB of memory from 80% on, with 8 GB in swap; between the passes the swap grew to 26 GB. The run was stopped there, so that the repaired tree and global route of the next netlist could use the machine before the series ended. So no routed database exists yet. What the runs show: on this machine a first pass over 170,000 cells on 8 threads needs 55 to 70 GB, and the later passes could not have finished within a series. By the router's numbering, ROUTE_END_ITER=0 would stop after the first pass; that was not tried.
+
 For the next run: a larger global-route adjustment on M2 than on the upper layers, which moves wiring off the layer where pin access and end-of-line rules bind; the clock-gate enables' RTL change, which changes the netlist anyway; and a bound on the router's memory, since at 170,000 cells the first pass alone needs the whole machine.

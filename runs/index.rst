@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, and Detailed routing.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, and Clock-gate enables from registers.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -34,17 +34,17 @@ place-3     8f3c778 repair_design,             -11.1     -0.02       +6       no
                     repair_timing, legalized                                           run
 cts-2       8f3c778 clock tree, repair         -260      -0.98       -7       not run  not   5,466 hold buffers,
                                                                                        run   skew 224 ps at SS
-grt-2       8f3c778 global route, five                                     1,258    not   probe with clock
+grt-2       8f3c778 global route, five                                        1,258    not   probe with clock
                     iterations                                                         run   non-default rules off
 place-4     61cc202 repair_design,             -102.5    -0.18       +6       6,271    not   inferred gates merged with
-                    repair_timing, legalized                           first,   run   their unit gates
-                                                                       0 after
-                                                                       15 extra
+                    repair_timing, legalized                                  first,   run   their unit gates
+                                                                              0 after
+                                                                              15 extra
 cts-3       61cc202 clock tree, stopped in     -292      not run     not run  not run  not   registers 457 to 702 ps
                     repair                                                             run
 cts-4       a063101 clock tree, hold repair    -490.5    -107.1      -4.5     8,050    not   502 gate clones, 4,221
-                                                                       first    run   hold buffers, skew 154 ps
-grt-3       7cc3c7b global route, 20 extra                                     0        not   non-default rules off
+                                                                              first    run   hold buffers, skew 154 ps
+grt-3       7cc3c7b global route, 20 extra                                    0        not   non-default rules off
                     iterations                                                         run
 dr-1        7cc3c7b detailed route, stopped                                                  fillers and decaps first,
                     out of memory at 40% of                                                  14 threads
@@ -52,4 +52,19 @@ dr-1        7cc3c7b detailed route, stopped                                     
 dr-2        e33b576 detailed route, first pass                                               92,562 violations after
                     in 82 minutes, later                                                     the first pass; 8 threads,
                     passes not finished                                                      47.7 GB, database not saved
+synth-4     2e89a91 synthesis, clock-gate                                                    154,851 cells
+                    enables from registers
+place-5     f992b58 repair_design,             -62.3     -0.08       +6       not run  not   reset to in_ready through
+                    repair_timing, legalized                                           run   the east edge
+place-6     764c20b as place-5, reset fed      -7.1      -0.02       +6       not run  not   60% of the core
+                    from the pin                                                       run
+cts-5       f992b58 clock tree, repair         -461.6    -3.3 at     not run  not run  not   621 of 747 misses on the
+                    stopped after 15 min                 start                         run   reset term at the gates
+cts-6       764c20b clock tree, repair         -281.1    not run     not run  not run  not   before repair; -216.8
+                    stopped for memory         (reset)                                 run   with enable trees (probe)
+dr-3a       e33b576 detailed route of grt-3,                                                 92,562 violations after
+                    stopped in second pass                                                   first pass, as dr-2
+dr-3b       d0f01a2 detailed route of grt-3,                                                 92,562 after first pass
+                    stopped in second pass                                                   in 1 h 31 min alone; 55
+                                                                                             to 70 GB with swap
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
