@@ -36,7 +36,7 @@ With 400 ps outside on the reset and 500 ps outside on out_valid, the AND gate b
 
 Its worst paths all start at a descriptor register of the edge builder (edge_desc, the block size) and end at the DC dividers' quotient registers in the non-directional and CfL engines. Of their 1,929 ps, about 800 ps are slew on nets that global placement leaves unbuffered (an INVx1 driving 49 fF at 790 ps of slew), and the rest is the dividers' start-cycle logic, which takes the block size straight from the edge builder's output. The engines need that logic registered behind the descriptor, and the transform's paths (record Inverse transform: three attempts) need their own restructuring, before timing repair can be judged.
 
-The picture shows global placement without region constraints. The transform (orange) fills the west around its stacks, the edge builder (green) its channel and much of the south band, and the predictor (blue) the east half; the parser (red) sits south-west rather than in a strip by the in_ pins, and reconstruction (purple) near the CfL SRAM rather than by the out_ pins. Fences for the parser and reconstruction are not yet in the flow.
+The picture shows global placement without region constraints. The transform (orange) fills the west around its stacks, the edge builder (green) its channel and much of the south band, and the predictor (blue) the east half; the parser (red) sits south-west rather than in a strip by the ``in_`` pins, and reconstruction (purple) near the CfL SRAM rather than by the ``out_`` pins. Fences for the parser and reconstruction are not yet in the flow.
 
 place-1: repair_design and legalization
 ---------------------------------------
