@@ -183,8 +183,8 @@ The 4x4 latency bound counts from the later of the block's last coefficient beat
      - bench run test=workload
    * - tx4_latency
      - 20
-     - 44
-     - bench run test=workload
+     - 45
+     - bench run test=workload (commit 2e89a91; 44 before the unit gates took a wake-up cycle)
    * - fi_patch_cycles x min(lanes, 4) / 4
      - 2
      - 22.25
@@ -195,11 +195,11 @@ The 4x4 latency bound counts from the later of the block's last coefficient beat
      - bench run test=split_tx
    * - chain_cycles_per_block
      - recorded, at most 23.0 in the bench
-     - 22.59
+     - 22.92
      - bench run test=chains_cfl
    * - cfl_cycles_per_block
      - recorded
-     - 45.09
+     - 45.57
      - bench run test=chains_cfl
 
 The filter-intra engine itself issues one 4x2 patch every two cycles on blocks of 16x16 and larger (measured in its unit bench). The blocks of the filter-intra run carry residual, so the figure of that run is set by the transform as well.
@@ -207,18 +207,18 @@ The filter-intra engine itself issues one 4x2 patch every two cycles on blocks o
 Cell budget and lane count
 --------------------------
 
-The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synth-3, commit 8f3c778, after the timing rework of the units; the first synthesis with clock gates, run synth-1, gave 179,840). The size check counts 141,070 of them, leaving buffers and tie cells aside, against its ceiling of 150,000.
+The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synth-4, commit 2e89a91, with the clock-gate enables from registers; 153,894 in run synth-3 of commit 8f3c778, after the timing rework of the units; the first synthesis with clock gates, run synth-1, gave 179,840). The size check counts 141,747 of them, leaving buffers and tie cells aside, against its ceiling of 150,000.
 
 ========================= ========= =============== ========
 Unit                      Cells     Cell area (um2) SRAMs
 ========================= ========= =============== ========
-input_parser              6,866     1,395           0
-edge_builder              36,446    5,895           2
-predictor                 61,004    8,293           1
-inverse_transform         45,894    5,658           4
+input_parser              6,860     1,395           0
+edge_builder              36,439    5,895           2
+predictor                 60,441    8,248           1
+inverse_transform         47,408    5,774           4
 reconstruction            3,648     657             0
-top                       36        4               0
-total                     153,894   21,902          7
+top                       55        6               0
+total                     154,851   21,975          7
 ========================= ========= =============== ========
 
 LANES stays at 4. The predictor's engines and the transform are built for groups of four samples, and the parameter does not yet change them. Two lanes would save about half of the directional engine's four tap selects, an estimated 10,000 of its 20,790 cells, which leaves the count far above the estimate, so no lane count comes near it. The largest parts are each predictor engine's own selection of samples from the 144-entry edge arrays and its multipliers, the edge builder's four arrays of 144 samples (presented and build buffers for each edge) with the left store, and the transform's register file and four-point path.

@@ -258,7 +258,9 @@ Survivor                                      Test or reason
 edge_builder, slot_above_extra[1] stuck at 1  Every edge build streams two or three extra above groups, which
                                               lie past the samples that the predictor reads, so only time
                                               changes. Run test=chains_cfl fails when chain_cycles_per_block
-                                              exceeds 23.0 (22.59 now; the mutant gives 23.33)
+                                              exceeds 23.0 (22.92 on the sources of eb5b34d,
+                                              0.08 under the bound; 22.59 and 23.33 with the
+                                              mutant on those of 8b53a69)
 itx_four_point, the clamp at 32767 stuck off  A 10-bit 4x4 row pass can exceed 16 bits only with extreme
                                               coefficients, and each of the four row outputs has a clamp of
                                               its own. The mutant check removes the clamp of output 1 alone,
