@@ -57,3 +57,17 @@ place-6 tree, enable trees, repair   151          -216.8       scratch session
 The worst of those now passes the reset feed (BUFx2, 93 ps) and the edge builder's NAND2x1 (145 ps at a 285 ps slew) before its two trees, which timing repair sizes. The repair stage of cts-5 (setup repair now ahead of hold repair) found 730 failing endpoints at -461.6 ps (StTNS -3.3 ns, against -107.1 ns on cts-4) and spent some fifteen minutes on u_edge_cg.u_icg_sram_0/ENA without a step; it was stopped once the reset paths above were found. The repair stage of cts-6 was stopped to leave the machine's memory to the detailed router (run record Detailed routing). So there is no repaired tree or global route of this netlist yet.
 
 The netlist of this series also passes the steps that CI runs after synthesis, on its global placement: the floorplan and scan check (21 of 21), the scan shift simulation (16 of 16 chains) and its self-test (fails on the cut chain 5 alone), and signoff --early (placement, sdc, constrained, exceptions).
+
+cts-7: enable trees and setup repair
+------------------------------------
+
+The repair stage of commit 6bee460 on the tree of cts-6: every gate enable rebuilt as a tree, then repair_design, setup repair on half of the failing endpoints at most, and hold repair with its 15 ps margin. Setup repair took the enables from -216.8 ps to positive slack in 313 iterations, and hold repair found 6,680 endpoints and inserted 3,774 buffers (4,221 on cts-4); the stage took 11 minutes:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -216.817 |    -3341.7 |   -15716.9 |    287 | u_edge.g52690_clone_35/ENA
+     313* |       5 |     107 |       31 |      0 |     5 |    +0.0% |  -20.788 |     -168.8 |     -583.9 |    287 | u_recon.out_ring\[1\]\[3\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 6680 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3774 hold buffers.
+
+The stage's report, on estimated parasitics at SS in mode func: worst setup slack +0.2 ps (u_edge.left_read_select to u_edge.u_above.filtered_current), TNS 0, worst hold slack +14.5 ps; 63% of the core as placed. The project's checks on that database: clock report (scripts/clock_report.tcl) register latency 433 to 617 ps at SS, mean 538 ps, skew 184 ps against its own 60 ps (150 ps at FF), SRAM pins 69 ps ahead of their registers' mean; layout check (scripts/check_layout.tcl) 53.8% utilization at the outline, core 345.60 x 172.80 um, pins on their edges, SLVT 8.2% of 170,937 cells.

@@ -67,4 +67,7 @@ dr-3a       e33b576 detailed route of grt-3,                                    
 dr-3b       d0f01a2 detailed route of grt-3,                                                 92,562 after first pass
                     stopped in second pass                                                   in 1 h 31 min alone; 55
                                                                                              to 70 GB with swap
+cts-7       6bee460 enable trees, setup and    +0.2      0           +14.5    not run  not   3,774 hold buffers, skew
+                    hold repair (tree of                                               run   184 ps at SS, 63% placed
+                    cts-6)
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
