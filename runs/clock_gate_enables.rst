@@ -71,3 +71,21 @@ The repair stage of commit 6bee460 on the tree of cts-6: every gate enable rebui
    [INFO RSZ-0032] Inserted 3774 hold buffers.
 
 The stage's report, on estimated parasitics at SS in mode func: worst setup slack +0.2 ps (u_edge.left_read_select to u_edge.u_above.filtered_current), TNS 0, worst hold slack +14.5 ps; 63% of the core as placed. The project's checks on that database: clock report (scripts/clock_report.tcl) register latency 433 to 617 ps at SS, mean 538 ps, skew 184 ps against its own 60 ps (150 ps at FF), SRAM pins 69 ps ahead of their registers' mean; layout check (scripts/check_layout.tcl) 53.8% utilization at the outline, core 345.60 x 172.80 um, pins on their edges, SLVT 8.2% of 170,937 cells.
+
+grt-4: global route of cts-7
+----------------------------
+
+The global route stage of commit c946cad on the database of cts-7: all non-default rules off, adjustment 0.25 on M2 to M7, 20 extra congestion iterations, then repair on the global route's parasitics. The route itself took 21 minutes and ended with 50 overflows, where grt-3 on the previous netlist had ended with none:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1209974        613151           50.67%             0 /  0 /  0
+   M3             1753157        991199           56.54%             0 /  0 /  0
+   M4             1351688        525252           38.86%             2 /  0 / 30
+   M5             1397546        439610           31.46%             1 /  1 /  6
+   M6              993208        273603           27.55%             1 /  1 /  9
+   M7             1057115        119248           11.28%             0 /  1 /  5
+   Total          7762688       2962063           38.16%             4 /  3 / 50
+
+The congestion report names two places, both on the transform's nets at the south end of the west transpose stack (x 16 to 34 um, y 90 to 103 um). The repair that follows started with repair_design on the global route's parasitics and had not left its first iteration after 30 minutes (172,110 nets to check; the same call on placement parasitics takes about 3 minutes at the tree stage), so the run was stopped there before the series ended, with no database saved. The next run needs the overflow near the west stack cleared and a repair at global route that fits the time, before detailed routing.

@@ -70,4 +70,7 @@ dr-3b       d0f01a2 detailed route of grt-3,                                    
 cts-7       6bee460 enable trees, setup and    +0.2      0           +14.5    not run  not   3,774 hold buffers, skew
                     hold repair (tree of                                               run   184 ps at SS, 63% placed
                     cts-6)
+grt-4       c946cad global route of cts-7,                                    50       not   M4 30, M5 6, M6 9, M7 5;
+                    repair stopped after 30                                            run   at the west stack's south
+                    min in repair_design                                                     end; not saved
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 Placement after the clock tree and its repair, run cts-7 (flow of commit 6bee460 on the netlist of 2e89a91): input parser red, inverse transform orange around its four transpose SRAMs, edge builder green with the two above-row SRAMs, predictor blue with the CfL SRAM, reconstruction purple, pins red at the edges, soft blockages hatched. There is no routed picture: detailed routing has not completed (run record Detailed routing).
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The unit clock-gate enables now come from registers one cycle ahead (commit 2e89a91), and with the reset fed to the gates from its pin and every gate enable on a balanced tree, setup and hold are met after the clock tree on estimated parasitics (run cts-7). The back end runs from synthesis to a global route. Detailed routing of the 170,000 cells has not completed: its first pass needs more than the machine's 47 GB on 8 threads and leaves 92,562 violations (runs dr-2, dr-3a, dr-3b, on the previous netlist), so there is no routed layout, GDS or whole sign-off run yet, and the RTL is not frozen.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The unit clock-gate enables now come from registers one cycle ahead (commit 2e89a91), and with the reset fed to the gates from its pin and every gate enable on a balanced tree, setup and hold are met after the clock tree on estimated parasitics (run cts-7). The back end runs from synthesis to a global route, which still has 50 overflows on this netlist (grt-4). Detailed routing of the 170,000 cells has not completed: its first pass needs more than the machine's 47 GB on 8 threads and leaves 92,562 violations (runs dr-2, dr-3a, dr-3b, on the previous netlist), so there is no routed layout, GDS or whole sign-off run yet, and the RTL is not frozen.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Placement after the clock tree and its repair, run cts-7 (flow of commit 6bee460
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | +0.2 ps, TNS 0 (from -216.8 ps before repair) | cts-7, 6bee460 |
 | Hold after the clock tree | 0 ps | +14.5 ps, 3,774 hold buffers | cts-7, 6bee460 |
 | Clock skew at the registers (project's clock report) | 60 ps | 184 ps at SS, 150 ps at FF; SRAM pins 69 ps ahead of their registers at SS | scripts/clock_report.tcl on cts-7 |
-GRT_ROW
+| Global route overflow (M2 to M7) | 0 | 50 after 20 extra iterations (M4 30, M5 6, M6 9, M7 5), at the south end of the west transpose stack; the repair that follows did not leave repair_design's first iteration in 30 minutes, run stopped, not saved | grt-4, c946cad (0 in grt-3 on the previous netlist) |
 | Detailed routing | no violations | 92,562 after the router's first pass (mostly M2 end-of-line and shorts), 1 h 31 min on 8 threads; later passes not finished, database not saved | dr-3b, d0f01a2, on grt-3 of the previous netlist |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
 | DRC, LVS, IR drop, sign-off timing, gatesim, equivalence | pass | not run: no routed database yet | |
@@ -45,7 +45,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
 - Detailed routing: on the previous netlist the first pass took 1 h 31 min on 8 threads and left 92,562 violations, most on M2, where the global route had put 52% of its capacity against 8 to 26% on M5 to M7; the machine's 47 GB and 48 GB of swap held the first pass, and no run reached the end of its later passes within a series (runs dr-2, dr-3a, dr-3b, run record Detailed routing). Fill, the GDS, the hand-off views and the whole sign-off run (every group, both modes, SS and FF) are scripted in the Makefile (make route, make final, make views, make signoff) and wait on it; IR drop with the bump feed points is therefore not measured either.
-- Global route and its repair on the current netlist: see the table (grt-4).
+- Global route of the current netlist: 50 overflows after 20 extra iterations, at the south end of the west transpose stack, where grt-3 of the previous netlist had none; and the repair on the global route's parasitics, now in the stage, did not leave repair_design's first iteration in 30 minutes (grt-4, run record Clock-gate enables from registers). Detailed routing waits on both.
 - Clock skew at the registers: 184 ps at SS against the 60 ps that the project's clock report allows (cts-7).
 - The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; whether routed timing calls for another is not known until a routed database exists. The die area that 54% starting utilization gives for this netlist is a core of 345.60 x 172.80 um (scripts/check_layout.tcl on cts-7); it joins the limits at the freeze.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL, and the write-back queue's reset has neither a test nor a reason; 35 runs built to owe six write-back entries never reached a block start with more than five owed (doc/verification.rst). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
