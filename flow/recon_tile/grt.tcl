@@ -8,7 +8,8 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-open_stage 4_cts.odb ss
+# both corners: hold is repaired where it is tightest, which the slow corner alone does not show
+open_stage 4_cts.odb {ss ff}
 set ::clock_tree_built 1
 read_flow_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -27,23 +28,41 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 77 "non-default rule taken off $released clock nets"
 
+# tie cells
+# a constant that leaves one unit for another reaches its loads through buffers that synthesis kept at the unit's
+# edge; one TIELO of the edge builder drove 201 of them (226 fF), at 3.0 ns of slew on placement's estimate and
+# 4.3 ns on grt-5's route. Each load gets a tie cell of its own beside it.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+detailed_placement
+check_placement -verbose
+
 # global route
 # signals on M2 to M7, the clock from M4; M8 and M9 carry only the grid
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# a quarter of each layer is held back for the detailed router on M2 to M4, where the cells' pins and the rails'
+# via stacks take tracks; M5 to M7 have no cell pins and were 11 to 31% used in grt-4, whose 50 overflows (M4 30,
+# M5 6, M6 9, M7 5) sat beside the west transpose stack, so a tenth is held back there
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_grt_congestion.rpt
+# the route alone is kept, so that a repair that is stopped does not cost the route
+write_db $out_dir/5_grt_route.odb
 
 # repair on the global route's parasitics
-# the placement estimate misses the detours that congestion forces: after grt-3 some drivers saw 50 fF and 800 ps
-# slews that the tree stage had not seen. Repaired cells are legalized and only the nets that they touched are
-# routed again.
+# the placement estimate misses the detours that congestion forces: on grt-5's route 2,065 pins of real nets were
+# over the 320 ps slew limit (up to 580 ps) and setup was at -307 ps. Repaired cells are legalized and only the
+# nets that they touched are routed again.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_grt_electrical_before.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_design -verbose
 repair_timing -setup -repair_tns 50
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
