@@ -25,12 +25,17 @@ CTS_INPUTS := flow/recon_tile/cts.tcl flow/clone_clock_gates.tcl flow/scan_resti
 REPAIR_INPUTS := flow/recon_tile/cts_repair.tcl flow/enable_trees.tcl flow/clone_clock_gates.tcl flow/report_units.tcl flow/layout_image.py $(FUNC_SDC) $(FLOW_LIB)
 GRT_INPUTS := flow/recon_tile/grt.tcl flow/report_units.tcl $(FUNC_SDC) $(FLOW_LIB)
 ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
+EXTRACT_INPUTS := flow/recon_tile/extract.tcl $(FLOW_LIB)
+ECO_INPUTS := flow/recon_tile/eco.tcl $(FUNC_SDC) $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 SOURCES_INPUTS := flow/power_sources.tcl
 # settings that change a stage's result join its stamp
 export ROUTE_END_ITER ?=
 ROUTE_SETTINGS := $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
+# the final stage starts from the repaired route; FINAL_FROM=5_route.odb takes the route as the router left it
+export FINAL_FROM ?= 5_eco.odb
+FINAL_SETTINGS := $(if $(filter-out 5_eco.odb,$(FINAL_FROM)),FINAL_FROM=$(FINAL_FROM))
 
 OPENROAD := openroad -exit -no_init -no_splash
 # stage name, command, log
@@ -38,7 +43,7 @@ STAGE = start=$$(date +%s); echo "$(1)"; $(2) > $(3) 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt; \
 	if [ $$status -ne 0 ]; then tail -30 $(3); echo "$(1) failed, see $(3)"; fi; exit $$status
 
-.PHONY: all synth floorplan gpl place cts grt route final views signoff ci check_floorplan check_layout clock_report region_report power_sources check_power_sources clean FORCE
+.PHONY: all synth floorplan gpl place cts grt route eco final views signoff ci check_floorplan check_layout clock_report region_report power_sources check_power_sources clean FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -48,6 +53,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/final.gds
 views: $(BUILD)/views/recon_tile.lef
 
@@ -95,7 +101,14 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.sha256
 $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.sha256
 	@$(call STAGE,route,$(OPENROAD) flow/recon_tile/route.tcl,$(LOGS)/5_route.log)
 
-$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.sha256
+# the repair after routing works on the route's extracted parasitics and routes again only the nets that it touched
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.sha256
+	@$(call STAGE,extract,$(OPENROAD) flow/recon_tile/extract.tcl,$(LOGS)/5_extract.log)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
+	@$(call STAGE,eco,$(OPENROAD) flow/recon_tile/eco.tcl,$(LOGS)/5_eco.log)
+
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM) $(STAMPS)/final.sha256
 	@$(call STAGE,final,$(OPENROAD) flow/recon_tile/final.tcl,$(LOGS)/6_final.log)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
@@ -136,4 +149,4 @@ clock_report: $(BUILD)/final.odb
 	CLOCK_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl
 
 clean:
-	rm -rf $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/final.* $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/*.spef $(BUILD)/final.* $(BUILD)/views $(STAMPS)

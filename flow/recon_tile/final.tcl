@@ -8,7 +8,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-open_stage 5_route.odb ss
+open_stage $::env(FINAL_FROM) ss
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,83 @@
+source [file dirname [info script]]/setup.tcl
+foreach script [lsort [glob [file dirname [info script]]/../lib/*.tcl]] {
+  source $script
+}
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# repair on the routed database
+# slew, load, setup and hold are judged on the extracted parasitics of the route at both corners; repaired and new
+# cells are legalized, the wires of every net whose pins changed or moved are taken out, and only those nets are
+# routed again, globally and then in detail
+open_stage 5_route.odb {ss ff}
+read_spef $out_dir/5_route.spef
+set ::clock_tree_built 1
+read_flow_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# every net's pins with their places, to find the nets that the repair touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc report_eco {file_name} {
+  set file [open $file_name w]
+  puts $file "setup worst slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
+  puts $file "hold worst slack [format %.1f [worst_slack -min]] ps, total [format %.1f [total_negative_slack -min]] ps"
+  puts $file "max slew violations [sta::max_slew_violation_count]"
+  puts $file "max capacitance violations [sta::max_capacitance_violation_count]"
+  close $file
+}
+report_eco $report_dir/5_eco_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_before.txt
+
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+set block [ord::get_db_block]
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 90 "$touched nets with new or moved pins are routed again"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+
+set fillers {}
+foreach vt $vt_list {
+  foreach kind {FILLER FILLERxp5} {
+    lappend fillers ${kind}_ASAP7_75t_$vt_tag($vt)
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply
+save_stage 5_eco.odb
