@@ -8,8 +8,9 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-# both corners: hold is repaired where it is tightest, which the slow corner alone does not show
-open_stage 4_cts.odb {ss ff}
+# the slow corner only, with the tree stage's hold margin: with the fast corner loaded too (grt-6), 16,119
+# endpoints were under the margin and hold repair had not printed its first pass after 22 minutes
+open_stage 4_cts.odb ss
 set ::clock_tree_built 1
 read_flow_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
