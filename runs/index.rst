@@ -73,4 +73,12 @@ cts-7       6bee460 enable trees, setup and    +0.2      0           +14.5    no
 grt-4       c946cad global route of cts-7,                                    50       not   M4 30, M5 6, M6 9, M7 5;
                     repair stopped after 30                                            run   at the west stack's south
                     min in repair_design                                                     end; not saved
+grt-5       145325d global route of cts-7, M5  -307.2    -31.3       -92.1    0        not   not saved (script edited
+                    to M7 at 0.10 (edit not    (before)  (before)    (before)          run   during the run); a TIELO
+                    committed alone)                                                         drove 201 loads
+grt-6       51525d3 tie cells, repair_design,  -248.2    -46.5       -82.1    0        not   16,119 hold endpoints
+                    hold at SS and FF; stopped (before)  (before)    (before)          run   under 15 ps with FF
+                    in hold repair after 22 min                                              loaded; not saved
+grt-7       ced2af1 as grt-6, hold at SS only  -5.34     -0.005      -14.3    0        not   64% placed; 16 SRAM gate
+                                                                                       run   outputs over 320 ps slew
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
