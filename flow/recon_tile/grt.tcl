@@ -8,9 +8,11 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-# the slow corner only, with the tree stage's hold margin: with the fast corner loaded too (grt-6), 16,119
-# endpoints were under the margin and hold repair had not printed its first pass after 22 minutes
-open_stage 4_cts.odb ss
+# both corners, so that hold is repaired at FF too, where the registers' skew leaves thousands of misses that the
+# slow corner does not show. With a margin of 15 ps at both (grt-6) 16,119 endpoints were under it and hold repair
+# had not ended after 22 minutes; with 3 ps a probe on grt-7's database and placement's estimate repaired 4,430
+# endpoints (worst -115.5 ps) with 3,875 buffers in 6 minutes.
+open_stage 4_cts.odb {ss ff}
 set ::clock_tree_built 1
 read_flow_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -65,7 +67,7 @@ report_worst_slack -min
 report_tns
 repair_design -verbose
 repair_timing -setup -repair_tns 50
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 3 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_repair.rpt
