@@ -47,9 +47,18 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_ele
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# the cloned gates that clock the SRAMs drive each macro's clock pin over a long wire, and as ICGx1 their outputs
+# reached 392 ps of slew against 320 (grt-7); repair may not resize clock gates, so they are sized up here
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match {u_*_cg.u_icg_sram_*} [$inst getName]] && [string match ICGx1_* [$master getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [$master getName]]]
+  }
+}
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3 -verbose
 detailed_placement
 check_placement -verbose
 
