@@ -54,7 +54,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
-final: $(BUILD)/final.gds
+final: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(BUILD)/views/recon_tile.lef
 
 # a stage reruns when the content of its inputs changes, never for a date alone
@@ -113,6 +113,10 @@ $(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM) $(STAMPS)/final.sha256
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	@$(call STAGE,gds,flow/gds.sh $(BUILD),$(LOGS)/6_gds.log)
+
+# picture of the routed layout (M3, M4 and M7), committed under runs/
+$(BUILD)/final.png: $(BUILD)/final.gds flow/gds_image.py
+	$(PYTHON) flow/gds_image.py $(BUILD)/final.gds $@ 1000
 
 # hand-off views: abstract, timing models at SS and FF, each corner in a session of its own
 $(BUILD)/views/recon_tile.lef: $(BUILD)/final.odb $(STAMPS)/views.sha256
