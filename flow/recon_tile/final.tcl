@@ -20,6 +20,23 @@ if {![design_is_routed]} {
   utl::error FLW 80 "some nets are not routed"
 }
 
+# a net must not share its name with an instance, or the written netlist cannot be read back: the enable trees'
+# buffers and their output nets were created with one name each, and sign-off could not read run dr-4's netlist
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+utl::info FLW 81 "$renamed nets renamed apart from instances"
+
 # the database and DEF are written ahead of extraction, which drops the router's patches
 save_stage final.odb
 write_def $out_dir/final.def
