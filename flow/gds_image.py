@@ -1,4 +1,5 @@
-"""Picture of a routed GDS: M3, M4 and M7, the routing layers that carry no supply strap or rail, each in its own colour.
+"""Picture of a routed GDS: M3, M4 and M7, each in its own colour. M3 and M4 carry signals and the grid's via stacks; on M7
+straps stand as the regular wide lines between the signal wires.
 
 usage: gds_image.py GDS PNG WIDTH [X1 Y1 X2 Y2]   (optional window in um)
 """
@@ -7,8 +8,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# ASAP7 GDS layer numbers, with the colour each is drawn in; the grid's rails are on M1 and M2 and its straps on
-# M5, M6, M8 and M9, which would hide the signal wiring
+# ASAP7 GDS layer numbers, with the colour each is drawn in; the grid's rails on M1 and M2 and its dense straps on
+# M5 and M6 would hide the signal wiring
 LAYERS = [
     ("M3", 30, 0x2ca02c),
     ("M4", 40, 0xd62728),
