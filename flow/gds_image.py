@@ -1,5 +1,5 @@
 """Picture of a routed GDS: M3, M4 and M7, each in its own colour. M3 and M4 carry signals and the grid's via stacks; on M7
-straps stand as the regular wide lines between the signal wires.
+the grid's straps stand as the regular wide lines between the signal wires.
 
 usage: gds_image.py GDS PNG WIDTH [X1 Y1 X2 Y2]   (optional window in um)
 """
