@@ -66,3 +66,23 @@ dr-3b ran alone, with the passes bounded by a new setting of the stage (ROUTE_EN
 The machine's memory use (sampled every two minutes) rose from 5 GB at the start of the first pass to 40 GB at 20%, 45 GB at 50%, and past the 47 GB of memory from 80% on, with 8 GB in swap; between the passes the swap grew to 26 GB. The run was stopped there, so that the repaired tree and global route of the next netlist could use the machine before the series ended. So no routed database exists yet. What the runs show: on this machine a first pass over 170,000 cells on 8 threads needs 55 to 70 GB, and the later passes could not have finished within a series. By the router's numbering, ROUTE_END_ITER=0 would stop after the first pass; that was not tried.
 
 For the next run: a larger global-route adjustment on M2 than on the upper layers, which moves wiring off the layer where pin access and end-of-line rules bind; the clock-gate enables' RTL change, which changes the netlist anyway; and a bound on the router's memory, since at 170,000 cells the first pass alone needs the whole machine.
+
+dr-4: the current netlist, first pass only
+------------------------------------------
+
+The route stage of commit ced2af1 on the global route of grt-7 (no overflow; run record Global route and its repair on the netlist with registered gate enables), 8 threads, ROUTE_END_ITER=0 so that the router stops after its first pass and the database is saved with what is left. Pin access took 21 minutes, the first pass 1 hour 15 minutes (grt-8 ran beside it on 6 threads for most of that time), and the peak was 46.7 GB with up to 22 GB in swap; the whole stage, fillers included, took 1 hour 43 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 95432.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0   1388      0    985      0    147      0     66      0
+   EOL                  0   5803      0   1846      0   1023      0    232      0     43      0      7
+   Metal Spacing      242   2521      0   5130      0   1054      0    235      0     88      0      9
+   Recheck             27   7900      0   5269      0   1548      0    468      0    139      0     21
+   Short                0   9755    499   3417     86   1982     79    912     28    335      2     22
+   eolKeepOut           0  29370      0   5925      0   5191      0   1373      0    240      0     24
+   [INFO DRT-0267] cpu time = 08:35:19, elapsed time = 01:15:29, memory = 45447.52 (MB), peak = 46672.28 (MB)
+
+Wire lengths were 306 mm on M2, 572 mm on M3, 222 mm on M5, 158 mm on M6 and 51 mm on M7, with 2.28 million vias; the pattern of violations is that of dr-2 on the previous netlist, again mostly on M2. The stage placed 711,479 fillers after the route. This database is the first of the current netlist with every net routed; the final stage, the GDS and the sign-off groups ran on it as it is (FINAL_FROM=5_route.odb, without the repair after routing), so that every class of violation is known. The picture runs/recon_tile_route.png is its GDS (M3 green, M4 red, M7 blue).

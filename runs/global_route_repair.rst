@@ -45,3 +45,8 @@ The stage of commit ced2af1, on 8 threads: tie cells, the route (7 minutes 7 sec
 The stage's report on the route's parasitics after the incremental route: setup -5.34 ps (TNS -5.34 ps, one endpoint), hold -14.28 ps at SS, design area 37,939 um2 (64% of the core), 13,199 buffers and 5,120 clock buffers. Sixteen pins remain over the slew limit, all of them the outputs of the cloned clock gates that drive the SRAM clock pins (up to 392 ps against 320): the gates are ICGx1, which repair may not resize, and repair_design does not buffer clock nets.
 
 Hold at FF is not repaired by the stage. A probe on the database of cts-7 with the fast corner alone and placement's estimate (mode func) found 3,091 endpoints under 0 ps (1,341 scan inputs, 1,736 data inputs, 14 clock-gate enables), worst -79.2 ps and TNS -41.8 ns, and 19,923 under 15 ps. The skew at the registers (150 ps at FF, cts-7) is their cause; the repair after routing takes them on.
+
+grt-8: hold at SS and FF with a 3 ps margin
+-------------------------------------------
+
+A probe on grt-7's database, with both corners loaded and placement's estimate, ran repair_timing -hold -hold_margin 3: 4,430 endpoints under the margin (worst -115.5 ps at FF, on a scan enable pin; then -79 ps on scan inputs), 3,875 buffers in 6 minutes 19 seconds, hold +3.0 ps after it, and setup at -56.9 ps on that estimate. The stage was changed to load both corners and repair hold with that margin (commit c334658), and grt-8 ran it on 6 threads beside the detailed route of grt-7. The route again had no overflow. On the route's parasitics, repair_design inserted 658 buffers in 332 nets, setup repair ended at +0.18 ps, and hold repair found 2,082 endpoints under the margin (worst -82.1 ps) and took them to +3.0 ps with 2,480 buffers, but at about 30 endpoints a minute: the stage took 1 hour 26 minutes in all. After legalization and the incremental route, its report reads setup -99.3 ps (TNS -0.81 ns) and hold -16.5 ps, the worst of both corners on the route's parasitics, so the moves after hold repair cost setup that no later repair won back. Its database is kept for the next detailed route; it has not been routed.

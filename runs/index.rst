@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, and Clock-gate enables from registers.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, and Sign-off on the first-pass route.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -78,7 +78,15 @@ grt-5       145325d global route of cts-7, M5  -307.2    -31.3       -92.1    0 
                     committed alone)                                                         drove 201 loads
 grt-6       51525d3 tie cells, repair_design,  -248.2    -46.5       -82.1    0        not   16,119 hold endpoints
                     hold at SS and FF; stopped (before)  (before)    (before)          run   under 15 ps with FF
-                    in hold repair after 22 min                                              loaded; not saved
+                    in hold repair at 22 min                                                 loaded; not saved
 grt-7       ced2af1 as grt-6, hold at SS only  -5.34     -0.005      -14.3    0        not   64% placed; 16 SRAM gate
                                                                                        run   outputs over 320 ps slew
+dr-4        ced2af1 detailed route of grt-7,                                                 95,432 after the first
+                    first pass only                                                          pass, 1 h 15 min plus 21
+                    (ROUTE_END_ITER=0)                                                       min pin access, 46.7 GB
+grt-8       c334658 as grt-7, hold at SS and   -99.3     -0.81       -16.5    0        not   2,480 hold buffers; 1 h
+                    FF, 3 ps margin                                                    run   26 min; not routed
+so-dr4      ced2af1 sign-off groups on the     -116.5    -10.8       -54.2             fail  2,292 pins over slew;
+                    final database of dr-4     (SS)      (SS)        (FF)                    4,620 LVS shorts; skew
+                                                                                             285 ps at SS
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

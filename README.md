@@ -2,11 +2,11 @@
 
 recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. It takes transform-block descriptors and dequantized coefficients from the entropy decoder on a 128-bit stream at its west edge, predicts each block from its reconstructed neighbors (directional with edge filter and upsampling, DC, smooth, Paeth, chroma from luma, filter-intra, or samples predicted upstream), inverse-transforms its residual (DCT 4 to 64, ADST, flipped ADST, identity, Walsh-Hadamard), and returns the reconstructed samples, four at a time with a position tag, to the loop filter at its east edge. It handles 4:2:0 and monochrome images at 8 and 10 bits, in tiles up to 4,096 luma samples wide, with 64x64 and 128x128 superblocks, bit-exactly to the AV1 reconstruction process. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with seven SRAM macros.
 
-![Placement of recon_tile after the clock tree, cells coloured by unit](runs/recon_tile_cts.png)
+![Routed layout of recon_tile after the detailed router's first pass, M3 green, M4 red, M7 blue](runs/recon_tile_route.png)
 
-Placement after the clock tree and its repair, run cts-7 (flow of commit 6bee460 on the netlist of 2e89a91): input parser red, inverse transform orange around its four transpose SRAMs, edge builder green with the two above-row SRAMs, predictor blue with the CfL SRAM, reconstruction purple, pins red at the edges, soft blockages hatched. There is no routed picture: detailed routing has not completed (run record Detailed routing).
+The GDS of run dr-4 (route stage of commit ced2af1 on the global route of grt-7, stopped by design after the detailed router's first pass, with 95,432 violations left), streamed by the final stage: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree (cts-7), coloured by unit.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The unit clock-gate enables now come from registers one cycle ahead (commit 2e89a91), and with the reset fed to the gates from its pin and every gate enable on a balanced tree, setup and hold are met after the clock tree on estimated parasitics (run cts-7). The back end runs from synthesis to a global route, which still has 50 overflows on this netlist (grt-4). Detailed routing of the 170,000 cells has not completed: its first pass needs more than the machine's 47 GB on 8 threads and leaves 92,562 violations (runs dr-2, dr-3a, dr-3b, on the previous netlist), so there is no routed layout, GDS or whole sign-off run yet, and the RTL is not frozen.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end now runs from synthesis to a GDS: the global route has no overflow (grt-7), and the detailed router's first pass routes every net but leaves 95,432 violations (dr-4, mostly on M2); the later passes have not been run, since the first alone takes 1 h 15 min and 47 GB on 8 threads. The final database, extraction, GDS and the sign-off groups ran on that first-pass route, so that every class of violation is known: DRC and LVS fail on the route's shorts and spacing, hold fails at FF and in mode shift, and the register skew is 285 ps at SS against the project's 60 ps. The RTL is not frozen.
 
 ## Targets and results
 
@@ -20,34 +20,49 @@ Placement after the clock tree and its repair, run cts-7 (flow of commit 6bee460
 | fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | bench test=filter_intra, 2e89a91 |
 | Cells (requirement estimate, about) | 50,000 | 154,851 | synthesis synth-4, 2e89a91 |
 | Cells (size check: 1.5 x locked 100,000, buffers and ties aside) | 150,000 | 141,747 | signoff --only size, netlist of 2e89a91 |
-| Starting utilization | 54% | 53.8% (core 345.60 x 172.80 um, outline from the netlist) | scripts/check_layout.tcl on cts-7 |
-| Outline aspect | about 2:1 | 2.000 (core), 1.988 (die) | scripts/check_layout.tcl on cts-7 |
+| Starting utilization | 54% | 53.8% (core 345.60 x 172.80 um, outline from the netlist); 63.5% as placed after routing | scripts/check_layout.tcl on the final database of dr-4 |
+| Outline aspect | about 2:1 | 2.000 (core), 1.988 (die) | scripts/check_layout.tcl on the final database of dr-4 |
 | Placed WNS at SS, func | within 5% (-50 ps) | -7.1 ps, TNS -0.02 ns after repair_timing | place-6, 764c20b |
-| Scan chains | 16, balanced | 16 of 1,995 or 1,996 flops (31,924), each shifted in simulation; the self-test fails on the cut chain | global placement of 2e89a91 |
-| SLVT share of cells | at most 35% | 8.2% (RVT 67.1%, LVT 24.8% of 170,937) | scripts/check_layout.tcl on cts-7 |
+| Scan chains | 16, balanced | 16 of 1,995 or 1,996 flops (31,924), each shifted in simulation (19 of 19 items on the final netlist of dr-4); the self-test fails on the cut chain | scripts/scan_shift.sh on the global placement of 2e89a91 and the final netlist of dr-4 |
+| SLVT share of cells | at most 35% | 8.2% (RVT 66.8%, LVT 25.0% of 172,184) | scripts/check_layout.tcl on the final database of dr-4 |
 | signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | signoff 1.6d on the global placement of 2e89a91 |
 | Floorplan and scan check (21 items) | pass | 21 of 21 | make check_floorplan on the global placement of 2e89a91 |
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | +0.2 ps, TNS 0 (from -216.8 ps before repair) | cts-7, 6bee460 |
 | Hold after the clock tree | 0 ps | +14.5 ps, 3,774 hold buffers | cts-7, 6bee460 |
-| Clock skew at the registers (project's clock report) | 60 ps | 184 ps at SS, 150 ps at FF; SRAM pins 69 ps ahead of their registers at SS | scripts/clock_report.tcl on cts-7 |
-| Global route overflow (M2 to M7) | 0 | 50 after 20 extra iterations (M4 30, M5 6, M6 9, M7 5), at the south end of the west transpose stack; the repair that follows did not leave repair_design's first iteration in 30 minutes, run stopped, not saved | grt-4, c946cad (0 in grt-3 on the previous netlist) |
-| Detailed routing | no violations | 92,562 after the router's first pass (mostly M2 end-of-line and shorts), 1 h 31 min on 8 threads; later passes not finished, database not saved | dr-3b, d0f01a2, on grt-3 of the previous netlist |
+| Clock skew at the registers (project's clock report) | 60 ps | 285 ps at SS, 181 ps at FF on the routed wires (184 and 150 on cts-7's estimate); SRAM pins 93 ps ahead of their registers' mean at SS | scripts/clock_report.tcl on the final database and SPEF of dr-4 |
+| Global route overflow (M2 to M7) | 0 | 0 after 12 extra iterations (M5 to M7 hold back a tenth, M2 to M4 a quarter); grt-4 had 50 | grt-7, ced2af1; grt-8, c334658, also 0 |
+| Setup and hold after global route, SS, func (route's parasitics) | 0 ps | setup -5.34 ps (one endpoint), hold -14.3 ps, after repair_design, setup and SS hold repair | grt-7, ced2af1 (grt-8 with FF hold repair: -99.3 and -16.5 ps) |
+| Detailed routing | no violations | 95,432 after the router's first pass (M2 eolKeepOut 29,370, shorts 9,755 on M2), 1 h 15 min on 8 threads plus 21 min of pin access, 46.7 GB; later passes not run (ROUTE_END_ITER=0) | dr-4, ced2af1 |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
-| DRC, LVS, IR drop, sign-off timing, gatesim, equivalence | pass | not run: no routed database yet | |
+| Sign-off timing, setup (SS, func) | 0 ps | -116.5 ps, 425 of 66,041 endpoints, TNS -10.8 ns (the predictor's lane tap selects); the flow's own final report, on its extraction at SS, read +147.5 ps | signoff 1.6d --only timing on the final database of dr-4 |
+| Sign-off timing, hold | 0 ps | -54.2 ps at FF (1,032 endpoints, TNS -9.2 ns, both modes), -38.3 ps at TT, -14.6 ps at SS | same run |
+| Sign-off electrical | within Liberty and SDC limits | 2,292 pins over the 320 ps slew limit at SS (worst 428 ps); 2 outputs over the capacitance limit (24.3 fF against 23.04) | same run |
+| Sign-off parasitics | every loaded net extracted | 1,192 of 171,964 nets without parasitics: the nets that share an instance's name (fixed in the final stage, commit e416704, not yet timed again) | same run |
+| Sign-off corners | pass | pass (11 of 11) | same run |
+| Sign-off DRC (kit deck) | no violation | 20 of 23 items fail (M4.S.2 730, M4.AUX.3 526, M4.S.1 452 and 17 more rules) on 126 of the die's 630 windows; the GDS holds every wire and cell of the database | signoff 1.6d --only decks on the GDS of dr-4 |
+| Sign-off LVS | no short or open | 4,620 shorts (VDD to VSS among them), the router's first-pass shorts | same run |
+| Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | signoff 1.6d --only layout on the final database of dr-4 |
+| Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | signoff 1.6d --only logic on the final database of dr-4, nets renamed |
+| Sign-off logic: rtl | pass | fails: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ from the RTL in the proof, with 1,147 RTL and 526 netlist registers unpaired; not analysed yet | same run |
+| Power, IR drop at TT | 2% (14 mV) a rail | see Closed and open | signoff 1.6d --only power,ir on the final database of dr-4, nets renamed |
+| Gate-level simulation (gatesim) | pass | not run | |
 | Vt ECO (RVT at least 30%, SLVT at most 35%) | | not started | |
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf; every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); global route without overflow on the previous netlist (grt-3); the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix) and clock report, each seen to fail on a bad input; CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf; every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); global route without overflow on the current netlist, with one tie cell per load and repair_design, setup and hold repair on the route's parasitics (grt-7); a detailed route of every net (the router's first pass, dr-4), the final database, extraction, the GDS and a picture of it, and every sign-off group run on it; the repair after routing as a stage of its own (make eco, scripted, not yet run); the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix) and clock report, each seen to fail on a bad input; CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
-- Detailed routing: on the previous netlist the first pass took 1 h 31 min on 8 threads and left 92,562 violations, most on M2, where the global route had put 52% of its capacity against 8 to 26% on M5 to M7; the machine's 47 GB and 48 GB of swap held the first pass, and no run reached the end of its later passes within a series (runs dr-2, dr-3a, dr-3b, run record Detailed routing). Fill, the GDS, the hand-off views and the whole sign-off run (every group, both modes, SS and FF) are scripted in the Makefile (make route, make final, make views, make signoff) and wait on it; IR drop with the bump feed points is therefore not measured either.
-- Global route of the current netlist: 50 overflows after 20 extra iterations, at the south end of the west transpose stack, where grt-3 of the previous netlist had none; and the repair on the global route's parasitics, now in the stage, did not leave repair_design's first iteration in 30 minutes (grt-4, run record Clock-gate enables from registers). Detailed routing waits on both.
-- Clock skew at the registers: 184 ps at SS against the 60 ps that the project's clock report allows (cts-7).
-- The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; whether routed timing calls for another is not known until a routed database exists. The die area that 54% starting utilization gives for this netlist is a core of 345.60 x 172.80 um (scripts/check_layout.tcl on cts-7); it joins the limits at the freeze.
+- Detailed routing: only the router's first pass has run on the current netlist (dr-4, ROUTE_END_ITER=0): 95,432 violations, most of them end-of-line keep-outs and shorts on M2; the stage took 1 h 43 min with that pass alone and 47 GB with 22 GB of swap, so the later passes, the repair after routing (make eco) and a clean route remain. Sign-off DRC (20 of 23 rule items) and LVS (4,620 shorts) fail on it for that reason (run record Sign-off on the first-pass route).
+- Timing on the routed database, by sign-off: setup -116.5 ps at SS (425 endpoints, the predictor's lane tap selects), hold -54.2 ps at FF (1,032 endpoints) and 2,292 pins over the slew limit. The global route stage of grt-7 repaired hold at SS only; grt-8 repairs it at both corners but leaves setup at -99.3 ps on the route's parasitics, and has not been routed. The flow's own final report read +147.5 ps of setup on its own extraction where sign-off read -116.5 ps, so the repair after routing is to work on sign-off's parasitics rather than the flow's.
+- Sign-off parasitics: 1,192 nets of dr-4's database, the nets named like an instance, got no parasitics, and the same clash stopped the netlist's Yosys read in the logic, power and drop checks; the final stage now renames them (commit e416704), the logic group passed its size, structure, equiv and crossings checks on the renamed database, and the timing group has not run again on it.
+- Sign-off rtl: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ from the RTL in the proof, 1,147 RTL registers and 526 netlist registers have no partner; the cause is not analysed yet (equiv between the final and synthesized netlists passes).
+- Gate-level simulation on the final netlist and a whole `signoff run` with --record (runs/signoff.csv) have not run; the groups ran one by one with --only.
+- Clock skew at the registers: 285 ps at SS and 181 ps at FF on the routed wires, against the 60 ps that the project's clock report allows (184 ps on cts-7's estimate); it drives the hold repair at FF.
+- The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; routed timing on the first-pass route misses setup by 116.5 ps on the predictor's lane tap selects, and whether that calls for an RTL change or for repair on sign-off's parasitics is not settled. The die area that 54% starting utilization gives for this netlist is a core of 345.60 x 172.80 um (scripts/check_layout.tcl on cts-7); it joins the limits at the freeze.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL, and the write-back queue's reset has neither a test nor a reason; 35 runs built to owe six write-back entries never reached a block start with more than five owed (doc/verification.rst). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -60,7 +75,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 49 minutes at THREADS=8 on a clean checkout of b02036e with an empty HOME, over the 20 that CI aims at |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the final database, extraction and the GDS (flow/gds.sh) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of the nets it touched; not yet run); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it |
 | `make views` | Hand-off views: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF and GDS |
 | `make signoff` | Every result from the sources, the whole `signoff run` with --record, then the scan shift simulation, layout checks, clock report and four-state simulation |
 | `make power_sources` | Writes signoff/power_sources.toml, the drop analysis's feed points on the floorplan's M9 straps under the bump array; `make signoff` stops if the committed copy is stale |
