@@ -57,3 +57,8 @@ On the renamed final database, from commit ced2af1's scripts:
    INFO SRAM clock ff: ... mean 193 ps, skew 54 ps, mean -88 ps from the registers' (plan about -60)
 
 The scan shift simulation (scripts/scan_shift.sh) on the final netlist shifted every chain: 19 passed, 0 failed. The register skew grew from 184 ps at SS on the tree stage's estimate (cts-7) to 285 ps on the routed wires; its latest register lies in the transform's engine.
+
+Hand-off views
+--------------
+
+make views ran on the same final database (before the renaming), each corner in a session of its own: the abstract LEF (36 kB), Liberty at SS and FF (170 kB each), the SDC, the netlist with scan, the SPEF and the GDS were written to the build's views folder in 10 minutes. They are views of a route with violations and serve only to show that the hand-off targets build.
