@@ -40,6 +40,23 @@ Decks
 
 The GDS holds every wire, via and cell of the database (items gds/wires and gds/cells pass). The twenty failing rules are spacing, bend and via-spacing rules on M2 to M7 (the largest: M4.S.2 730, M4.AUX.3 526, M4.S.1 452, V4.S.1-2-3 192, M5.S.2 186), and the first markers that each rule lists lie mostly between x 280 and 300 um near the south edge. The shorts that LVS traces, VDD to VSS among them, are the router's shorts (9,755 on M2 alone after the first pass). Both follow from a route whose later passes have not run.
 
+Layout
+------
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 808 s
+   PASS  placement    4 of 4 items passed, 992 s
+   PASS  macros       15 of 15 items passed, 2150 s
+   FAIL  routing      4 of 41 items passed, 5490 s
+           fail rules/Lef58EolKeepOut/M2: 26718 in .../routing/violations.txt
+           fail rules/Lef58CutSpacingTable/V3: 1357 ...
+           fail rules/Lef58CutSpacingTable/V4: 961 ...
+           fail rules/Cut_Short/V2: 473 ...
+   figures: die_area_um2=60844 core_area_um2=59720 cell_area_um2=27777 wire_length_um=1.6488e+06
+
+antenna is N/A (the kit has no antenna rules). The routing check counts the router's own first-pass violations again, with shorts between VDD and signal vias on V3 to V5 among them. power and ir stopped on the netlist's name clash in this run and were started again on the renamed database (below).
+
 The project's own checks
 ------------------------
 
@@ -62,3 +79,15 @@ Hand-off views
 --------------
 
 make views ran on the same final database (before the renaming), each corner in a session of its own: the abstract LEF (36 kB), Liberty at SS and FF (170 kB each), the SDC, the netlist with scan, the SPEF and the GDS were written to the build's views folder in 10 minutes. They are views of a route with violations and serve only to show that the hand-off targets build.
+
+Power and drop
+--------------
+
+On the renamed database (signoff 1.6d --only power,ir):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 4094 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+
+The drop analysis (ir) was still running when this record was written, so it has no result. In the timing group, the clocks, sdc, constrained and exceptions checks had not reported either; the slack, electrical, parasitics and corners results above come from the same run.

@@ -42,9 +42,10 @@ The GDS of run dr-4 (route stage of commit ced2af1 on the global route of grt-7,
 | Sign-off DRC (kit deck) | no violation | 20 of 23 items fail (M4.S.2 730, M4.AUX.3 526, M4.S.1 452 and 17 more rules) on 126 of the die's 630 windows; the GDS holds every wire and cell of the database | signoff 1.6d --only decks on the GDS of dr-4 |
 | Sign-off LVS | no short or open | 4,620 shorts (VDD to VSS among them), the router's first-pass shorts | same run |
 | Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | signoff 1.6d --only layout on the final database of dr-4 |
+| Sign-off routing | no violation | 37 of 41 items fail (M2 end-of-line keep-out 26,718, via spacing on V3 1,357 and V4 961, among others) | same run |
 | Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | signoff 1.6d --only logic on the final database of dr-4, nets renamed |
 | Sign-off logic: rtl | pass | fails: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ from the RTL in the proof, with 1,147 RTL and 526 netlist registers unpaired; not analysed yet | same run |
-| Power, IR drop at TT | 2% (14 mV) a rail | see Closed and open | signoff 1.6d --only power,ir on the final database of dr-4, nets renamed |
+| Power, IR drop at TT | 2% (14 mV) a rail | power passes (3 of 3 items; activity from the workload run on the final netlist without cell delays, SRAM power from the stated figures); the drop analysis had not ended when this table was written, so there is no drop figure | signoff 1.6d --only power,ir on the final database of dr-4, nets renamed |
 | Gate-level simulation (gatesim) | pass | not run | |
 | Vt ECO (RVT at least 30%, SLVT at most 35%) | | not started | |
 
@@ -60,7 +61,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - Timing on the routed database, by sign-off: setup -116.5 ps at SS (425 endpoints, the predictor's lane tap selects), hold -54.2 ps at FF (1,032 endpoints) and 2,292 pins over the slew limit. The global route stage of grt-7 repaired hold at SS only; grt-8 repairs it at both corners but leaves setup at -99.3 ps on the route's parasitics, and has not been routed. The flow's own final report read +147.5 ps of setup on its own extraction where sign-off read -116.5 ps, so the repair after routing is to work on sign-off's parasitics rather than the flow's.
 - Sign-off parasitics: 1,192 nets of dr-4's database, the nets named like an instance, got no parasitics, and the same clash stopped the netlist's Yosys read in the logic, power and drop checks; the final stage now renames them (commit e416704), the logic group passed its size, structure, equiv and crossings checks on the renamed database, and the timing group has not run again on it.
 - Sign-off rtl: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ from the RTL in the proof, 1,147 RTL registers and 526 netlist registers have no partner; the cause is not analysed yet (equiv between the final and synthesized netlists passes).
-- Gate-level simulation on the final netlist and a whole `signoff run` with --record (runs/signoff.csv) have not run; the groups ran one by one with --only.
+- Gate-level simulation on the final netlist and a whole `signoff run` with --record (runs/signoff.csv) have not run; the groups ran one by one with --only. The timing group's clocks, sdc, constrained and exceptions checks and the drop analysis (ir) had not reported when this was written, so they have no result here.
 - Clock skew at the registers: 285 ps at SS and 181 ps at FF on the routed wires, against the 60 ps that the project's clock report allows (184 ps on cts-7's estimate); it drives the hold repair at FF.
 - The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; routed timing on the first-pass route misses setup by 116.5 ps on the predictor's lane tap selects, and whether that calls for an RTL change or for repair on sign-off's parasitics is not settled. The die area that 54% starting utilization gives for this netlist is a core of 345.60 x 172.80 um (scripts/check_layout.tcl on cts-7); it joins the limits at the freeze.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL, and the write-back queue's reset has neither a test nor a reason; 35 runs built to owe six write-back entries never reached a block start with more than five owed (doc/verification.rst). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
