@@ -63,6 +63,8 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 3 -verbose
 detailed_placement
 check_placement -verbose
+report_eco $report_dir/5_eco_after.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_after.txt
 
 set block [ord::get_db_block]
 set touched 0
