@@ -15,30 +15,39 @@ foreach unit $units {
 }
 
 # generic passes without ABC, adders as prefix trees and no full-adder cells
-# the coarse steps of synth, except that memory words are not widened and state registers keep their
-# encoding, so that every register name gives the same bits as the RTL read at sign-off
+# Every register of the RTL keeps its own name and bits, since sign-off pairs the netlist's registers with the RTL's
+# by name. No register here has an initial value, and -keepdc then stops opt_merge from merging registers that are
+# equal by construction and opt_dff and wreduce from dropping those that only load a constant.
+# There is no fsm pass, so state registers keep their encoding.
 yosys proc
 flatten
-opt_expr
+opt_expr -keepdc
 opt_clean
-opt -nodffe -nosdff
-opt
-wreduce
+
+# memories as register arrays, before any optimisation
+# memory_dff would fold registers into the read ports, and opt_mem would renumber the bits of narrowed words.
+memory_collect
+memory_map
+
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
 peepopt
 opt_clean
 booth
 alumacc
 share
-opt
-memory -nomap -nowiden
-opt_clean
-synth -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:
+opt -keepdc
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
 
 # clock gates from register enables
 # ASAP7 has no flop with an enable, so a bank written under an enable would otherwise need a hold mux per bit.
 # the gates' SE pins are tied low here and joined to scan_en with the chains.
 clockgate -pos ICGx1_ASAP7_75t_$primary_tag ENA:CLK:GCLK -tie_lo SE -min_net_size 4
-opt -purge
+opt -purge -keepdc
 yosys rename -wire {t:$_*DFF*}
 
 # flops
