@@ -292,8 +292,9 @@ edge_writeback, reset of push_free inverted   The mutant inverts the reset condi
                                               six are owed only while the builder is still building its newest
                                               block. A bounded model check of the tile finds no possible start
                                               with six owed within 66 cycles, which is too short to decide.
-                                              With the mutant planted by hand, all 56 runs pass in the same
-                                              number of cycles
+                                              Unbounded checks (abc pdr) of the same model and of smaller ones
+                                              gave no verdict in runs of 13 to 35 minutes. With the mutant
+                                              planted by hand, all 56 runs pass in the same number of cycles
 ============================================= ================================================================
 
 An earlier run, on commit cc7e0e7 before the edge builder's rework, left four more: a bit of a corner-store clear mask, the direct write of edge array entry 103, a bit of the CfL engine's row spacing, and a write-back token of the edge builder.
@@ -320,6 +321,12 @@ survey_negative  The same runs with a limit of five, which must fail.          F
 formal           Bounded model check (abc bmc3) for a possible start with six  None within 66 cycles.
                  entries owed.                                                 Bounded, not a proof.
 formal_negative  The same model looking for three owed, which must be found.   Found in frame 37.
+prove            Unbounded check (abc pdr) for a possible start with six       No verdict. Fails, as a check
+                 owed, on the model with its parser and inverse transform cut  without a verdict must.
+                 to free values.
+prove_negative   The same check looking for one owed, which must be found.     Found in frame 15, in 115 s.
+prove_inputs     On the model with its parser, the descriptors and             No verdict.
+                 configuration that prove assumes.
 ================ ============================================================= =================================
 
 The streams are 4:2:0 tiles of 4x4 luma blocks, mostly sixteen to a 16x16 coding block, with vertical or
@@ -336,6 +343,44 @@ restrict the inputs, so even a proof would hold only for that family. Its bound 
 of the 144 cycles that five owed needed in simulation, so it decides nothing about six. Frames past 60 took
 minutes each. A further run of the same check to 90 cycles was stopped when frame 72 had not finished after ten
 minutes, with no counterexample in frames 0 to 71. The runs used Verilator 5.046, Yosys 0.69 with its read_slang and SymbiYosys 0.68.
+
+The unbounded checks below ask the same question without a bound, with property directed reachability (abc pdr) in
+yosys-abc, each on one thread. Before pdr, abc folds the assumptions into the property and drops the registers
+outside its cone (fold, &scl, &scorr, dc2). The model of the bounded check keeps 2,822 of its 27,424 register bits
+that way. The units model frees every output of the parser and of the inverse transform, which only adds
+behaviour, and assumes the descriptors and configuration that the parser hands on, which leaves 1,592 bits. A
+proof on it would hold for the model of the bounded check once prove_inputs proves those assumptions, which it
+has not. The place model is the units model with every block at x 0 and y 0, a narrower family than the bounded
+check's. A pdr frame of k means that no possible start with six owed is reachable within about k cycles, so none
+of these runs bounds the question further than the 66 cycles of the bounded check.
+
+=============== ============================================= ==============================================
+Model           Engine and limit                              Result
+=============== ============================================= ==============================================
+bounded check   SymbiYosys prove mode, abc pdr with its       Stopped after 17 minutes without a verdict.
+                anytime schedule                              Each pass restarted and timed out in frame 14.
+bounded check   abc pdr                                       Stopped after 814 s in frame 15 without a
+                                                              verdict.
+bounded check   abc pdr -t (localization abstraction)         Stopped after 1,588 s in frame 31 without a
+                                                              verdict.
+units           abc pdr                                       Stopped after 925 s in frame 18 without a
+                                                              verdict.
+units           abc pdr -t, 2,100 s                           Undecided at the limit, in frame 31.
+place           abc pdr, 1,500 s                              Undecided at the limit, in frame 18.
+units           abc bmc3, 1,380 s                             None in frames 0 to 58 when the limit came.
+units           abc pdr, looking for one owed                 Found in frame 15, in 115 s (prove_negative).
+units           abc pdr, looking for three owed               None found by frame 18, stopped after 641 s.
+inputs          abc pdr                                       Stopped after 490 s in frame 17 without a
+                                                              verdict.
+=============== ============================================= ==============================================
+
+A random search on the tile with the RTL as it is, outside the repository, drove 13 runs of 200,000 cycles with
+about 172,000 random descriptors of the same family and four patterns of out_ready. No possible start found more
+than five entries owed.
+
+No invariant was added to strengthen these checks, since none was proved. The question stays undecided, and so
+the mutant has neither a test nor a proven reason. The runs used Yosys 0.69, SymbiYosys 0.68 and the yosys-abc of
+the same Yosys.
 
 The mutant was planted by hand in a copy of the RTL, with push_free in a register of its own that is set to 1
 whenever core_rst_n is high. All 56 survey runs pass with it in the same number of cycles as without it.

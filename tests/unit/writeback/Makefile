@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/writeback
 DEPTH ?= 66
 export BUILD
 
-.PHONY: all survey survey_negative formal formal_negative clean
+.PHONY: all survey survey_negative formal formal_negative prove prove_negative prove_inputs clean
 
 all: survey survey_negative formal formal_negative
 
@@ -27,6 +27,18 @@ formal:
 # three owed at a possible start must be found
 formal_negative:
 	./run.sh 3 80 FAIL
+
+# unbounded, on the tile with its parser and inverse transform cut, failing without a verdict
+prove:
+	./prove.sh 6 PASS units
+
+# the same check must find a possible start with one owed
+prove_negative:
+	./prove.sh 1 FAIL units
+
+# the descriptors and configuration that prove assumes, on the tile with its parser
+prove_inputs:
+	./prove.sh 0 PASS inputs
 
 clean:
 	rm -rf $(BUILD)

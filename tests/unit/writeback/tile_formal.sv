@@ -125,3 +125,62 @@ module tile_formal
   );
 
 endmodule
+
+module owed_input (
+  input logic clk,
+  input logic rst_n,
+  input recon_pkg::cfg_t cfg,
+  input logic desc_valid,
+  input recon_pkg::desc_t desc
+);
+
+  import recon_pkg::*;
+
+  desc_t legal;
+  logic fits;
+
+  // the descriptors that tile_formal sends
+  always_comb begin
+    legal = '0;
+    legal.plane = desc.plane;
+    legal.x = desc.x;
+    legal.y = desc.y;
+    legal.mode = desc.mode;
+    legal.cfl_alpha = desc.cfl_alpha;
+    legal.cfl_cols_m1 = 5'd3;
+    legal.cfl_rows_m1 = 5'd3;
+    legal.cols_to_edge = 8'd255;
+    legal.rows_to_edge = 8'd255;
+    legal.last_sb = desc.last_sb;
+    fits = desc == legal && desc.x[1:0] == 2'b00 && desc.y[1:0] == 2'b00 && desc.x < 12'd256 && desc.plane != 2'd3
+        && (desc.plane == 2'd0 || (desc.x < 12'd128 && desc.y < 7'd32))
+        && (desc.mode == MODE_V || desc.mode == MODE_H || desc.mode == MODE_DC || (desc.mode == MODE_CFL && desc.plane != 2'd0));
+  end
+
+  // Asserted on the whole tile, and assumed where the parser is cut.
+  always @(posedge clk) begin
+    if (rst_n) begin
+`ifdef INPUT_ASSUMED
+      assume (!cfg.bd10 && !cfg.mono);
+      assume (!desc_valid || fits);
+`ifdef ONE_PLACE
+      assume (!desc_valid || (desc.x == '0 && desc.y == '0));
+`endif
+`else
+      assert (!cfg.bd10 && !cfg.mono);
+      assert (!desc_valid || fits);
+`endif
+    end
+  end
+
+endmodule
+
+module owed_input_bind;
+  bind edge_builder owed_input u_owed_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg(cfg),
+    .desc_valid(desc_valid),
+    .desc(desc)
+  );
+endmodule

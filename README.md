@@ -64,7 +64,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - A whole `signoff run` with --record has not completed: one on dr-4's final database was cut off when its machine was replaced, before its timing, drop, routing and goals checks had reported, and its records were lost with the machine. runs/signoff.csv holds the --only runs. The drop analysis (ir) has no figure yet.
 - Clock skew at the registers: 132 ps at SS and 96 ps at FF on dr-5's routed wires (285 and 181 on dr-4's), against the 60 ps that the project's clock report allows; it drives the hold repair at FF.
 - The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; routed timing on the first-pass routes misses setup by 86.8 ps (dr-5) to 116.5 ps (dr-4) on the transform's small operands and the predictor's lane tap selects, and whether that calls for an RTL change or for repair after routing is not settled until a clean route exists. The die area that 54% starting utilization gives for the current netlist is a core of 344.52 x 172.26 um (scripts/check_layout.tcl on dr-5's final database); it joins the limits at the freeze.
-- Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, and a bounded model check of 66 cycles is too short to decide (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
+- Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - Corner sample on cleared flags: a block's above-left sample comes from the corner store, whose lookup falls back to its second entry without checking that entry's valid bit. AV1's own availability flags always fill one entry (4,181 random tiles and the committed cases), but a neighbour whose flags are cleared against them, as the entropy decoder could send for a palette or intra block copy block, leaves the corner at 0 (a 16x16 4:2:0 image reproduces it by hand, tests/unit/writeback/corner.sh). The interface now requires AV1's flags for every block; the RTL is unchanged, and the case is not among the committed bench cases (Verification, section Write-back entries).
 - The design is flat, so flat timing across a hierarchy does not apply.
 
