@@ -54,7 +54,8 @@ proc clone_clock_gates {limit} {
       }
       set name "[$gate getName]_clone_$index"
       set clone [odb::dbInst_create $block [$gate getMaster] $name]
-      set net [odb::dbNet_create $block $name]
+      # a net named as an instance is misread from SPEF and netlists
+      set net [odb::dbNet_create $block ${name}_gclk]
       $net setSigType CLOCK
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]

@@ -44,7 +44,8 @@ proc merge_clock_gates {and_master_name} {
       }
       set name "[$inst getName]_unit_enable"
       set and [odb::dbInst_create $block $and_master $name]
-      set net [odb::dbNet_create $block $name]
+      # a net named as an instance is misread from SPEF and netlists
+      set net [odb::dbNet_create $block ${name}_out]
       [$and findITerm A] connect $bank_enable
       [$and findITerm B] connect $unit_enable
       [$and findITerm Y] connect $net
