@@ -143,41 +143,116 @@ module pred_fi_patch
     return index;
   endfunction
 
+  // bit m of a pattern is the table bit under mode m, fi_mode 4 to 7 reading as 4
+  function automatic int pick_pattern(input int k, input int j, input int slot, input int shift);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (part_shift(TAPS[56 * mode + 7 * k + j], slot) == shift) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic int negate_pattern(input int k, input int j, input int slot);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (part_shift(TAPS[56 * mode + 7 * k + j], slot) >= 0 && part_negative(TAPS[56 * mode + 7 * k + j], slot)) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic int constant_pattern(input int k, input int position);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (((8 + negative_parts(56 * mode + 7 * k)) >> position) & 1) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic bit pattern_used(input int pattern);
+    bit used;
+
+    used = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 7; j++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (part_used(k, j, slot)) begin
+            for (int shift = 0; shift < 5; shift++) begin
+              if (pick_pattern(k, j, slot, shift) == pattern) begin
+                used = 1'b1;
+              end
+            end
+            if (negate_pattern(k, j, slot) == pattern) begin
+              used = 1'b1;
+            end
+          end
+        end
+      end
+      for (int position = 0; position < 5; position++) begin
+        if (constant_pattern(k, position) == pattern) begin
+          used = 1'b1;
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  // Table bits are registered once per pattern of modes. Bits that no mode
+  // changes are tied off, and bits that follow the same modes share a register.
+  logic [4:0] mode_select;
+  logic [31:0] in_pattern;
+
+  always_comb begin
+    case (fi_mode)
+      3'd0: mode_select = 5'b00001;
+      3'd1: mode_select = 5'b00010;
+      3'd2: mode_select = 5'b00100;
+      3'd3: mode_select = 5'b01000;
+      default: mode_select = 5'b10000;
+    endcase
+  end
+
+  assign in_pattern[0] = 1'b0;
+  assign in_pattern[31] = 1'b1;
+
+  for (genvar pattern = 1; pattern < 31; pattern++) begin : g_pattern
+    if (pattern_used(pattern)) begin : g_register
+      always_ff @(posedge clk) begin
+        if (start) begin
+          in_pattern[pattern] <= |(mode_select & 5'(pattern));
+        end
+      end
+    end else begin : g_absent
+      assign in_pattern[pattern] = 1'b0;
+    end
+  end
+
   logic [7:0][6:0][2:0][4:0] shift_pick;
   logic [7:0][6:0][2:0] negate;
   logic [7:0][4:0] constant;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int j = 0; j < 7; j++) begin
-          for (int slot = 0; slot < 3; slot++) begin
-            for (int shift = 0; shift < 5; shift++) begin
-              case (fi_mode)
-                3'd0: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[7 * k + j], slot) == shift);
-                3'd1: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[56 + 7 * k + j], slot) == shift);
-                3'd2: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[112 + 7 * k + j], slot) == shift);
-                3'd3: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[168 + 7 * k + j], slot) == shift);
-                default: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[224 + 7 * k + j], slot) == shift);
-              endcase
-            end
-            case (fi_mode)
-              3'd0: negate[k][j][slot] <= (part_shift(TAPS[7 * k + j], slot) >= 0) && part_negative(TAPS[7 * k + j], slot);
-              3'd1: negate[k][j][slot] <= (part_shift(TAPS[56 + 7 * k + j], slot) >= 0) && part_negative(TAPS[56 + 7 * k + j], slot);
-              3'd2: negate[k][j][slot] <= (part_shift(TAPS[112 + 7 * k + j], slot) >= 0) && part_negative(TAPS[112 + 7 * k + j], slot);
-              3'd3: negate[k][j][slot] <= (part_shift(TAPS[168 + 7 * k + j], slot) >= 0) && part_negative(TAPS[168 + 7 * k + j], slot);
-              default: negate[k][j][slot] <= (part_shift(TAPS[224 + 7 * k + j], slot) >= 0) && part_negative(TAPS[224 + 7 * k + j], slot);
-            endcase
-          end
+  for (genvar k = 0; k < 8; k++) begin : g_table
+    for (genvar j = 0; j < 7; j++) begin : g_tap
+      for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+        for (genvar shift = 0; shift < 5; shift++) begin : g_shift
+          assign shift_pick[k][j][slot][shift] = in_pattern[pick_pattern(k, j, slot, shift)];
         end
-        case (fi_mode)
-          3'd0: constant[k] <= 5'(8 + negative_parts(7 * k));
-          3'd1: constant[k] <= 5'(8 + negative_parts(56 + 7 * k));
-          3'd2: constant[k] <= 5'(8 + negative_parts(112 + 7 * k));
-          3'd3: constant[k] <= 5'(8 + negative_parts(168 + 7 * k));
-          default: constant[k] <= 5'(8 + negative_parts(224 + 7 * k));
-        endcase
+        assign negate[k][j][slot] = in_pattern[negate_pattern(k, j, slot)];
       end
+    end
+    for (genvar position = 0; position < 5; position++) begin : g_constant
+      assign constant[k][position] = in_pattern[constant_pattern(k, position)];
     end
   end
 
