@@ -117,7 +117,7 @@ module edge_array
 
   logic pair_fresh;
   logic [5:0] pair_index;
-  logic [3:0][1:0][13:0] pair_sum;
+  logic [3:0][1:0][13:2] pair_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,6 +140,7 @@ module edge_array
       logic [1:0][13:0] near_pair;
       logic [1:0][13:0] far_pair;
       logic [1:0][13:0] merged;
+      logic [1:0][13:0] total;
       logic [13:0] filtering;
       filtering = {14{!lane_unfiltered[j]}};
       near_left = {2'b00, tap[j+1], 2'b00} & filtering;
@@ -151,21 +152,29 @@ module edge_array
       near_pair = reduce(near_left, near_right, centre_term);
       far_pair = reduce(far_left, far_right, centre_extra);
       merged = reduce(near_pair[0], near_pair[1], far_pair[0]);
-      pair_sum[j] <= reduce(merged[0], merged[1], far_pair[1]);
+      total = reduce(merged[0], merged[1], far_pair[1]);
+      pair_sum[j][0] <= total[0][13:2];
+      pair_sum[j][1] <= total[1][13:2];
     end
   end
 
   // rounding and final add
+  // Every addend has its two low bits clear but the far pair's sum, so the carry vector's two low
+  // bits are always zero and the sum's two low bits never carry into the result. Neither is kept.
   logic [3:0][SAMPLE_W-1:0] filtered;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      logic [13:0] sum_vector;
+      logic [13:0] carry_vector;
       logic [7:0] low;
       logic [7:0] high_carry;
       logic [7:0] high_plain;
-      low = {1'b0, pair_sum[j][0][6:0]} + {1'b0, pair_sum[j][1][6:0]} + 8'd8;
-      high_plain = {pair_sum[j][0][13:7], 1'b0} + {pair_sum[j][1][13:7], 1'b0};
-      high_carry = {pair_sum[j][0][13:7], 1'b1} + {pair_sum[j][1][13:7], 1'b1};
+      sum_vector = {pair_sum[j][0], 2'b00};
+      carry_vector = {pair_sum[j][1], 2'b00};
+      low = {1'b0, sum_vector[6:0]} + {1'b0, carry_vector[6:0]} + 8'd8;
+      high_plain = {sum_vector[13:7], 1'b0} + {carry_vector[13:7], 1'b0};
+      high_carry = {sum_vector[13:7], 1'b1} + {carry_vector[13:7], 1'b1};
       filtered[j] = {(low[7] ? high_carry[7:1] : high_plain[7:1]), low[6:4]};
     end
   end
@@ -229,7 +238,8 @@ module edge_array
 
   logic upsample_fire;
   logic [5:0] upsample_index;
-  logic [3:0][1:0][15:0] upsample_sum;
+  logic [3:0][13:1] upsample_sum;
+  logic [3:0][14:2] upsample_carry;
   logic [3:0][SAMPLE_W-1:0] upsample_centre;
 
   always_ff @(posedge clk) begin
@@ -246,10 +256,13 @@ module edge_array
       logic [1:0][15:0] inner_pair;
       logic [1:0][15:0] outer_pair;
       logic [1:0][15:0] merged;
+      logic [1:0][15:0] total;
       inner_pair = reduce_wide({3'd0, near[j+1], 3'b000}, {6'd0, near[j+1]}, {3'd0, near[j+2], 3'b000});
       outer_pair = reduce_wide({6'd0, near[j+2]}, ~{6'd0, near[j]}, ~{6'd0, near[j+3]});
       merged = reduce_wide(inner_pair[0], inner_pair[1], outer_pair[0]);
-      upsample_sum[j] <= reduce_wide(merged[0], merged[1], outer_pair[1]);
+      total = reduce_wide(merged[0], merged[1], outer_pair[1]);
+      upsample_sum[j] <= total[0][13:1];
+      upsample_carry[j] <= total[1][14:2];
       upsample_centre[j] <= near[j+2];
     end
   end
@@ -264,16 +277,23 @@ module edge_array
     return {high[5:0], low};
   endfunction
 
+  // The complemented outer taps fix the sum vector's top two bits at one and the carry vector's
+  // top bit at zero, and the carry vector's two low bits are always zero, so the sum's low bit
+  // never carries. Only the bits between are kept.
   logic [3:0][SAMPLE_W-1:0] between;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      logic [15:0] sum_vector;
+      logic [15:0] carry_vector;
       logic [8:0] low;
       logic [8:0] high_plain;
       logic [8:0] high_carry;
-      low = {1'b0, upsample_sum[j][0][7:0]} + {1'b0, upsample_sum[j][1][7:0]} + 9'd10;
-      high_plain = {upsample_sum[j][0][15:8], 1'b0} + {upsample_sum[j][1][15:8], 1'b0};
-      high_carry = {upsample_sum[j][0][15:8], 1'b1} + {upsample_sum[j][1][15:8], 1'b1};
+      sum_vector = {2'b11, upsample_sum[j], 1'b0};
+      carry_vector = {1'b0, upsample_carry[j], 2'b00};
+      low = {1'b0, sum_vector[7:0]} + {1'b0, carry_vector[7:0]} + 9'd10;
+      high_plain = {sum_vector[15:8], 1'b0} + {carry_vector[15:8], 1'b0};
+      high_carry = {sum_vector[15:8], 1'b1} + {carry_vector[15:8], 1'b1};
       between[j] = low[8] ? clamped(high_carry[8:1], low[7:4], bd10) : clamped(high_plain[8:1], low[7:4], bd10);
     end
   end

@@ -332,7 +332,10 @@ module pred_fi_patch
     end
   end
 
-  function automatic logic [1:0][W-1:0] reduce(input logic [TREE_TERMS-1:0][W-1:0] terms, input bit near_tree);
+  // With reach set, the vectors are masks of the bits that can ever be one, the sum taken as
+  // the union of its inputs.
+  function automatic logic [1:0][W-1:0] reduce(input logic [TREE_TERMS-1:0][W-1:0] terms, input bit near_tree,
+                                               input bit reach);
     logic [TREE_TERMS-1:0][W-1:0] level;
     logic [TREE_TERMS-1:0][W-1:0] next;
     int count;
@@ -346,6 +349,9 @@ module pred_fi_patch
       for (int g = 0; g < TREE_TERMS / 3; g++) begin
         if (3 * g + 2 < count) begin
           next[2 * g +: 2] = carry_save(level[3 * g], level[3 * g + 1], level[3 * g + 2]);
+          if (reach) begin
+            next[2 * g] = level[3 * g] | level[3 * g + 1] | level[3 * g + 2];
+          end
         end
       end
       for (int i = 0; i < TREE_TERMS; i++) begin
@@ -358,17 +364,94 @@ module pred_fi_patch
     return level[1:0];
   endfunction
 
-  // side tree: p0, p5, p6 and the constant, which are steady from the cycle
-  // before the issue, so their two vectors are registered ahead of it
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      {side_carry_q[k], side_sum_q[k]} <= reduce(side_term[k], 1'b0);
-    end
-  end
+  // bits of a term that some mode can set, every bit once a mode complements it
+  function automatic logic [W-1:0] term_reach(input int k, input int j, input int slot);
+    logic [W-1:0] reach;
+    int tap;
 
-  // first cycle: near tree with the side vectors, down to two vectors
+    reach = '0;
+    for (int mode = 0; mode < 5; mode++) begin
+      tap = TAPS[56 * mode + 7 * k + j];
+      if (part_shift(tap, slot) >= 0) begin
+        reach = reach | (W'((1 << SAMPLE_W) - 1) << part_shift(tap, slot));
+        if (part_negative(tap, slot)) begin
+          reach = '1;
+        end
+      end
+    end
+    return reach;
+  endfunction
+
+  function automatic logic [1:0][W-1:0] tree_reach(input int k, input int tree, input logic [1:0][W-1:0] side_reach);
+    logic [TREE_TERMS-1:0][W-1:0] terms;
+
+    terms = '0;
+    for (int n = 0; n < 4; n++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if ((tree == 1 || n < 3) && part_used(k, neighbor_of(tree, n), slot)) begin
+          terms[term_index(tree, k, n, slot)] = term_reach(k, neighbor_of(tree, n), slot);
+        end
+      end
+    end
+    if (tree == 0) begin
+      terms[0] = W'(5'h1f);
+    end else begin
+      terms[1:0] = side_reach;
+    end
+    return reduce(terms, tree == 1, 1'b1);
+  endfunction
+
+  function automatic int low_zeros(input logic [W-1:0] reach);
+    for (int b = 0; b < W; b++) begin
+      if (reach[b]) begin
+        return b;
+      end
+    end
+    return W;
+  endfunction
+
+  // Low carry bits that no mode can set are not registered. Below them the sum vector adds to
+  // zeros and cannot carry, and the rounding drops its four low bits, so up to four of those
+  // sum bits go as well.
   logic [7:0][W-1:0] sum_q;
   logic [7:0][W-1:0] carry_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_vector
+    localparam logic [1:0][W-1:0] SIDE_REACH = tree_reach(k, 0, '0);
+    localparam int SIDE_ZEROS = low_zeros(SIDE_REACH[1]);
+    localparam int CARRY_ZEROS = low_zeros(tree_reach(k, 1, SIDE_REACH)[1]);
+    localparam int NEAR_ZEROS = CARRY_ZEROS < 4 ? CARRY_ZEROS : 4;
+
+    logic [1:0][W-1:0] side_vectors;
+    logic [1:0][W-1:0] near_vectors;
+    logic [W-1:0] side_sum;
+    logic [W-1:SIDE_ZEROS] side_carry;
+    logic [W-1:NEAR_ZEROS] near_sum;
+    logic [W-1:NEAR_ZEROS] near_carry;
+
+    assign side_vectors = reduce(side_term[k], 1'b0, 1'b0);
+    assign near_vectors = reduce(near_term[k], 1'b1, 1'b0);
+
+    // side tree: p0, p5, p6 and the constant, which are steady from the cycle
+    // before the issue, so their two vectors are registered ahead of it
+    always_ff @(posedge clk) begin
+      side_sum <= side_vectors[0];
+      side_carry <= side_vectors[1][W-1:SIDE_ZEROS];
+    end
+
+    // first cycle: near tree with the side vectors, down to two vectors, loaded
+    // every cycle and only used behind partial_valid
+    always_ff @(posedge clk) begin
+      near_sum <= near_vectors[0][W-1:NEAR_ZEROS];
+      near_carry <= near_vectors[1][W-1:NEAR_ZEROS];
+    end
+
+    assign side_sum_q[k] = side_sum;
+    assign side_carry_q[k] = W'(side_carry) << SIDE_ZEROS;
+    assign sum_q[k] = W'(near_sum) << NEAR_ZEROS;
+    assign carry_q[k] = W'(near_carry) << NEAR_ZEROS;
+  end
+
   logic partial_valid;
 
   always_ff @(posedge clk) begin
@@ -378,13 +461,6 @@ module pred_fi_patch
     end else begin
       partial_valid <= issue;
       result_valid <= partial_valid;
-    end
-  end
-
-  // the vectors load every cycle and are only used behind partial_valid
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      {carry_q[k], sum_q[k]} <= reduce(near_term[k], 1'b1);
     end
   end
 

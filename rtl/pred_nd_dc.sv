@@ -172,6 +172,12 @@ module pred_nd_dc
   endfunction
 
   // quarters of each edge
+  // Four ten-bit samples leave bit 11 of both vectors and bit 0 of the carry clear, and the
+  // chunk totals leave bit 13 of both and bits 1 and 0 of the carry clear. Those bits are not kept.
+  logic [3:0][10:0] above_part_sum;
+  logic [3:0][10:1] above_part_carry;
+  logic [3:0][10:0] left_part_sum;
+  logic [3:0][10:1] left_part_carry;
   logic [3:0][1:0][11:0] above_part;
   logic [3:0][1:0][11:0] left_part;
   logic part_valid;
@@ -187,11 +193,16 @@ module pred_nd_dc
                                17'(above_lane[4 * q + 3]));
       left_pair = four_to_two(17'(left_lane[4 * q]), 17'(left_lane[4 * q + 1]), 17'(left_lane[4 * q + 2]),
                               17'(left_lane[4 * q + 3]));
-      above_part[q][0] <= above_pair[0][11:0];
-      above_part[q][1] <= above_pair[1][11:0];
-      left_part[q][0] <= left_pair[0][11:0];
-      left_part[q][1] <= left_pair[1][11:0];
+      above_part_sum[q] <= above_pair[0][10:0];
+      above_part_carry[q] <= above_pair[1][10:1];
+      left_part_sum[q] <= left_pair[0][10:0];
+      left_part_carry[q] <= left_pair[1][10:1];
     end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_part
+    assign above_part[q] = {{1'b0, above_part_carry[q], 1'b0}, {1'b0, above_part_sum[q]}};
+    assign left_part[q] = {{1'b0, left_part_carry[q], 1'b0}, {1'b0, left_part_sum[q]}};
   end
 
   always_ff @(posedge clk) begin
@@ -207,6 +218,10 @@ module pred_nd_dc
   end
 
   // chunk totals of each edge
+  logic [12:0] above_sum_low;
+  logic [12:2] above_carry_low;
+  logic [12:0] left_sum_low;
+  logic [12:2] left_carry_low;
   logic [1:0][13:0] above_sum;
   logic [1:0][13:0] left_sum;
   logic sum_valid;
@@ -227,11 +242,14 @@ module pred_nd_dc
     left_low = four_to_two(17'(left_part[0][0]), 17'(left_part[0][1]), 17'(left_part[1][0]), 17'(left_part[1][1]));
     left_high = four_to_two(17'(left_part[2][0]), 17'(left_part[2][1]), 17'(left_part[3][0]), 17'(left_part[3][1]));
     left_pair = four_to_two(left_low[0], left_low[1], left_high[0], left_high[1]);
-    above_sum[0] <= above_pair[0][13:0];
-    above_sum[1] <= above_pair[1][13:0];
-    left_sum[0] <= left_pair[0][13:0];
-    left_sum[1] <= left_pair[1][13:0];
+    above_sum_low <= above_pair[0][12:0];
+    above_carry_low <= above_pair[1][12:2];
+    left_sum_low <= left_pair[0][12:0];
+    left_carry_low <= left_pair[1][12:2];
   end
+
+  assign above_sum = {{1'b0, above_carry_low, 2'b00}, {1'b0, above_sum_low}};
+  assign left_sum = {{1'b0, left_carry_low, 2'b00}, {1'b0, left_sum_low}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,20 +263,23 @@ module pred_nd_dc
     end
   end
 
-  // accumulate
+  // accumulate, the carry's two low bits clear as in the chunk totals
+  logic [16:0] total_sum;
+  logic [16:2] total_carry;
   logic [1:0][16:0] total;
   logic total_done;
+
+  assign total = {{total_carry, 2'b00}, total_sum};
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
       logic [1:0][16:0] edges;
+      logic [1:0][16:0] next_total;
 
       edges = four_to_two(17'(above_sum[0]), 17'(above_sum[1]), 17'(left_sum[0]), 17'(left_sum[1]));
-      if (sum_first) begin
-        total <= edges;
-      end else begin
-        total <= four_to_two(edges[0], edges[1], total[0], total[1]);
-      end
+      next_total = sum_first ? edges : four_to_two(edges[0], edges[1], total[0], total[1]);
+      total_sum <= next_total[0];
+      total_carry <= next_total[1][16:2];
     end
   end
 
