@@ -43,8 +43,9 @@ module pred_cfl
   logic [3:0] origin_quarter;
   logic [3:0] edge_row;
   logic [15:0] replicate;
+  logic [3:1] group_used;
   logic [15:0] lane_used;
-  logic [20:0] half;
+  logic [15:0] half;
   logic signed [5:0] alpha;
   logic [3:0] log2_area;
   logic bd10;
@@ -61,12 +62,23 @@ module pred_cfl
       edge_row <= desc.y[3:0] + desc.cfl_rows_m1[3:0];
       for (int i = 0; i < 16; i++) begin
         replicate[i] <= (4'(i) > desc.cfl_rows_m1[3:0]);
-        lane_used[i] <= ((i >> 2) < (1 << desc.log2h_m2));
       end
-      half <= 21'd1 << (4'(desc.log2w_m2) + 4'(desc.log2h_m2) + 4'd3);
+      for (int g = 1; g < 4; g++) begin
+        group_used[g] <= g < (1 << desc.log2h_m2);
+      end
+      half <= 16'd1 << (4'(desc.log2w_m2) + 4'(desc.log2h_m2) + 4'd3);
       alpha <= desc.cfl_alpha;
       log2_area <= 4'(desc.log2w_m2) + 4'(desc.log2h_m2) + 4'd4;
       bd10 <= cfg.bd10;
+    end
+  end
+
+  // a group of four lanes is used as a whole, and the first always
+  for (genvar i = 0; i < 16; i++) begin : g_lane_used
+    if (i < 4) begin : g_first
+      assign lane_used[i] = 1'b1;
+    end else begin : g_later
+      assign lane_used[i] = group_used[i / 4];
     end
   end
 
@@ -368,9 +380,13 @@ module pred_cfl
     return carry_save(first[0], first[1], d);
   endfunction
 
+  logic [3:0][13:0] part_sum;
+  logic [3:0][13:1] part_carry;
   logic [3:0][1:0][14:0] part;
   logic part_valid;
   logic part_first;
+  logic [15:0] column_sum_low;
+  logic [15:2] column_carry_low;
   logic [1:0][16:0] column_sum;
   logic column_valid;
   logic column_first;
@@ -385,10 +401,18 @@ module pred_cfl
       logic [1:0][20:0] pair;
 
       pair = four_to_two(21'(values[4 * q]), 21'(values[4 * q + 1]), 21'(values[4 * q + 2]), 21'(values[4 * q + 3]));
-      part[q][0] <= pair[0][14:0];
-      part[q][1] <= pair[1][14:0];
+      part_sum[q] <= pair[0][13:0];
+      part_carry[q] <= pair[1][13:1];
     end
   end
+
+  // Four thirteen-bit values leave bit 14 of both vectors and bit 0 of the carry clear, and the
+  // column sums leave bit 16 of both and bits 1 and 0 of the carry clear. Those bits are not kept.
+  for (genvar q = 0; q < 4; q++) begin : g_part
+    assign part[q] = {{1'b0, part_carry[q], 1'b0}, {1'b0, part_sum[q]}};
+  end
+
+  assign column_sum = {{1'b0, column_carry_low, 2'b00}, {1'b0, column_sum_low}};
 
   always_ff @(posedge clk) begin
     logic [1:0][20:0] low;
@@ -398,8 +422,8 @@ module pred_cfl
     low = four_to_two(21'(part[0][0]), 21'(part[0][1]), 21'(part[1][0]), 21'(part[1][1]));
     high = four_to_two(21'(part[2][0]), 21'(part[2][1]), 21'(part[3][0]), 21'(part[3][1]));
     pair = four_to_two(low[0], low[1], high[0], high[1]);
-    column_sum[0] <= pair[0][16:0];
-    column_sum[1] <= pair[1][16:0];
+    column_sum_low <= pair[0][15:0];
+    column_carry_low <= pair[1][15:2];
   end
 
   always_ff @(posedge clk) begin
@@ -416,7 +440,7 @@ module pred_cfl
   always_ff @(posedge clk) begin
     logic [1:0][20:0] pair;
 
-    pair = carry_save(total[0], total[1], half);
+    pair = carry_save(total[0], total[1], 21'(half));
     rounded_low <= {1'b0, pair[0][10:0]} + {1'b0, pair[1][10:0]};
     rounded_high[0] <= pair[0][20:11];
     rounded_high[1] <= pair[1][20:11];

@@ -225,6 +225,10 @@ module pred_nondirectional
 
   logic s3_valid;
   logic s3_last;
+  logic [3:0][18:0] s3_vertical_sum;
+  logic [3:0][18:4] s3_vertical_carry;
+  logic [3:0][18:0] s3_horizontal_sum;
+  logic [3:0][18:4] s3_horizontal_carry;
   logic [3:0][1:0][18:0] s3_vertical;
   logic [3:0][1:0][18:0] s3_horizontal;
   logic [SAMPLE_W-1:0] s3_above;
@@ -235,8 +239,15 @@ module pred_nondirectional
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      s3_vertical[k] <= weighted(s2_row_weight[k], s2_vertical_difference, s2_vertical_triple);
-      s3_horizontal[k] <= weighted(s2_column_weight, s2_horizontal_difference[k], s2_horizontal_triple[k]);
+      logic [1:0][18:0] vertical_pair;
+      logic [1:0][18:0] horizontal_pair;
+
+      vertical_pair = weighted(s2_row_weight[k], s2_vertical_difference, s2_vertical_triple);
+      horizontal_pair = weighted(s2_column_weight, s2_horizontal_difference[k], s2_horizontal_triple[k]);
+      s3_vertical_sum[k] <= vertical_pair[0];
+      s3_vertical_carry[k] <= vertical_pair[1][18:4];
+      s3_horizontal_sum[k] <= horizontal_pair[0];
+      s3_horizontal_carry[k] <= horizontal_pair[1][18:4];
       s3_distance_above[k] <= s2_horizontal_difference[k][SAMPLE_W] ? 11'(-s2_horizontal_difference[k]) : 11'(s2_horizontal_difference[k]);
       s3_distance_corner[k] <= s2_corner_difference[k][SAMPLE_W+1] ? 12'(-s2_corner_difference[k]) : 12'(s2_corner_difference[k]);
     end
@@ -244,6 +255,13 @@ module pred_nondirectional
     s3_above <= s2_above;
     s3_left <= s2_left;
     s3_last <= s2_last;
+  end
+
+  // The second digit starts at bit 2 and the third at bit 4, so the carry vector's four low bits
+  // are always zero and are not kept.
+  for (genvar k = 0; k < 4; k++) begin : g_weighted
+    assign s3_vertical[k] = {{s3_vertical_carry[k], 4'd0}, s3_vertical_sum[k]};
+    assign s3_horizontal[k] = {{s3_horizontal_carry[k], 4'd0}, s3_horizontal_sum[k]};
   end
 
   // blends and Paeth choice
