@@ -221,6 +221,7 @@ module inverse_transform
   logic [6:0] batch_base;
   logic [5:0] batch_size;
   logic [5:0] step_transform;
+  logic [6:2] step_group;
   logic [6:0] step_element;
   logic last_element;
   logic last_step;
@@ -229,6 +230,9 @@ module inverse_transform
   logic [10:0] zero_count;
   logic [6:0] rows_after;
   logic [6:0] columns_after;
+
+  // elements are stepped in groups of four
+  assign step_element = {step_group, 2'b00};
 
   assign rows_left = 7'(header.coef_rows) - batch_base;
   assign columns_left = width - batch_base;
@@ -245,6 +249,7 @@ module inverse_transform
   // engine
   logic load_valid;
   logic [5:0] load_transform;
+  logic [5:2] load_group;
   logic [5:0] load_element;
   logic [3:0][VALUE_W-1:0] load_value;
   logic run_start;
@@ -259,6 +264,7 @@ module inverse_transform
   logic [2:0] pass_log2n;
   logic [1:0] pass_kernel;
 
+  assign load_element = {load_group, 2'b00};
   assign column_pass = state inside {S_COL_LOAD, S_COL_RUN, S_COL_RUN_WAIT, S_COL_UNLOAD, S_COL_FLUSH};
 
   // The engine sees the pass one cycle late. A pass changes at least a cycle before its
@@ -343,7 +349,7 @@ module inverse_transform
   logic [2:0] unload_valid;
   logic [6:0] unload_row;
   logic [2:0][5:0] unload_transform;
-  logic [2:0][6:0] unload_element;
+  logic [2:0][5:2] unload_element;
   logic unload_request;
   logic [3:0][VALUE_W-1:0] row_value;
 
@@ -358,7 +364,7 @@ module inverse_transform
   // column gather pipeline: store data four cycles after the request
   logic [3:0] gather_valid;
   logic [3:0][5:0] gather_transform;
-  logic [3:0][6:0] gather_element;
+  logic [3:0][5:2] gather_element;
   logic [3:0][1:0] gather_lane;
   logic [3:0][3:0] gather_zero;
   logic [6:0] gather_position;
@@ -644,21 +650,21 @@ module inverse_transform
     step = row_load || state == S_ROW_UNLOAD || state == S_COL_LOAD || state == S_COL_UNLOAD && unload_request;
     if (step) begin
       if (last_element) begin
-        step_element <= '0;
+        step_group <= '0;
         step_transform <= step_transform + 6'd1;
       end else begin
-        step_element <= step_element + 7'd4;
+        step_group <= step_group + 5'd1;
       end
     end
     if (state == S_ROW_RUN_WAIT || state == S_COL_RUN_WAIT) begin
-      step_element <= '0;
+      step_group <= '0;
       step_transform <= '0;
     end
     case (state)
       S_IDLE: begin
         header <= txh;
         batch_base <= '0;
-        step_element <= '0;
+        step_group <= '0;
         step_transform <= '0;
         zero_count <= '0;
         batch_size <= 6'(7'd64 >> (txh.log2w_m2 + 3'd2));
@@ -672,7 +678,7 @@ module inverse_transform
         end
       end
       S_ROW_FLUSH: begin
-        step_element <= '0;
+        step_group <= '0;
         step_transform <= '0;
         if (unload_valid[1:0] == '0) begin
           if (rows_after == '0) begin
@@ -685,7 +691,7 @@ module inverse_transform
         end
       end
       S_COL_FLUSH: begin
-        step_element <= '0;
+        step_group <= '0;
         step_transform <= '0;
         if (unload_valid == '0) begin
           batch_base <= batch_base + 7'(batch_size);
@@ -699,10 +705,10 @@ module inverse_transform
   // datapath registers
   always_ff @(posedge clk) begin
     unload_transform <= {unload_transform[1:0], step_transform};
-    unload_element <= {unload_element[1:0], step_element};
+    unload_element <= {unload_element[1:0], step_element[5:2]};
     unload_row <= batch_base + 7'(unload_transform[1]);
     gather_transform <= {gather_transform[2:0], step_transform};
-    gather_element <= {gather_element[2:0], step_element};
+    gather_element <= {gather_element[2:0], step_element[5:2]};
     gather_lane <= {gather_lane[2:0], gather_column[1:0]};
     for (int s = 0; s < 4; s++) begin
       gather_zero[0][s] <= step_element + 7'(s) >= 7'(header.coef_rows) || step_element >= 7'd32;
@@ -713,7 +719,7 @@ module inverse_transform
 
     if (row_load) begin
       load_transform <= step_transform;
-      load_element <= step_element[5:0];
+      load_group <= step_element[5:2];
       for (int i = 0; i < 4; i++) begin
         logic signed [COEF_W-1:0] value;
         value = step_element < 7'd32 ? queue_head[i] : '0;
@@ -727,7 +733,7 @@ module inverse_transform
       end
     end else begin
       load_transform <= gather_transform[3];
-      load_element <= gather_element[3][5:0];
+      load_group <= gather_element[3];
       for (int i = 0; i < 4; i++) begin
         logic [15:0] lane_value;
         lane_value = store_read_data[i][16 * gather_lane[3] +: 16];
@@ -749,7 +755,7 @@ module inverse_transform
 
     if (unload_valid[2]) begin
       store_write <= 1'b1;
-      store_address <= {1'b0, unload_row[4:2], unload_element[2][5:2]};
+      store_address <= {1'b0, unload_row[4:2], unload_element[2]};
       for (int i = 0; i < 4; i++) begin
         logic signed [VALUE_W-1:0] value;
         value = $signed(row_value[i]) >>> row_shift;

@@ -602,6 +602,9 @@ module itx_engine
   logic [3:0][5:0] write_entry;
   logic [3:0][HIGH_W-1:0] write_value;
   logic [3:0][1:0] write_kind;
+  logic [1:0] pair_enable;
+  logic [1:0] low_pair_kind;
+  logic high_pair_clamp;
   logic [3:0][VALUE_W-1:0] limited;
   logic [ENTRIES-1:0] set_mask;
   logic [ENTRIES-1:0] clear_mask;
@@ -654,19 +657,25 @@ module itx_engine
     end
   end
 
+  // Lanes 0 and 1, and lanes 2 and 3, always write together with the same kind, and lanes 2
+  // and 3 never saturate, so one register serves each pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_enable <= '0;
+      pair_enable <= '0;
     end else begin
-      write_enable <= next_enable;
+      pair_enable <= {next_enable[2], next_enable[0]};
     end
   end
 
   always_ff @(posedge clk) begin
     write_entry <= next_entry;
     write_value <= next_value;
-    write_kind <= next_kind;
+    low_pair_kind <= next_kind[0];
+    high_pair_clamp <= next_kind[2] == WRITE_CLAMP;
   end
+
+  assign write_enable = {{2{pair_enable[1]}}, {2{pair_enable[0]}}};
+  assign write_kind = {{2{high_pair_clamp ? WRITE_CLAMP : WRITE_PLAIN}}, {2{low_pair_kind}}};
 
   // range of the written values: the kernel range, or 20 bits after a scale
   always_comb begin
