@@ -64,6 +64,7 @@ module edge_corner_store
   logic b_pending;
   logic [5:0] a_entry;
   logic [5:0] b_entry;
+  logic [4:0] b_entry_low;
   logic [SAMPLE_W-1:0] a_pending_value;
   logic [SAMPLE_W-1:0] b_pending_value;
 
@@ -79,10 +80,14 @@ module edge_corner_store
 
   always_ff @(posedge clk) begin
     a_entry <= entry(a_plane, a_index);
-    b_entry <= entry(b_plane, b_index);
+    b_entry_low <= 5'(entry(b_plane, b_index));
     a_pending_value <= a_value;
     b_pending_value <= b_value;
   end
+
+  // The builder drives both write planes from one plane, so b takes its chroma bit from a
+  // rather than keep a register equal to a_entry[5].
+  assign b_entry = {a_entry[5], b_entry_low};
 
   // lookup selects, registered and predecoded by eighths
   logic [7:0] look_a_eighth;
