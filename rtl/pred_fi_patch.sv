@@ -143,41 +143,116 @@ module pred_fi_patch
     return index;
   endfunction
 
+  // bit m of a pattern is the table bit under mode m, fi_mode 4 to 7 reading as 4
+  function automatic int pick_pattern(input int k, input int j, input int slot, input int shift);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (part_shift(TAPS[56 * mode + 7 * k + j], slot) == shift) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic int negate_pattern(input int k, input int j, input int slot);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (part_shift(TAPS[56 * mode + 7 * k + j], slot) >= 0 && part_negative(TAPS[56 * mode + 7 * k + j], slot)) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic int constant_pattern(input int k, input int position);
+    int pattern;
+
+    pattern = 0;
+    for (int mode = 0; mode < 5; mode++) begin
+      if (((8 + negative_parts(56 * mode + 7 * k)) >> position) & 1) begin
+        pattern = pattern | (1 << mode);
+      end
+    end
+    return pattern;
+  endfunction
+
+  function automatic bit pattern_used(input int pattern);
+    bit used;
+
+    used = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 7; j++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          if (part_used(k, j, slot)) begin
+            for (int shift = 0; shift < 5; shift++) begin
+              if (pick_pattern(k, j, slot, shift) == pattern) begin
+                used = 1'b1;
+              end
+            end
+            if (negate_pattern(k, j, slot) == pattern) begin
+              used = 1'b1;
+            end
+          end
+        end
+      end
+      for (int position = 0; position < 5; position++) begin
+        if (constant_pattern(k, position) == pattern) begin
+          used = 1'b1;
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  // Table bits are registered once per pattern of modes. Bits that no mode
+  // changes are tied off, and bits that follow the same modes share a register.
+  logic [4:0] mode_select;
+  logic [31:0] in_pattern;
+
+  always_comb begin
+    case (fi_mode)
+      3'd0: mode_select = 5'b00001;
+      3'd1: mode_select = 5'b00010;
+      3'd2: mode_select = 5'b00100;
+      3'd3: mode_select = 5'b01000;
+      default: mode_select = 5'b10000;
+    endcase
+  end
+
+  assign in_pattern[0] = 1'b0;
+  assign in_pattern[31] = 1'b1;
+
+  for (genvar pattern = 1; pattern < 31; pattern++) begin : g_pattern
+    if (pattern_used(pattern)) begin : g_register
+      always_ff @(posedge clk) begin
+        if (start) begin
+          in_pattern[pattern] <= |(mode_select & 5'(pattern));
+        end
+      end
+    end else begin : g_absent
+      assign in_pattern[pattern] = 1'b0;
+    end
+  end
+
   logic [7:0][6:0][2:0][4:0] shift_pick;
   logic [7:0][6:0][2:0] negate;
   logic [7:0][4:0] constant;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int j = 0; j < 7; j++) begin
-          for (int slot = 0; slot < 3; slot++) begin
-            for (int shift = 0; shift < 5; shift++) begin
-              case (fi_mode)
-                3'd0: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[7 * k + j], slot) == shift);
-                3'd1: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[56 + 7 * k + j], slot) == shift);
-                3'd2: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[112 + 7 * k + j], slot) == shift);
-                3'd3: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[168 + 7 * k + j], slot) == shift);
-                default: shift_pick[k][j][slot][shift] <= (part_shift(TAPS[224 + 7 * k + j], slot) == shift);
-              endcase
-            end
-            case (fi_mode)
-              3'd0: negate[k][j][slot] <= (part_shift(TAPS[7 * k + j], slot) >= 0) && part_negative(TAPS[7 * k + j], slot);
-              3'd1: negate[k][j][slot] <= (part_shift(TAPS[56 + 7 * k + j], slot) >= 0) && part_negative(TAPS[56 + 7 * k + j], slot);
-              3'd2: negate[k][j][slot] <= (part_shift(TAPS[112 + 7 * k + j], slot) >= 0) && part_negative(TAPS[112 + 7 * k + j], slot);
-              3'd3: negate[k][j][slot] <= (part_shift(TAPS[168 + 7 * k + j], slot) >= 0) && part_negative(TAPS[168 + 7 * k + j], slot);
-              default: negate[k][j][slot] <= (part_shift(TAPS[224 + 7 * k + j], slot) >= 0) && part_negative(TAPS[224 + 7 * k + j], slot);
-            endcase
-          end
+  for (genvar k = 0; k < 8; k++) begin : g_table
+    for (genvar j = 0; j < 7; j++) begin : g_tap
+      for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+        for (genvar shift = 0; shift < 5; shift++) begin : g_shift
+          assign shift_pick[k][j][slot][shift] = in_pattern[pick_pattern(k, j, slot, shift)];
         end
-        case (fi_mode)
-          3'd0: constant[k] <= 5'(8 + negative_parts(7 * k));
-          3'd1: constant[k] <= 5'(8 + negative_parts(56 + 7 * k));
-          3'd2: constant[k] <= 5'(8 + negative_parts(112 + 7 * k));
-          3'd3: constant[k] <= 5'(8 + negative_parts(168 + 7 * k));
-          default: constant[k] <= 5'(8 + negative_parts(224 + 7 * k));
-        endcase
+        assign negate[k][j][slot] = in_pattern[negate_pattern(k, j, slot)];
       end
+    end
+    for (genvar position = 0; position < 5; position++) begin : g_constant
+      assign constant[k][position] = in_pattern[constant_pattern(k, position)];
     end
   end
 
@@ -257,7 +332,10 @@ module pred_fi_patch
     end
   end
 
-  function automatic logic [1:0][W-1:0] reduce(input logic [TREE_TERMS-1:0][W-1:0] terms, input bit near_tree);
+  // With reach set, the vectors are masks of the bits that can ever be one, the sum taken as
+  // the union of its inputs.
+  function automatic logic [1:0][W-1:0] reduce(input logic [TREE_TERMS-1:0][W-1:0] terms, input bit near_tree,
+                                               input bit reach);
     logic [TREE_TERMS-1:0][W-1:0] level;
     logic [TREE_TERMS-1:0][W-1:0] next;
     int count;
@@ -271,6 +349,9 @@ module pred_fi_patch
       for (int g = 0; g < TREE_TERMS / 3; g++) begin
         if (3 * g + 2 < count) begin
           next[2 * g +: 2] = carry_save(level[3 * g], level[3 * g + 1], level[3 * g + 2]);
+          if (reach) begin
+            next[2 * g] = level[3 * g] | level[3 * g + 1] | level[3 * g + 2];
+          end
         end
       end
       for (int i = 0; i < TREE_TERMS; i++) begin
@@ -283,17 +364,94 @@ module pred_fi_patch
     return level[1:0];
   endfunction
 
-  // side tree: p0, p5, p6 and the constant, which are steady from the cycle
-  // before the issue, so their two vectors are registered ahead of it
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      {side_carry_q[k], side_sum_q[k]} <= reduce(side_term[k], 1'b0);
-    end
-  end
+  // bits of a term that some mode can set, every bit once a mode complements it
+  function automatic logic [W-1:0] term_reach(input int k, input int j, input int slot);
+    logic [W-1:0] reach;
+    int tap;
 
-  // first cycle: near tree with the side vectors, down to two vectors
+    reach = '0;
+    for (int mode = 0; mode < 5; mode++) begin
+      tap = TAPS[56 * mode + 7 * k + j];
+      if (part_shift(tap, slot) >= 0) begin
+        reach = reach | (W'((1 << SAMPLE_W) - 1) << part_shift(tap, slot));
+        if (part_negative(tap, slot)) begin
+          reach = '1;
+        end
+      end
+    end
+    return reach;
+  endfunction
+
+  function automatic logic [1:0][W-1:0] tree_reach(input int k, input int tree, input logic [1:0][W-1:0] side_reach);
+    logic [TREE_TERMS-1:0][W-1:0] terms;
+
+    terms = '0;
+    for (int n = 0; n < 4; n++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if ((tree == 1 || n < 3) && part_used(k, neighbor_of(tree, n), slot)) begin
+          terms[term_index(tree, k, n, slot)] = term_reach(k, neighbor_of(tree, n), slot);
+        end
+      end
+    end
+    if (tree == 0) begin
+      terms[0] = W'(5'h1f);
+    end else begin
+      terms[1:0] = side_reach;
+    end
+    return reduce(terms, tree == 1, 1'b1);
+  endfunction
+
+  function automatic int low_zeros(input logic [W-1:0] reach);
+    for (int b = 0; b < W; b++) begin
+      if (reach[b]) begin
+        return b;
+      end
+    end
+    return W;
+  endfunction
+
+  // Low carry bits that no mode can set are not registered. Below them the sum vector adds to
+  // zeros and cannot carry, and the rounding drops its four low bits, so up to four of those
+  // sum bits go as well.
   logic [7:0][W-1:0] sum_q;
   logic [7:0][W-1:0] carry_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_vector
+    localparam logic [1:0][W-1:0] SIDE_REACH = tree_reach(k, 0, '0);
+    localparam int SIDE_ZEROS = low_zeros(SIDE_REACH[1]);
+    localparam int CARRY_ZEROS = low_zeros(tree_reach(k, 1, SIDE_REACH)[1]);
+    localparam int NEAR_ZEROS = CARRY_ZEROS < 4 ? CARRY_ZEROS : 4;
+
+    logic [1:0][W-1:0] side_vectors;
+    logic [1:0][W-1:0] near_vectors;
+    logic [W-1:0] side_sum;
+    logic [W-1:SIDE_ZEROS] side_carry;
+    logic [W-1:NEAR_ZEROS] near_sum;
+    logic [W-1:NEAR_ZEROS] near_carry;
+
+    assign side_vectors = reduce(side_term[k], 1'b0, 1'b0);
+    assign near_vectors = reduce(near_term[k], 1'b1, 1'b0);
+
+    // side tree: p0, p5, p6 and the constant, which are steady from the cycle
+    // before the issue, so their two vectors are registered ahead of it
+    always_ff @(posedge clk) begin
+      side_sum <= side_vectors[0];
+      side_carry <= side_vectors[1][W-1:SIDE_ZEROS];
+    end
+
+    // first cycle: near tree with the side vectors, down to two vectors, loaded
+    // every cycle and only used behind partial_valid
+    always_ff @(posedge clk) begin
+      near_sum <= near_vectors[0][W-1:NEAR_ZEROS];
+      near_carry <= near_vectors[1][W-1:NEAR_ZEROS];
+    end
+
+    assign side_sum_q[k] = side_sum;
+    assign side_carry_q[k] = W'(side_carry) << SIDE_ZEROS;
+    assign sum_q[k] = W'(near_sum) << NEAR_ZEROS;
+    assign carry_q[k] = W'(near_carry) << NEAR_ZEROS;
+  end
+
   logic partial_valid;
 
   always_ff @(posedge clk) begin
@@ -303,13 +461,6 @@ module pred_fi_patch
     end else begin
       partial_valid <= issue;
       result_valid <= partial_valid;
-    end
-  end
-
-  // the vectors load every cycle and are only used behind partial_valid
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      {carry_q[k], sum_q[k]} <= reduce(near_term[k], 1'b1);
     end
   end
 
