@@ -149,7 +149,7 @@ Static IR drop must stay within 2% of the supply on each rail (14 mV at TT, 0.7 
      - 3.0
      - 3.0
 
-For the drop analysis the block is fed as it sits under the package's bump array: bumps of each rail 50 um apart in both directions, VSS offset from VDD by half a pitch, each a 16 um pad, with a feed point every 4 um along each M9 strap of the pad's rail under the pad (flow/power_sources.tcl writes them from the floorplan's grid into signoff/power_sources.toml, which the sign-off configuration includes; 198 points on VDD and 180 on VSS for the outline of 354.24 x 178.20 um). A feed over every M9 strap along its whole length would hide the drop along the thin top layer.
+For the drop analysis the block is fed as it sits under the package's bump array: bumps of each rail 50 um apart in both directions, VSS offset from VDD by half a pitch, each a 16 um pad, with a feed point every 4 um along each M9 strap of the pad's rail under the pad (flow/power_sources.tcl writes them from the floorplan's grid into signoff/power_sources.toml, which the sign-off configuration includes; 187 points on VDD and 170 on VSS for the outline of 349.92 x 176.04 um). A feed over every M9 strap along its whole length would hide the drop along the thin top layer.
 
 The transpose stacks are the densest spots, at 3 mW in 702 um2 for each 256x64 (4.3 W/mm2), ahead of the above-row SRAMs (2.9 W/mm2). The M5, M8 and M9 pitches are therefore set over the stacks, with at least two M5 straps per rail across each 256x64.
 
