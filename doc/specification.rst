@@ -207,18 +207,18 @@ The filter-intra engine itself issues one 4x2 patch every two cycles on blocks o
 Cell budget and lane count
 --------------------------
 
-The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synth-4, commit 2e89a91, with the clock-gate enables from registers; 153,894 in run synth-3 of commit 8f3c778, after the timing rework of the units; the first synthesis with clock gates, run synth-1, gave 179,840). The size check counts 141,747 of them, leaving buffers and tie cells aside, against its ceiling of 150,000.
+The requirements estimate about 50,000 cells and accept two to eight lanes, chosen to come nearest that estimate. Synthesis of the whole tile with clock gates inferred from register enables gives the counts below (run synth-7, commit 3b37c13). Synthesis keeps every register of the RTL under its own name, since the rtl check of sign-off pairs registers by name, and the RTL registers no bit that is constant or equal to another by construction, apart from the copies that sit beside each transpose SRAM and the engine's read selects, which cut fan-out. The size check counts 145,372 of the cells, leaving buffers and tie cells aside, against its ceiling of 150,000. Earlier counts were 154,851 (synth-4, commit 2e89a91), 153,080 with equal registers merged (synth-5) and 162,986 with every register kept before the RTL was trimmed (synth-6).
 
 ========================= ========= =============== ========
 Unit                      Cells     Cell area (um2) SRAMs
 ========================= ========= =============== ========
-input_parser              6,860     1,395           0
-edge_builder              36,439    5,895           2
-predictor                 60,441    8,248           1
-inverse_transform         47,408    5,774           4
-reconstruction            3,648     657             0
+input_parser              6,874     1,394           0
+edge_builder              37,145    5,948           2
+predictor                 61,857    8,368           1
+inverse_transform         48,963    5,988           4
+reconstruction            3,726     665             0
 top                       55        6               0
-total                     154,851   21,975          7
+total                     158,620   22,369          7
 ========================= ========= =============== ========
 
 LANES stays at 4. The predictor's engines and the transform are built for groups of four samples, and the parameter does not yet change them. Two lanes would save about half of the directional engine's four tap selects, an estimated 10,000 of its 20,790 cells, which leaves the count far above the estimate, so no lane count comes near it. The largest parts are each predictor engine's own selection of samples from the 144-entry edge arrays and its multipliers, the edge builder's four arrays of 144 samples (presented and build buffers for each edge) with the left store, and the transform's register file and four-point path.
@@ -226,7 +226,9 @@ LANES stays at 4. The predictor's engines and the transform are built for groups
 Floorplan
 ---------
 
-The core holds the synthesized cells, the taps (about 240 um2) and the seven SRAMs (9,951 um2) at 54% utilization, as a rectangle twice as wide as it is high. With the cell area above, that is 344.5 x 172.3 um (run floorplan of commit 8f3c778; 355.3 x 177.7 um before the timing rework); the flow derives it from the netlist in flow/recon_tile/floorplan.tcl, so the outline follows the RTL until it is frozen.
+The core holds the synthesized cells, the taps (about 240 um2) and the seven SRAMs (9,951 um2) at 54% utilization, as a rectangle twice as wide as it is high. With the cell area above, that is 347.76 x 173.88 um, in a die of 349.92 x 176.04 um (floorplan of commit 3b37c13; 344.5 x 172.3 um for the netlist of synth-5). The flow derives it from the netlist in flow/recon_tile/floorplan.tcl.
+
+The RTL is frozen from commit 3b37c13, with this outline. Later RTL changes need a reason from a report, a review or a failing test.
 
 ========================= ============================================================================
 Region                    Contents
