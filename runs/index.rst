@@ -109,4 +109,18 @@ so-dr5      f6c067d sign-off timing on the     -86.8     -5.9 (SS)   -10.1      
 dr-6        f6c067d whole route of grt-9,                                                    57,949 after the first
                     stopped in the second pass                                               pass, 30,969 at 60% of
                                                                                              the second
+so-dr5-all  feb99af whole sign-off run on the  -86.8     -5.9 (SS)   -10.1             fail  SIGNOFF FAIL: ir 4.94%,
+                    final database of dr-5     (SS)                  (FF)                    clocks; 3,073 LVS shorts;
+                    (f6c067d's flow), --record                                               19 of 22 DRC rule items
+eco-t1      f1f378c make eco's repair on a     +0.004    0           +3.0                    313 hold and 450 slew
+                    copy of dr-5's route, up                                                 buffers; 2,599 nets to
+                    to its detailed route                                                    route again
+dr-7        ab2781c whole route of grt-10,                                                   2 after 64 passes
+                    64 passes                                                                (58,205 after the
+                                                                                             first); 42.2 GB peak
+synth-6     accfb8d synthesis keeping every                                                  162,986 cells, 23,182
+                    register under its name                                                  um2; rtl passes
+synth-7     3b37c13 synthesis of the frozen                                                  158,620 cells, 22,369
+                    RTL (constant and equal                                                  um2; rtl passes at the
+                    registers trimmed)                                                       floorplan
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -6,21 +6,21 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run dr-5 (route stage of commit f6c067d on the global route of grt-9, stopped by design after the detailed router's first pass, with 57,949 violations left), streamed by the final stage: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. On the current flow the global placement is routability-driven, the global route has no overflow and meets setup and hold after repair at both corners (grt-10, commit ab2781c; grt-9 of f6c067d was 15.2 ps short), and the detailed router's first pass leaves 57,949 violations (dr-5), against 95,432 on the previous placement (dr-4); a whole route has not finished yet (dr-6, run record Routability-driven placement and the rebuilt chain). On dr-5's first-pass route sign-off's timing group reads setup -86.8 ps at SS and hold -10.1 ps at FF, and the register skew is 132 ps at SS against the project's 60 ps. The other sign-off groups last ran on dr-4's first-pass route, where DRC and LVS fail on the route's shorts; a whole `signoff run` with --record has not completed. The RTL is not frozen.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). The repair after routing (make eco) and the final stage on that route had not finished when this was written. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). On a copy of dr-5's route, make eco's repair met setup and hold on the route's parasitics (-88.1 ps to +0.004 ps). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
 
 ## Targets and results
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass (15 of 15 items) | signoff 1.6d --only bench, sources of 1d6d44f (CI) |
-| Coverage, lines and branches | 90% | 99.4%, 98.7% | signoff 1.6d --only coverage, sources of 1d6d44f (CI) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20; survivors 24, 92, 93, 99 and 100, listed in doc/verification.rst | signoff 1.6d --only mutants, sources of 1d6d44f (CI) |
+| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass (15 of 15 items) | signoff 1.6d --only bench on the frozen RTL (a4a6a49, equal to 3b37c13's) and on the sources of dr-5's run |
+| Coverage, lines and branches | 90% | 99.4%, 98.6% (99.4%, 98.7% before the RTL was trimmed) | signoff 1.6d --only coverage, RTL of a4a6a49 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20; survivors 24, 92, 93, 101 and 102 (the same five as in the earlier draw, listed in doc/verification.rst) | signoff 1.6d --only mutants, RTL of a4a6a49 |
 | sb_cycles x min(lanes, 4) / 4 | 1,700 | 20,166 | bench test=workload, 2e89a91 |
 | tx4_latency | 20 | 45 (44 before the gates took a wake-up cycle) | bench test=workload, 2e89a91 |
 | fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | bench test=filter_intra, 2e89a91 |
-| Cells (requirement estimate, about) | 50,000 | 153,080 | synthesis synth-5, f6c067d (154,851 in synth-4) |
-| Cells (size check: 1.5 x locked 100,000, buffers and ties aside) | 150,000 | 141,747 | signoff --only size, netlist of 2e89a91 |
-| Starting utilization | 54% | 53.9% (core 344.52 x 172.26 um, outline from the netlist); 64.2% as placed after routing | scripts/check_layout.tcl on the final database of dr-5 |
+| Cells (requirement estimate, about) | 50,000 | 158,620 with every RTL register kept | synthesis synth-7, 3b37c13 (153,080 in synth-5 with equal registers merged) |
+| Cells (size check: 1.5 x locked 100,000, buffers and ties aside) | 150,000 | 145,372 | signoff --only size, netlist of 3b37c13 |
+| Starting utilization | 54% | 54%: core 347.76 x 173.88 um, die 349.92 x 176.04 um, for the frozen RTL's netlist (floorplan of 3b37c13); 53.9% (core 344.52 x 172.26 um) and 64.2% as placed after routing on dr-5 | flow log of the floorplan of 3b37c13; scripts/check_layout.tcl on the final database of dr-5 |
 | Outline aspect | about 2:1 | 2.000 (core), 1.988 (die) | scripts/check_layout.tcl on the final database of dr-5 |
 | Placed WNS at SS, func | within 5% (-50 ps) | -5.27 ps, TNS -0.055 ns after repair_timing | place-7, f6c067d |
 | Scan chains | 16, balanced | 16 of 1,990 or 1,991 flops (31,842), each shifted in simulation (19 of 19 items on the final netlist of dr-5); the self-test fails on the cut chain | scripts/scan_shift.sh on the global placement of f6c067d (CI) and the final netlist of dr-5 |
@@ -32,38 +32,41 @@ The GDS of run dr-5 (route stage of commit f6c067d on the global route of grt-9,
 | Clock skew at the registers (project's clock report) | 60 ps | 132 ps at SS (1,775 registers over 30 ps from the mean), 96 ps at FF, on the routed wires; SRAM pins 73 ps ahead of the registers' mean at SS and 52 at FF (plan about 60); 285 and 181 ps on dr-4 | scripts/clock_report.tcl on the final database and SPEF of dr-5 |
 | Global route overflow (M2 to M7) | 0 | 0 after 6 extra iterations (M2 and M3 hold back half, M4 35%, M5 to M7 a tenth); 0 after 9 in grt-9; grt-4 had 50 | grt-10, ab2781c; grt-9, f6c067d |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | met in grt-10: setup +0.07 ps, hold +2.9 ps at SS and FF, after repair_design, setup and hold repair (grt-9: setup -15.2 ps at four endpoints, hold +1.2 ps) | grt-10, ab2781c; grt-9, f6c067d |
-| Detailed routing | no violations | 57,949 after the router's first pass (M2 eolKeepOut 22,017, 6,449 shorts), 56 min on 8 threads plus 15 min of pin access, 44.9 GB peak; later passes not run (ROUTE_END_ITER=0). dr-4 had 95,432. A whole route of the same global route (dr-6) was stopped in its second pass, at 30,969 after 60% of it | dr-5, dr-6, f6c067d |
+| Detailed routing | no violations | 2 after 64 passes on 8 threads (58,205 after the first, then 8,924, 7,253, 180 and 3), in about 4 h 25 min with 42.2 GB peak; dr-5, the first pass alone on grt-9, left 57,949 | dr-7, route stage of ab2781c's flow on grt-10 |
 | Setup and hold on the first-pass route (the flow's final report on its own extraction, SS, func) | 0 ps | setup -86.8 ps, TNS -5.9 ns (the transform's small operands and the predictor's lane tap selects), hold at SS +11.5 ps; 2,067 pins over the slew limit | final stage on dr-5, f6c067d (dr-4: -118.3 ps) |
+| Repair after routing (make eco), on the route's parasitics at SS and FF | 0 ps | setup -88.1 ps to +0.004 ps (235 cells resized, 168 of them to a faster Vt), hold -28.8 ps to +3.0 ps (313 buffers), 450 buffers for slew; 2,599 nets to route again; its detailed route was not run on this first-pass route | eco-t1, make eco's repair on a copy of dr-5's route, commit f1f378c |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
-| Sign-off timing, setup (SS, func) | 0 ps | -86.8 ps, 220 of 65,876 endpoints, TNS -5.9 ns (the transform's small operands, the predictor's lane tap selects), equal to the flow's final report; dr-4: -116.5 ps | signoff 1.6d --only timing on the final database of dr-5 |
-| Sign-off timing, hold | 0 ps | -10.1 ps at FF (91 endpoints, TNS -0.2 ns, both modes, scan inputs), met at TT (+1.9 ps) and SS (+11.5 ps); dr-4: -54.2 ps at FF | same run |
-| Sign-off electrical | within Liberty and SDC limits | 2,067 pins over the 320 ps slew limit at SS (worst 432 ps), 5 at TT, 1 at FF; 1 output over the capacitance limit (23.45 fF against 23.04) | same run |
-| Sign-off parasitics | every loaded net extracted | passes on dr-5 (its pending row removed); on dr-4, 1,192 nets that shared an instance's name had none | same run |
-| Sign-off corners | pass | pass (11 of 11) | same run; the clocks, sdc, constrained and exceptions checks had not reported when this was written |
-| Sign-off DRC (kit deck) | no violation | 20 of 23 items fail (M4.S.2 730, M4.AUX.3 526, M4.S.1 452 and 17 more rules) on 126 of the die's 630 windows; the GDS holds every wire and cell of the database | signoff 1.6d --only decks on the GDS of dr-4 |
-| Sign-off LVS | no short or open | 4,620 shorts (VDD to VSS among them), the router's first-pass shorts | same run |
-| Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | signoff 1.6d --only layout on the final database of dr-4 |
-| Sign-off routing | no violation | 37 of 41 items fail (M2 end-of-line keep-out 26,718, via spacing on V3 1,357 and V4 961, among others) | same run |
-| Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | signoff 1.6d --only logic on the final database of dr-4, nets renamed |
-| Sign-off logic: rtl | pass | fails: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ, with 1,147 RTL and 526 netlist registers unpaired; on place-7's netlist 4,564 of 32,856 and 213, with 747 and 32 unpaired (equiv passes there) | same run; signoff --only rtl,equiv on a renamed copy of place-7's database |
-| Power, IR drop at TT | 2% (14 mV) a rail | power passes (3 of 3 items; activity from the workload run on the final netlist without cell delays, SRAM power from the stated figures); the drop analysis had not ended when this table was written, so there is no drop figure | signoff 1.6d --only power,ir on the final database of dr-4, nets renamed |
-| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and placed netlists | signoff --only gatesim on a renamed copy of place-7's database, f6c067d |
+| Sign-off timing, setup (SS, func) | 0 ps | -86.8 ps, 220 of 65,876 endpoints, TNS -5.9 ns (the transform's small operands, the predictor's lane tap selects), equal to the flow's final report; dr-4: -116.5 ps | whole signoff run on the final database of dr-5 (so-dr5-all) |
+| Sign-off timing, hold | 0 ps | -10.1 ps at FF (91 endpoints, TNS -0.2 ns, both modes, scan inputs), met at TT (+1.9 ps) and SS (+11.5 ps); dr-4: -54.2 ps at FF | so-dr5-all |
+| Sign-off electrical | within Liberty and SDC limits | 2,067 pins over the 320 ps slew limit at SS (worst 432 ps), 5 at TT, 1 at FF; 1 output over the capacitance limit (23.45 fF against 23.04) | so-dr5-all |
+| Sign-off parasitics | every loaded net extracted | passes on dr-5 (its pending row removed); on dr-4, 1,192 nets that shared an instance's name had none | so-dr5-all |
+| Sign-off corners, sdc, constrained, exceptions, crossings | pass | pass (11 of 11, 20 of 20, 19 of 19, 3 of 3, 2 of 2) | so-dr5-all |
+| Sign-off clocks | pass | fails 3 of 10 items: port skew 57.3 ps at SS against 50 (7 of 1,048 port registers), clock slew at TT up to 138 ps against 60 on 154 of 31,842 clock pins, in both modes | so-dr5-all |
+| Sign-off DRC (kit deck) | no violation | 19 of 22 rule items fail (M4.AUX.3 272, M4.S.2 192, M4.S.1 172, V4.S.1-2-3 129 and 15 more) on 126 of the die's 630 windows; dr-4 had M4.S.2 730 and M4.AUX.3 526 | so-dr5-all, on the first-pass route |
+| Sign-off LVS | no short or open | 3,073 shorts (VDD to VSS among them), the router's first-pass shorts; dr-4 had 4,620 | so-dr5-all |
+| Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-dr5-all |
+| Sign-off routing | no violation | 39 of 43 items fail, 40,625 markers (M2 end-of-line keep-out 21,810, M2 end-of-line spacing 3,386, M2 shorts 3,291 among them); opens, layers and the die edge pass | so-dr5-all |
+| Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | so-dr5-all |
+| Sign-off logic: rtl | pass | passes on the floorplan netlist of 3b37c13 (6 of 6 items, 609 s); fails on dr-5's final netlist: 4,564 of 32,859 registers' next states and 220 SRAM inputs differ, with 747 RTL and 39 netlist registers unpaired, where synthesis had merged equal registers and dropped constant ones | signoff --only rtl,equiv,size on 3b37c13's 2_floorplan.odb; so-dr5-all |
+| Power, IR drop at TT | 2% (14 mV) a rail | power passes (89.4 mW on the workload); drop 4.94% on VDD (34.6 mV at the transpose SRAM u_itx.g_store[3]) and 4.42% on VSS, where two of each rail's seven bump columns fed no M9 strap; the grid of 3b37c13 feeds every pad, not yet measured | so-dr5-all |
+| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and final netlists | so-dr5-all |
 | Vt ECO (RVT at least 30%, SLVT at most 35%) | | not started | |
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a detailed route of every net (the router's first pass, dr-4 and dr-5), the final database, extraction, the GDS and a picture of it, and every sign-off group run on dr-4's; the repair after routing as a stage of its own (make eco, scripted, not yet run); the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix) and clock report, each seen to fail on a bad input; CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix) and clock report, each seen to fail on a bad input; CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
-- Detailed routing: the router's first pass on the routability-driven placement leaves 57,949 violations (dr-5, ROUTE_END_ITER=0), most of them end-of-line keep-outs on M2, against 95,432 on the previous placement (dr-4); the first pass alone takes 56 minutes on 8 threads and a peak of 45 GB. A whole route of the same global route (dr-6) is in the run record Routability-driven placement and the rebuilt chain. The repair after routing (make eco) and a clean route remain. Sign-off DRC (20 of 23 rule items) and LVS (4,620 shorts) fail on dr-4's route for that reason (run record Sign-off on the first-pass route).
-- Timing on the routed database, by sign-off on dr-5's first-pass route: setup -86.8 ps at SS (220 endpoints, the transform's small operands and the predictor's lane tap selects), hold -10.1 ps at FF (91 endpoints, scan inputs) and 2,067 pins over the slew limit at SS (dr-4: -116.5 ps, -54.2 ps and 2,292). The flow's final report, which now reads its own extraction back, gives the same setup. Both are first-pass routes, whose detours around violations lengthen nets, and the repair after routing has not run.
-- Sign-off rtl: 5,553 of 32,439 registers' next states and 220 SRAM inputs differ from the RTL in the proof on dr-4's netlist. Synthesis now keeps memory words and state encodings as the RTL has them (commit cd407ee), and on place-7's netlist 4,564 of 32,856 registers and 213 SRAM inputs differ, with 747 RTL and 32 netlist registers unpaired; the transform engine's values (1,280) and the corner store's b_sample (640) lead. The synthesized and placed netlists pass all 24 gate-level runs and equiv, so the proof's pairing is at fault rather than the logic, as far as simulation shows.
-- A whole `signoff run` with --record has not completed: one on dr-4's final database was cut off when its machine was replaced, before its timing, drop, routing and goals checks had reported, and its records were lost with the machine. runs/signoff.csv holds the --only runs. The drop analysis (ir) has no figure yet.
-- Clock skew at the registers: 132 ps at SS and 96 ps at FF on dr-5's routed wires (285 and 181 on dr-4's), against the 60 ps that the project's clock report allows; it drives the hold repair at FF.
-- The RTL is not frozen. The clock-gate enables needed the change of commit 2e89a91; routed timing on the first-pass routes misses setup by 86.8 ps (dr-5) to 116.5 ps (dr-4) on the transform's small operands and the predictor's lane tap selects, and whether that calls for an RTL change or for repair after routing is not settled until a clean route exists. The die area that 54% starting utilization gives for the current netlist is a core of 344.52 x 172.26 um (scripts/check_layout.tcl on dr-5's final database); it joins the limits at the freeze.
+- The routed chain is to be rebuilt for the frozen RTL. Commit 3b37c13 changes the RTL (registers that were constant or equal by construction), synthesis, the M9 grid and the clock nets' names, so no routed database of the current sources exists, and every routed figure here comes from the earlier RTL (dr-5 and dr-7).
+- Detailed routing and the repair after it: the whole route of grt-10 leaves 2 violations (dr-7). make eco and the final stage on it were started after the route and had not reported when this was written; its GDS has not been judged. DRC (19 of 22 rule items), LVS (3,073 shorts) and routing (40,625 markers) fail on dr-5's first-pass route (so-dr5-all).
+- Timing on the routed database, by sign-off on dr-5's first-pass route: setup -86.8 ps at SS (220 endpoints, the transform's small operands and the predictor's lane tap selects), hold -10.1 ps at FF (91 endpoints, scan inputs) and 2,067 pins over the slew limit at SS. make eco's repair on a copy of that route met setup (+0.004 ps) and hold (+3.0 ps) on the route's parasitics, with 450 slew buffers, so these are taken to need no RTL change; sign-off has not judged a repaired route.
+- Clocks (sign-off, dr-5): port skew 57.3 ps at SS against 50 at 7 port registers, and clock slew up to 138 ps at TT against 60 on 154 clock pins, on first-pass wires. The project's clock report gives register skew of 132 ps at SS and 96 ps at FF against its 60 ps; it drives the hold repair at FF.
+- IR drop (sign-off, dr-5): 4.94% on VDD and 4.42% on VSS at TT, against 2%. Two of each rail's seven bump columns had no M9 strap under the pad, and the transpose stacks sat in the gap. M9 now runs at 10.8 um (commit 03b7be6), so that every pad feeds a strap; the drop on that grid is not measured.
+- Sign-off rtl: fails on dr-5's final netlist (4,564 of 32,859 registers and 220 SRAM inputs), where synthesis had merged equal registers and dropped constant ones. It passes on the floorplan netlist of 3b37c13 (6 of 6 items). The SRAM clock gates that the tree step clones were unpaired on dr-5's final netlist and may remain so.
+- The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - Corner sample on cleared flags: a block's above-left sample comes from the corner store, whose lookup falls back to its second entry without checking that entry's valid bit. AV1's own availability flags always fill one entry (4,181 random tiles and the committed cases), but a neighbour whose flags are cleared against them, as the entropy decoder could send for a palette or intra block copy block, leaves the corner at 0 (a 16x16 4:2:0 image reproduces it by hand, tests/unit/writeback/corner.sh). The interface now requires AV1's flags for every block; the RTL is unchanged, and the case is not among the committed bench cases (Verification, section Write-back entries).
 - The design is flat, so flat timing across a hierarchy does not apply.
