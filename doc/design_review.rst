@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A stage budget of 840 ps assumed 70 ps of flop overhead, and SDFHx1 at SS takes 92 to 114 ps in LVT and 121 to 154 ps in RVT.
      - medium
      - The stage budget is 780 ps, and first closure puts flops in LVT.
-     - placed timing at SS within 5% of the period: -11.1 ps after repair in run place-3 (run record RTL timing rework); after the tree -490.5 ps in run cts-4, on the unit clock-gate enables, whose paths cross the tile (run record Clock gates merged and cloned), and +0.2 ps in run cts-7, once the enables came from registers and every gate enable had a balanced tree (run record Clock-gate enables from registers); place-6 -7.1 ps; at global route -5.34 ps on the route's parasitics (grt-7); after the detailed router's first pass, sign-off reads -116.5 ps at SS on the predictor's lane tap selects, with hold -54.2 ps at FF (run record Sign-off on the first-pass route); on the routability-driven placement, place-7 -5.27 ps, cts-8 -10.9 ps, grt-9 -15.2 ps, and -86.8 ps in the flow's final report on dr-5's first-pass route (run record Routability-driven placement and the rebuilt chain); not yet met
+     - placed timing at SS within 5% of the period: -11.1 ps after repair in run place-3 (run record RTL timing rework); after the tree -490.5 ps in run cts-4, on the unit clock-gate enables, whose paths cross the tile (run record Clock gates merged and cloned), and +0.2 ps in run cts-7, once the enables came from registers and every gate enable had a balanced tree (run record Clock-gate enables from registers); place-6 -7.1 ps; at global route -5.34 ps on the route's parasitics (grt-7); after the detailed router's first pass, sign-off reads -116.5 ps at SS on the predictor's lane tap selects, with hold -54.2 ps at FF (run record Sign-off on the first-pass route); on the routability-driven placement, place-7 -5.27 ps, cts-8 -10.9 ps, grt-9 -15.2 ps, and -86.8 ps in the flow's final report on dr-5's first-pass route (run record Routability-driven placement and the rebuilt chain); grt-10 +0.07 ps; make eco's repair on a copy of dr-5's route +0.004 ps on the route's parasitics (run record The whole sign-off on dr-5 and the whole route of grt-10); not yet met by sign-off
    * - 9
      - The transpose SRAMs draw 4.3 W/mm2 against 2.9 W/mm2 for the above-row SRAMs, and a grid sized for the latter drops about 3% over them.
      - medium
      - Grid pitches are set over the transpose stacks, with at least two M5 straps per rail across each 256x64.
-     - sign-off ir at 2%, with the feed points of the specification; not yet run
+     - sign-off ir at 2%, with the feed points of the specification: 4.94% on VDD and 4.42% on VSS on dr-5's final database, worst at the transpose SRAM u_itx.g_store[3], where two of each rail's seven bump columns found no M9 strap under their pads and the stacks lay between fed columns; M9 at 10.8 um from commit 03b7be6 feeds every pad, not yet measured (run record The whole sign-off on dr-5 and the whole route of grt-10); not yet met
    * - 10
      - A CfL chroma block needs the average of its whole luma area, which the plan formed only after the luma block, so each CfL block started 3 to 5 cycles late.
      - medium
