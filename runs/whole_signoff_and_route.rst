@@ -97,6 +97,34 @@ The route stage of commit f1f378c's flow (its route inputs equal ab2781c's) on g
    eolKeepOut           0   3567      0    326      0    443      0     54      0     15      0      0
    [INFO DRT-0267] cpu time = 08:36:30, elapsed time = 01:22:31, memory = 3446.23 (MB), peak = 42219.78 (MB)
 
+The third pass then took 19 minutes and left 180, and the fourth 1 min 26 s and left 3. The router spent its remaining passes, up to the 64th, on two, each a few seconds to four minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0200] Skipping iteration 64
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 25:41:19, elapsed time = 04:10:19, memory = 4707.36 (MB), peak = 42219.78 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+   violation type: Metal Spacing
+       srcs: inst:u_itx.g_store\[2\].u_transpose.u_macro net:u_itx.g_store\[3\].u_transpose.rd_out\[0\]
+       bbox = (110.0520, 131.2320) - (110.0760, 131.2800) on Layer M4
+
+========================== =============== ===============
+Pass                       violations      time
+========================== =============== ===============
+0 (after 19 min of pin     58,205          1 h 19 min
+access)
+1                          8,924           1 h 23 min
+2                          7,253           49 min
+3                          180             19 min
+4                          3               1 min 26 s
+5 to 63                    2               about 20 min
+========================== =============== ===============
+
+The stage took 4 h 34 min in all and 2.138 million vias, with 1.718 m of wire (M2 251 mm, M3 455 mm, M4 349 mm, M5 338 mm, M6 235 mm, M7 91 mm). The two that are left are one each in the two transpose stacks: the M4 wire to the lowest pin (rd_out[0]) of the upper SRAM runs within the spacing of the lower SRAM's obstruction, since the floorplan stacks the two with no gap. A gap between the stacked SRAMs is the fix for the next chain; the floorplan check, which finds a stack by abutment, must then accept it.
+
 The next chain
 --------------
 

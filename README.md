@@ -32,7 +32,7 @@ The GDS of run dr-5 (route stage of commit f6c067d on the global route of grt-9,
 | Clock skew at the registers (project's clock report) | 60 ps | 132 ps at SS (1,775 registers over 30 ps from the mean), 96 ps at FF, on the routed wires; SRAM pins 73 ps ahead of the registers' mean at SS and 52 at FF (plan about 60); 285 and 181 ps on dr-4 | scripts/clock_report.tcl on the final database and SPEF of dr-5 |
 | Global route overflow (M2 to M7) | 0 | 0 after 6 extra iterations (M2 and M3 hold back half, M4 35%, M5 to M7 a tenth); 0 after 9 in grt-9; grt-4 had 50 | grt-10, ab2781c; grt-9, f6c067d |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | met in grt-10: setup +0.07 ps, hold +2.9 ps at SS and FF, after repair_design, setup and hold repair (grt-9: setup -15.2 ps at four endpoints, hold +1.2 ps) | grt-10, ab2781c; grt-9, f6c067d |
-| Detailed routing | no violations | 2 after 64 passes on 8 threads (58,205 after the first, then 8,924, 7,253, 180 and 3), in about 4 h 25 min with 42.2 GB peak; dr-5, the first pass alone on grt-9, left 57,949 | dr-7, route stage of ab2781c's flow on grt-10 |
+| Detailed routing | no violations | 2 after 64 passes on 8 threads (58,205 after the first, then 8,924, 7,253, 180 and 3), M4 spacing where each transpose stack's upper SRAM has its lowest pin against the lower one; 4 h 34 min for the stage, 42.2 GB peak; no antenna violation; dr-5, the first pass alone on grt-9, left 57,949 | dr-7, route stage of ab2781c's flow on grt-10 |
 | Setup and hold on the first-pass route (the flow's final report on its own extraction, SS, func) | 0 ps | setup -86.8 ps, TNS -5.9 ns (the transform's small operands and the predictor's lane tap selects), hold at SS +11.5 ps; 2,067 pins over the slew limit | final stage on dr-5, f6c067d (dr-4: -118.3 ps) |
 | Repair after routing (make eco), on the route's parasitics at SS and FF | 0 ps | setup -88.1 ps to +0.004 ps (235 cells resized, 168 of them to a faster Vt), hold -28.8 ps to +3.0 ps (313 buffers), 450 buffers for slew; 2,599 nets to route again; its detailed route was not run on this first-pass route | eco-t1, make eco's repair on a copy of dr-5's route, commit f1f378c |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
