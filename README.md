@@ -2,9 +2,9 @@
 
 recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. It takes transform-block descriptors and dequantized coefficients from the entropy decoder on a 128-bit stream at its west edge, predicts each block from its reconstructed neighbors (directional with edge filter and upsampling, DC, smooth, Paeth, chroma from luma, filter-intra, or samples predicted upstream), inverse-transforms its residual (DCT 4 to 64, ADST, flipped ADST, identity, Walsh-Hadamard), and returns the reconstructed samples, four at a time with a position tag, to the loop filter at its east edge. It handles 4:2:0 and monochrome images at 8 and 10 bits, in tiles up to 4,096 luma samples wide, with 64x64 and 128x128 superblocks, bit-exactly to the AV1 reconstruction process. It is hardened flat on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with seven SRAM macros.
 
-![Routed layout of recon_tile after the detailed router's first pass, M3 green, M4 red, M7 blue](runs/recon_tile_route.png)
+![Routed layout of recon_tile after the whole detailed route, M3 green, M4 red, M7 blue](runs/recon_tile_route.png)
 
-The GDS of run dr-5 (route stage of commit f6c067d on the global route of grt-9, stopped by design after the detailed router's first pass, with 57,949 violations left), streamed by the final stage: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
+The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of grt-10, run to the router's end with 2 violations left), streamed by the final stage taking the route as the router left it (FINAL_FROM=5_route.odb, before the repair after routing): M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
 
 **The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). The repair after routing (make eco) and the final stage on that route had not finished when this was written. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). On a copy of dr-5's route, make eco's repair met setup and hold on the route's parasitics (-88.1 ps to +0.004 ps). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
 
