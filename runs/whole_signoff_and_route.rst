@@ -136,3 +136,19 @@ Three changes come out of these runs, and none has a routed database yet.
 
 Synthesis counts move by several hundred cells between runs of unchanged units, since ABC maps them differently, so the cell counts per commit above are only good to about 1%. gatesim and the whole sign-off have not run on the frozen RTL.
 
+dr-7 after the route
+--------------------
+
+The final stage took the route as the router left it (FINAL_FROM=5_route.odb, in a folder of its own) and streamed the GDS whose picture is in the README. Its own report on its extraction reads setup -93.3 ps at SS (45 endpoints in the transform, 153 in the predictor's lane tap selects, 6 in the edge builder), hold +4.6 ps at SS and 1,917 pins over the slew limit, close to dr-5's first-pass figures. scripts/check_layout.tcl passes on it (53.9% at the outline, 64.1% as placed, SLVT 8.7%, RVT 66.5%), and scripts/clock_report.tcl gives register skew of 127 ps at SS and 87 ps at FF, with the SRAM clocks 76 ps ahead of the registers' mean at SS and 55 at FF.
+
+make eco then ran on the route in the main build folder. Its repair, on the route's parasitics at SS and FF:
+
+.. code-block:: text
+
+   before: setup worst slack -93.4 ps, total -6117.7 ps; hold worst slack -12.2 ps; max slew violations 1916
+   after:  setup worst slack 0.2 ps, total 0.0 ps; hold worst slack 3.0 ps; max slew violations 136
+   [INFO RSZ-0038] Inserted 442 buffers in 343 nets.
+   [INFO RSZ-0051] Resized 205 instances: 56 up, 0 up match, 0 down, 149 VT
+   [INFO RSZ-0032] Inserted 280 hold buffers.
+   [INFO FLW-0090] 2465 nets with new or moved pins are routed again
+
