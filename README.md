@@ -43,7 +43,7 @@ The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of
 | Sign-off corners, sdc, constrained, exceptions, crossings | pass | pass (11 of 11, 20 of 20, 19 of 19, 3 of 3, 2 of 2) | so-dr5-all |
 | Sign-off clocks | pass | fails 3 of 10 items: port skew 57.3 ps at SS against 50 (7 of 1,048 port registers), clock slew at TT up to 138 ps against 60 on 154 of 31,842 clock pins, in both modes | so-dr5-all |
 | Sign-off DRC (kit deck) | no violation | 19 of 22 rule items fail (M4.AUX.3 272, M4.S.2 192, M4.S.1 172, V4.S.1-2-3 129 and 15 more) on 126 of the die's 630 windows; dr-4 had M4.S.2 730 and M4.AUX.3 526 | so-dr5-all, on the first-pass route |
-| Sign-off LVS | no short or open | 3,073 shorts (VDD to VSS among them), the router's first-pass shorts; dr-4 had 4,620 | so-dr5-all |
+| Sign-off LVS | no short or open | passes on dr-7's GDS (the whole route, before the repair after routing); dr-5's first-pass route had 3,073 shorts and dr-4's 4,620 | signoff --only decks on the final database of dr-7; so-dr5-all |
 | Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-dr5-all |
 | Sign-off routing | no violation | 39 of 43 items fail, 40,625 markers (M2 end-of-line keep-out 21,810, M2 end-of-line spacing 3,386, M2 shorts 3,291 among them); opens, layers and the die edge pass | so-dr5-all |
 | Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | so-dr5-all |
