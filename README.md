@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of grt-10, run to the router's end with 2 violations left), streamed by the final stage taking the route as the router left it (FINAL_FROM=5_route.odb, before the repair after routing): M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). The repair after routing (make eco) and the final stage on that route had not finished when this was written. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). On a copy of dr-5's route, make eco's repair met setup and hold on the route's parasitics (-88.1 ps to +0.004 ps). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). The repair after routing (make eco) and the final stage on that route had not finished when this was written. On dr-7's GDS, sign-off's DRC (on the deck's 126 drawn windows), LVS, placement and grid checks pass. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). On a copy of dr-5's route, make eco's repair met setup and hold on the route's parasitics (-88.1 ps to +0.004 ps). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of
 | Sign-off parasitics | every loaded net extracted | passes on dr-5 (its pending row removed); on dr-4, 1,192 nets that shared an instance's name had none | so-dr5-all |
 | Sign-off corners, sdc, constrained, exceptions, crossings | pass | pass (11 of 11, 20 of 20, 19 of 19, 3 of 3, 2 of 2) | so-dr5-all |
 | Sign-off clocks | pass | fails 3 of 10 items: port skew 57.3 ps at SS against 50 (7 of 1,048 port registers), clock slew at TT up to 138 ps against 60 on 154 of 31,842 clock pins, in both modes | so-dr5-all |
-| Sign-off DRC (kit deck) | no violation | 19 of 22 rule items fail (M4.AUX.3 272, M4.S.2 192, M4.S.1 172, V4.S.1-2-3 129 and 15 more) on 126 of the die's 630 windows; dr-4 had M4.S.2 730 and M4.AUX.3 526 | so-dr5-all, on the first-pass route |
+| Sign-off DRC (kit deck) | no violation | passes on dr-7's GDS, on the 126 of the die's 630 windows that the deck draws (75,980 markers lie in 16 rules that stock blocks break too and are not judged); dr-5's first-pass route failed 19 of 22 rule items | signoff --only decks on the final database of dr-7; so-dr5-all |
 | Sign-off LVS | no short or open | passes on dr-7's GDS (the whole route, before the repair after routing); dr-5's first-pass route had 3,073 shorts and dr-4's 4,620 | signoff --only decks on the final database of dr-7; so-dr5-all |
 | Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-dr5-all |
 | Sign-off routing | no violation | 39 of 43 items fail, 40,625 markers (M2 end-of-line keep-out 21,810, M2 end-of-line spacing 3,386, M2 shorts 3,291 among them); opens, layers and the die edge pass | so-dr5-all |
@@ -61,7 +61,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
 - The routed chain is to be rebuilt for the frozen RTL. Commit 3b37c13 changes the RTL (registers that were constant or equal by construction), synthesis, the M9 grid and the clock nets' names, so no routed database of the current sources exists, and every routed figure here comes from the earlier RTL (dr-5 and dr-7).
-- Detailed routing and the repair after it: the whole route of grt-10 leaves 2 violations (dr-7). make eco and the final stage on it were started after the route and had not reported when this was written; its GDS has not been judged. DRC (19 of 22 rule items), LVS (3,073 shorts) and routing (40,625 markers) fail on dr-5's first-pass route (so-dr5-all).
+- Detailed routing and the repair after it: the whole route of grt-10 leaves 2 violations (dr-7), M4 spacing where each transpose stack's upper SRAM has its lowest pin against the lower SRAM, which the floorplan abuts; a gap between the stacked SRAMs is the fix for the next chain. DRC (on the deck's 126 drawn windows) and LVS pass on dr-7's GDS, taken before the repair after routing; the sign-off routing, timing and drop checks on it had not reported when this was written. make eco's detailed route and the final stage after it were still running. On dr-5's first-pass route DRC failed 19 of 22 rule items, LVS 3,073 shorts and routing 40,625 markers (so-dr5-all).
 - Timing on the routed database, by sign-off on dr-5's first-pass route: setup -86.8 ps at SS (220 endpoints, the transform's small operands and the predictor's lane tap selects), hold -10.1 ps at FF (91 endpoints, scan inputs) and 2,067 pins over the slew limit at SS. make eco's repair on a copy of that route met setup (+0.004 ps) and hold (+3.0 ps) on the route's parasitics, with 450 slew buffers, so these are taken to need no RTL change; sign-off has not judged a repaired route.
 - Clocks (sign-off, dr-5): port skew 57.3 ps at SS against 50 at 7 port registers, and clock slew up to 138 ps at TT against 60 on 154 clock pins, on first-pass wires. The project's clock report gives register skew of 132 ps at SS and 96 ps at FF against its 60 ps; it drives the hold repair at FF.
 - IR drop (sign-off, dr-5): 4.94% on VDD and 4.42% on VSS at TT, against 2%. Two of each rail's seven bump columns had no M9 strap under the pad, and the transpose stacks sat in the gap. M9 now runs at 10.8 um (commit 03b7be6), so that every pad feeds a strap; the drop on that grid is not measured.
@@ -79,7 +79,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 53 minutes at THREADS=6 on a clean checkout of 1d6d44f with an empty HOME, beside a routing run (49 on f6c067d), over the 20 that CI aims at |
+| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 60 minutes at THREADS=6 on a clean checkout of f49049b with an empty HOME, beside a repair and sign-off runs (53 on 1d6d44f), over the 20 that CI aims at |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of the nets it touched; its repair ran on a copy of dr-5's route, run eco-t1); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it |
 | `make views` | Hand-off views: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF and GDS |
 | `make signoff` | Every result from the sources, the whole `signoff run` with --record, then the scan shift simulation, layout checks, clock report and four-state simulation |
