@@ -123,4 +123,8 @@ synth-6     accfb8d synthesis keeping every                                     
 synth-7     3b37c13 synthesis of the frozen                                                  158,620 cells, 22,369
                     RTL (constant and equal                                                  um2; rtl passes at the
                     registers trimmed)                                                       floorplan
+so-dr7      adb3aa3 sign-off decks, layout and                                         pass  DRC and LVS pass; grid
+                    timing on dr-7's final                                                   and placement pass;
+                    database, before make eco                                                timing and the rest had
+                                                                                             not reported
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
