@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of grt-10, run to the router's end with 2 violations left), streamed by the final stage taking the route as the router left it (FINAL_FROM=5_route.odb, before the repair after routing): M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). The repair after routing (make eco) and the final stage on that route had not finished when this was written. On dr-7's GDS, sign-off's DRC (on the deck's 126 drawn windows), LVS, placement and grid checks pass. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). On a copy of dr-5's route, make eco's repair met setup and hold on the route's parasitics (-88.1 ps to +0.004 ps). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. The detailed router now completes: the whole route of grt-10 (dr-7) leaves 2 violations after 64 passes, from 58,205 after its first (run record The whole sign-off on dr-5 and the whole route of grt-10). make eco's repair on that route met setup (+0.2 ps from -93.4) and hold (+3.0 ps) on the route's parasitics and left 136 slew misses of 1,916; its detailed route of the 2,465 touched nets and the final stage after it had not finished when this was written. On dr-7's GDS, sign-off's DRC (on the deck's 126 drawn windows), LVS, placement and grid checks pass. The first whole `signoff run --record` completed, on dr-5's final database (the router's first pass on grt-9, commit f6c067d's flow): 19 checks pass, and it fails on the drop analysis (4.94% against 2%) and clocks (port skew, clock slew at TT), with rtl, routing, drc, lvs, slack, electrical and goals open (SIGNOFF FAIL). The RTL is frozen from commit 3b37c13, which also changes synthesis, the M9 grid and the names of cloned clock nets; the routed figures above come from the chain of commit ab2781c (dr-7) and f6c067d (dr-5), which starts from the earlier RTL and synthesis, so the chain is to be rebuilt from synthesis.
 
 ## Targets and results
 
