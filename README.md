@@ -23,18 +23,19 @@ The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of
 | Starting utilization | 54% | 54%: core 347.76 x 173.88 um, die 349.92 x 176.04 um, for the frozen RTL's netlist (floorplan of 3b37c13); 53.9% (core 344.52 x 172.26 um) and 64.2% as placed after routing on dr-5 | flow log of the floorplan of 3b37c13; scripts/check_layout.tcl on the final database of dr-5 |
 | Outline aspect | about 2:1 | 2.000 (core), 1.988 (die) | scripts/check_layout.tcl on the final database of dr-5 |
 | Placed WNS at SS, func | within 5% (-50 ps) | -5.27 ps, TNS -0.055 ns after repair_timing | place-7, f6c067d |
-| Scan chains | 16, balanced | 16 of 1,990 or 1,991 flops (31,842), each shifted in simulation (19 of 19 items on the final netlist of dr-5); the self-test fails on the cut chain | scripts/scan_shift.sh on the global placement of f6c067d (CI) and the final netlist of dr-5 |
-| SLVT share of cells | at most 35% | 8.5% (RVT 66.9%, LVT 24.6% of 173,657) | scripts/check_layout.tcl on the final database of dr-5 |
-| signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | signoff 1.6d on the global placement of 1d6d44f (CI) |
-| Floorplan and scan check (21 items) | pass | 21 of 21 | make check_floorplan on the global placement of 1d6d44f (CI) |
+| Scan chains | 16, balanced | 16 of 2,030 or 2,031 flops (32,482) on the frozen RTL's placement, each shifted in simulation (19 of 19 items), and 16 of 16 on dr-7's final netlist; the self-test fails on the cut chain | scripts/scan_shift.sh on the global placement of f49049b (CI) and the final netlist of dr-7 |
+| SLVT share of cells | at most 35% | 8.7% (RVT 66.5%, LVT 24.8% of 172,610) before make eco | scripts/check_layout.tcl on the final database of dr-7 (dr-5: 8.5%) |
+| signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | signoff 1.6d on the global placement of f49049b (CI) |
+| Floorplan and scan check (21 items) | pass | 21 of 21 | make check_floorplan on the global placement of f49049b (CI) |
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | -10.9 ps, TNS -0.16 ns, 33 endpoints (cts-9: -11.3 ps) | cts-8, f6c067d; cts-9, ab2781c |
 | Hold after the clock tree | 0 ps | +4.8 ps at SS and FF with a 5 ps margin, 6,758 hold buffers; 5,652 with the chains ordered by clock arrival (cts-9) | cts-8, f6c067d; cts-9, ab2781c |
-| Clock skew at the registers (project's clock report) | 60 ps | 132 ps at SS (1,775 registers over 30 ps from the mean), 96 ps at FF, on the routed wires; SRAM pins 73 ps ahead of the registers' mean at SS and 52 at FF (plan about 60); 285 and 181 ps on dr-4 | scripts/clock_report.tcl on the final database and SPEF of dr-5 |
+| Clock skew at the registers (project's clock report) | 60 ps | 127 ps at SS (2,890 registers over 30 ps from the mean), 87 ps at FF, on dr-7's wires before make eco; SRAM pins 76 ps ahead of the registers' mean at SS and 55 at FF (plan about 60); 132 and 96 ps on dr-5 | scripts/clock_report.tcl on the final database and SPEF of dr-7 |
 | Global route overflow (M2 to M7) | 0 | 0 after 6 extra iterations (M2 and M3 hold back half, M4 35%, M5 to M7 a tenth); 0 after 9 in grt-9; grt-4 had 50 | grt-10, ab2781c; grt-9, f6c067d |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | met in grt-10: setup +0.07 ps, hold +2.9 ps at SS and FF, after repair_design, setup and hold repair (grt-9: setup -15.2 ps at four endpoints, hold +1.2 ps) | grt-10, ab2781c; grt-9, f6c067d |
 | Detailed routing | no violations | 2 after 64 passes on 8 threads (58,205 after the first, then 8,924, 7,253, 180 and 3), M4 spacing where each transpose stack's upper SRAM has its lowest pin against the lower one; 4 h 34 min for the stage, 42.2 GB peak; no antenna violation; dr-5, the first pass alone on grt-9, left 57,949 | dr-7, route stage of ab2781c's flow on grt-10 |
 | Setup and hold on the first-pass route (the flow's final report on its own extraction, SS, func) | 0 ps | setup -86.8 ps, TNS -5.9 ns (the transform's small operands and the predictor's lane tap selects), hold at SS +11.5 ps; 2,067 pins over the slew limit | final stage on dr-5, f6c067d (dr-4: -118.3 ps) |
 | Repair after routing (make eco), on the route's parasitics at SS and FF | 0 ps | setup -88.1 ps to +0.004 ps (235 cells resized, 168 of them to a faster Vt), hold -28.8 ps to +3.0 ps (313 buffers), 450 buffers for slew; 2,599 nets to route again; its detailed route was not run on this first-pass route | eco-t1, make eco's repair on a copy of dr-5's route, commit f1f378c |
+| Repair after routing on the whole route (make eco), route's parasitics | 0 ps | setup -93.4 ps to +0.2 ps (205 cells resized, 149 to a faster Vt), hold -12.2 ps to +3.0 ps (280 buffers), slew misses 1,916 to 136 (442 buffers); 2,465 nets routed again, still running when this was written | make eco on dr-7, commit adb3aa3's flow |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
 | Sign-off timing, setup (SS, func) | 0 ps | -86.8 ps, 220 of 65,876 endpoints, TNS -5.9 ns (the transform's small operands, the predictor's lane tap selects), equal to the flow's final report; dr-4: -116.5 ps | whole signoff run on the final database of dr-5 (so-dr5-all) |
 | Sign-off timing, hold | 0 ps | -10.1 ps at FF (91 endpoints, TNS -0.2 ns, both modes, scan inputs), met at TT (+1.9 ps) and SS (+11.5 ps); dr-4: -54.2 ps at FF | so-dr5-all |
@@ -44,7 +45,7 @@ The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of
 | Sign-off clocks | pass | fails 3 of 10 items: port skew 57.3 ps at SS against 50 (7 of 1,048 port registers), clock slew at TT up to 138 ps against 60 on 154 of 31,842 clock pins, in both modes | so-dr5-all |
 | Sign-off DRC (kit deck) | no violation | passes on dr-7's GDS, on the 126 of the die's 630 windows that the deck draws (75,980 markers lie in 16 rules that stock blocks break too and are not judged); dr-5's first-pass route failed 19 of 22 rule items | signoff --only decks on the final database of dr-7; so-dr5-all |
 | Sign-off LVS | no short or open | passes on dr-7's GDS (the whole route, before the repair after routing); dr-5's first-pass route had 3,073 shorts and dr-4's 4,620 | signoff --only decks on the final database of dr-7; so-dr5-all |
-| Sign-off layout: placement, grid, macros | pass | pass (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-dr5-all |
+| Sign-off layout: placement, grid, macros | pass | placement and grid pass on dr-7 (4 of 4, 7 of 7); macros passed on dr-5 (15 of 15); antenna N/A (the kit has no antenna rules) | signoff --only layout on the final database of dr-7; so-dr5-all |
 | Sign-off routing | no violation | 39 of 43 items fail, 40,625 markers (M2 end-of-line keep-out 21,810, M2 end-of-line spacing 3,386, M2 shorts 3,291 among them); opens, layers and the die edge pass | so-dr5-all |
 | Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | so-dr5-all |
 | Sign-off logic: rtl | pass | passes on the floorplan netlist of 3b37c13 (6 of 6 items, 609 s); fails on dr-5's final netlist: 4,564 of 32,859 registers' next states and 220 SRAM inputs differ, with 747 RTL and 39 netlist registers unpaired, where synthesis had merged equal registers and dropped constant ones | signoff --only rtl,equiv,size on 3b37c13's 2_floorplan.odb; so-dr5-all |
