@@ -64,7 +64,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - The routed chain is to be rebuilt for the frozen RTL. Commit 3b37c13 changes the RTL (registers that were constant or equal by construction), synthesis, the M9 grid and the clock nets' names, so no routed database of the current sources exists, and every routed figure here comes from the earlier RTL (dr-5 and dr-7).
 - Detailed routing and the repair after it: the whole route of grt-10 leaves 2 violations (dr-7), M4 spacing where each transpose stack's upper SRAM has its lowest pin against the lower SRAM, which the floorplan abuts; a gap between the stacked SRAMs is the fix for the next chain. DRC (on the deck's 126 drawn windows) and LVS pass on dr-7's GDS, taken before the repair after routing; the sign-off routing, timing and drop checks on it had not reported when this was written. make eco's detailed route and the final stage after it were still running. On dr-5's first-pass route DRC failed 19 of 22 rule items, LVS 3,073 shorts and routing 40,625 markers (so-dr5-all).
 - Timing on the routed database, by sign-off on dr-5's first-pass route: setup -86.8 ps at SS (220 endpoints, the transform's small operands and the predictor's lane tap selects), hold -10.1 ps at FF (91 endpoints, scan inputs) and 2,067 pins over the slew limit at SS. make eco's repair on a copy of that route met setup (+0.004 ps) and hold (+3.0 ps) on the route's parasitics, with 450 slew buffers, so these are taken to need no RTL change; sign-off has not judged a repaired route.
-- Clocks (sign-off, dr-5): port skew 57.3 ps at SS against 50 at 7 port registers, and clock slew up to 138 ps at TT against 60 on 154 clock pins, on first-pass wires. The project's clock report gives register skew of 132 ps at SS and 96 ps at FF against its 60 ps; it drives the hold repair at FF.
+- Clocks (sign-off, dr-5): port skew 57.3 ps at SS against 50 at 7 port registers, and clock slew up to 138 ps at TT against 60 on 154 clock pins, on first-pass wires. The project's clock report gives register skew of 127 ps at SS and 87 ps at FF on dr-7 (132 and 96 on dr-5) against its 60 ps; it drives the hold repair at FF.
 - IR drop (sign-off, dr-5): 4.94% on VDD and 4.42% on VSS at TT, against 2%. Two of each rail's seven bump columns had no M9 strap under the pad, and the transpose stacks sat in the gap. M9 now runs at 10.8 um (commit 03b7be6), so that every pad feeds a strap; the drop on that grid is not measured.
 - Sign-off rtl: fails on dr-5's final netlist (4,564 of 32,859 registers and 220 SRAM inputs), where synthesis had merged equal registers and dropped constant ones. It passes on the floorplan netlist of 3b37c13 (6 of 6 items). The SRAM clock gates that the tree step clones were unpaired on dr-5's final netlist and may remain so.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
