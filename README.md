@@ -45,7 +45,7 @@ The GDS of run dr-7 (route stage of commit ab2781c's flow on the global route of
 | Sign-off clocks | pass | fails 3 of 10 items: port skew 57.3 ps at SS against 50 (7 of 1,048 port registers), clock slew at TT up to 138 ps against 60 on 154 of 31,842 clock pins, in both modes | so-dr5-all |
 | Sign-off DRC (kit deck) | no violation | passes on dr-7's GDS, on the 126 of the die's 630 windows that the deck draws (75,980 markers lie in 16 rules that stock blocks break too and are not judged); dr-5's first-pass route failed 19 of 22 rule items | signoff --only decks on the final database of dr-7; so-dr5-all |
 | Sign-off LVS | no short or open | passes on dr-7's GDS (the whole route, before the repair after routing); dr-5's first-pass route had 3,073 shorts and dr-4's 4,620 | signoff --only decks on the final database of dr-7; so-dr5-all |
-| Sign-off layout: placement, grid, macros | pass | placement and grid pass on dr-7 (4 of 4, 7 of 7); macros passed on dr-5 (15 of 15); antenna N/A (the kit has no antenna rules) | signoff --only layout on the final database of dr-7; so-dr5-all |
+| Sign-off layout: placement, grid, macros | pass | pass on dr-7 (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | signoff --only layout on the final database of dr-7; so-dr5-all |
 | Sign-off routing | no violation | 39 of 43 items fail, 40,625 markers (M2 end-of-line keep-out 21,810, M2 end-of-line spacing 3,386, M2 shorts 3,291 among them); opens, layers and the die edge pass | so-dr5-all |
 | Sign-off logic: size, structure, equiv, crossings | pass | pass (equiv compared with scan_en = 0) | so-dr5-all |
 | Sign-off logic: rtl | pass | passes on the floorplan netlist of 3b37c13 (6 of 6 items, 609 s); fails on dr-5's final netlist: 4,564 of 32,859 registers' next states and 220 SRAM inputs differ, with 747 RTL and 39 netlist registers unpaired, where synthesis had merged equal registers and dropped constant ones | signoff --only rtl,equiv,size on 3b37c13's 2_floorplan.odb; so-dr5-all |
