@@ -152,5 +152,5 @@ make eco then ran on the route in the main build folder. Its repair, on the rout
    [INFO RSZ-0032] Inserted 280 hold buffers.
    [INFO FLW-0090] 2465 nets with new or moved pins are routed again
 
-Sign-off on dr-7's final database (so-dr7) ran group by group from a checkout of commit adb3aa3 (the RTL and flow of the route) with the pending list of the time: the decks group in 33 minutes, with DRC passing on the deck's 126 drawn windows (75,980 markers in 16 rules that stock blocks break too are not judged) and LVS passing, so both pending rows were removed as sign-off asked. The layout group's placement, grid and macros checks pass. Its routing, power and drop checks and the timing group had not reported when this record was written, and make eco's detailed route had not ended.
+Sign-off on dr-7's final database (so-dr7) ran group by group from a checkout of commit adb3aa3 (the RTL and flow of the route) with the pending list of the time: the decks group in 33 minutes, with DRC passing on the deck's 126 drawn windows (75,980 markers in 16 rules that stock blocks break too are not judged) and LVS passing, so both pending rows were removed as sign-off asked. The layout group's placement, grid, macros and power checks pass. Its routing and drop checks and the timing group had not reported when this record was written, and make eco's detailed route had not ended.
 
