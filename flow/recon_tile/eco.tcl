@@ -89,7 +89,25 @@ utl::info FLW 90 "$touched nets with new or moved pins are routed again"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+# the detailed router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose access point a
+# moved neighbour took; that net's wires are taken out too and the route runs again, at most four times, and any
+# other error stops the stage
+set attempts 0
+while {[catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::error FLW 91 "detailed route of the repair failed: $message"
+  }
+  set pin [$block findITerm $pin_name]
+  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
+    utl::error FLW 92 "detailed route of the repair stopped on pin $pin_name, which has no net to route again"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  utl::warn FLW 93 "pin $pin_name lost its access point: net [$net getName] is routed again (attempt [expr {$attempts + 1}])"
+}
 
 set fillers {}
 foreach vt $vt_list {
