@@ -90,23 +90,46 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # the detailed router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose access point a
-# moved neighbour took; that net's wires are taken out too and the route runs again, at most four times, and any
-# other error stops the stage
+# moved neighbour took (eco-1 stopped so on u_edge.edge_above\[1384\]$_DFF_P_/SE); that net's wires are taken out
+# too and the route runs again, at most four more times. The error that reaches Tcl carries only its code, so the
+# pin is read from the router's last such line in the stage's log; any other error, or a pin that cannot be found,
+# stops the stage
+proc access_pin_from_log {} {
+  global out_dir
+  set log_name $out_dir/logs/5_eco.log
+  if {![file readable $log_name]} {
+    return ""
+  }
+  set file [open $log_name r]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$pins eq ""} {
+    return ""
+  }
+  return [lindex $pins end]
+}
 set attempts 0
+set retried {}
 while {[catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1} message]} {
   incr attempts
-  if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempts > 4 || ![string match *DRT-1231* $message]} {
     utl::error FLW 91 "detailed route of the repair failed: $message"
   }
+  set pin_name [access_pin_from_log]
+  if {$pin_name eq "" || $pin_name in $retried} {
+    utl::error FLW 92 "detailed route of the repair stopped with DRT-1231, and no new pin was found in the log"
+  }
+  lappend retried $pin_name
   set pin [$block findITerm $pin_name]
   if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
-    utl::error FLW 92 "detailed route of the repair stopped on pin $pin_name, which has no net to route again"
+    utl::error FLW 93 "detailed route of the repair stopped on pin $pin_name, which has no net to route again"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  utl::warn FLW 93 "pin $pin_name lost its access point: net [$net getName] is routed again (attempt [expr {$attempts + 1}])"
+  utl::warn FLW 94 "pin $pin_name lost its access point: net [$net getName] is routed again (attempt [expr {$attempts + 1}])"
 }
 
 set fillers {}
