@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, and The whole sign-off on dr-8 and the chains of the registered ready.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, and The registered ready's chain routed and repaired.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -164,4 +164,23 @@ grt-12      1bd1a70 global route and repair (4 -50.2     -0.117      +2.8     0 
 dr-9        1bd1a70 whole route of grt-12,                                                   57,825, 8,840, 6,897;
                     stopped in the fourth                                                    5,029 at half the fourth;
                     pass                                                                     47.8 GB peak with swap
+synth-10    a179707 synthesis from an empty                                                  22,428 um2, as synth-9
+                    build folder (flow and RTL
+                    of 1bd1a70)
+place-11    a179707 repair_timing, legalized   -10.19    -0.049      +5.7     not run  not   10 threads
+                                                                                       run
+cts-13      a179707 clock tree and repair      +0.53     0           +4.7     not run  not   4,306 hold buffers
+                                                                                       run
+grt-13      a179707 global route and repair    -2.48     -0.003      +2.9     0        not   2.075 m of wire; 76 hold
+                                                                                       run   buffers; 81 slew lines
+dr-10       a179707 whole route of grt-13, 6                                           0     95 min on 12 threads,
+                    passes                                                                   alone; 1.703 m of wire
+dr-10-final a179707 final stage on dr-10 as    -126.0    -6.688      +4.4              not   fallback beside make eco;
+                    the router left it                                                 run   lane tap selects
+eco-1       1873a96 make eco on dr-10's        +0.1      0           +3.0                    52 slew pins; route of
+                    extraction (SS and FF);                                                  1,993 nets stopped in its
+                    repair's own figures                                                     third pass (DRT-1231)
+so-dr10     1873a96 sign-off groups on dr-10's -126      -6.688 (SS) -5.7              not   rtl passes but for its
+                    final database, before                           (FF)              run   stale pending row; ir
+                    make eco                                                                 2.73% and 2.90%
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -1,0 +1,111 @@
+The registered ready's chain routed and repaired
+=================================================
+
+This record covers chain 14: commit 1bd1a70's RTL and flow (with make eco's router retry of commit 1873a96) run again from an empty build folder, through the whole detailed route (dr-10), make eco on the route's parasitics (eco-1) and the final stage, and the sign-off groups that ran on its final database.
+
+Chain 14 to the global route
+----------------------------
+
+``make grt THREADS=10`` on commit a179707 (whose flow and RTL equal 1bd1a70's) from an empty build folder. Synthesis gives the same 22,428 um2 of cells and outline as synth-9 (core 347.76 x 173.88 um). The later stages did not repeat chain 13's figures at the same thread count and commit; both are kept.
+
+========== ========== ========== ========= ========== ==========================================================
+Stage      Time (s)   WNS (ps)   TNS (ns)  Hold (ps)  Notes
+========== ========== ========== ========= ========== ==========================================================
+synth-10   295                                        22,428 um2 of cells
+gpl        594        ideal                           10 threads
+place-11   390        -10.19     -0.049    +5.71      after repair_timing (4,808 slew buffers)
+cts-13     415 + 514  +0.53      0         +4.68      4,306 hold buffers; SRAM clock pins at 370 to 402 ps
+grt-13     1,141      -2.48      -0.003    +2.89      0 overflow, 2.075 m of wire (M2 61%, M3 64% used), 76 hold
+                                                      buffers; 179,115 cells
+========== ========== ========== ========= ========== ==========================================================
+
+Before its repair the global route's parasitics gave -130.4 ps on 439 endpoints and hold -19.8 ps; repair_design added 245 buffers on 149 slew misses, and the setup repair resized 227 cells (172 to a faster Vt) and added 79 buffers. The stage report after the incremental route reads -2.48 ps, on the edge builder's left read select into the above-row filter (u_edge.left_read_select[55] to u_edge.u_above.filtered_current[32]), and 81 lines of the electrical report over the slew limit (worst u_pred.g107598/B2, 599 ps).
+
+dr-10: the whole route
+----------------------
+
+``make route THREADS=12``, with nothing else running on the machine. The router alone peaked at 47.8 GB and ran with about 16 GB in swap, and still took 95 minutes in all (5,705 s), against dr-8's 2 h 40 min on 12 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58974.
+   [INFO DRT-0267] cpu time = 03:25:17, elapsed time = 00:21:38, memory = 46920.58 (MB), peak = 47803.02 (MB)
+   [INFO DRT-0199]   Number of violations = 9188.
+   [INFO DRT-0267] cpu time = 04:54:31, elapsed time = 00:36:59, memory = 40095.80 (MB), peak = 47803.02 (MB)
+   [INFO DRT-0199]   Number of violations = 7272.
+   [INFO DRT-0199]   Number of violations = 161.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:48:12, elapsed time = 01:26:51, memory = 38790.07 (MB), peak = 47803.02 (MB)
+
+The route has no violation after six passes, 1.703 m of wire (M2 256 mm, M3 460 mm, M4 363 mm, M5 322 mm, M6 216 mm, M7 85 mm) and 2.224 million vias; 682,054 fillers were placed after it, and check_antennas finds no violation.
+
+The final stage on the route as the router left it (FINAL_FROM=5_route.odb, into a folder of its own, a fallback beside make eco) reports setup -126.0 ps at SS on the route's extraction (TNS -6.688 ns) and hold +4.4 ps at SS. Every one of its ten worst paths is a predictor lane's tap select (u_pred.u_directional.g_lane[N].u_lane.position to above_tap; worst lane 1, position[9] to above_tap[30]), the paths that grt-13's repair had brought to within 3 ps on estimated wires.
+
+eco-1: repair on the route's parasitics
+---------------------------------------
+
+``make eco THREADS=12``: extraction of dr-10, then repair at SS and FF on that extraction, legalization, and the incremental route of every net whose pins changed or moved. The stage's own reports, before and after the repair (both corners loaded, hold over both):
+
+========================= ================ ================
+Figure                    Before           After repair
+========================= ================ ================
+setup WNS, TNS            -126.0, -6.688   +0.1, 0
+hold WNS, TNS             -5.7, -0.102     +3.0, 0
+max slew violations       1,779            52
+max capacitance           0                0
+========================= ================ ================
+
+repair_design resized 100 cells and added 338 buffers on 279 nets; the setup repair resized 189 cells (144 to a faster Vt) and added none; the hold repair added 127 buffers. 1,993 nets with new or moved pins were routed again.
+
+The repair's detailed route ran its first two passes (16,565 and 886 violations, 29 and 34 minutes, about 41 GB) and then stopped in the third:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_edge.edge_above\[1384\]$_DFF_P_/SE does not have access point
+   [ERROR FLW-0091] detailed route of the repair failed: DRT-1231
+
+The pin's net had not been touched by the repair; a moved neighbour had taken its access point. The stage's retry (commit 1873a96) looked for the pin in the error that reaches Tcl, which carries only the code, so it stopped at once and no repaired database was saved. From commit 14a339e the retry reads the pin from the router's last DRT-1231 line in the stage's log, takes that net's wires out and routes again; finding the pin and its net by that name was tried on dr-10's final database, but the retry itself has not run. The stage costs about 1 h 20 min on this machine, which did not leave time for the final stage and sign-off of a repaired route before this record was written.
+
+so-dr10: sign-off groups on dr-10 before make eco
+-------------------------------------------------
+
+``signoff run signoff/recon_tile.toml -j 14 --only`` every group but lock, design, bench, coverage, mutants, gatesim, drc, lvs, goals and record (signoff 1.6d, commit 1873a96's configuration, without --record), on the final database of dr-10 as the router left it. The groups left out ran in CI on this machine (lock, design, bench, coverage, mutants: pass on a clean checkout of a179707 with an empty HOME, 30 min at THREADS=4 beside the flow), on their own (goals), or last on dr-8 (drc, lvs and gatesim pass in so-dr8-all).
+
+============== ========= ================================================================================================
+Group          Result    Figures
+============== ========= ================================================================================================
+size,          pass      equiv 6 of 6 (compared with scan_en = 0), grid 7 of 7, macros 15 of 15, placement 4 of 4, power
+structure,               3 of 3, parasitics 3 of 3, corners 11 of 11, crossings 2 of 2
+equiv, power,
+placement,
+grid,
+parasitics,
+corners,
+macros,
+crossings
+rtl            fail 7/8  every compare item passes (129 of 98,932 compare points on 20,000 random cycles); the one
+                         failure is the pending row recon_tile:rtl, which no longer matches a miss and is removed: the
+                         SRAM gate clones named _clone_900 and up pair with their RTL gates
+slack          open      setup at SS, func: -126 ps on 189 of 68,050 endpoints, TNS -6.688 ns, worst
+               33/36     u_pred.u_directional.g_lane[1].u_lane.position[9] to above_tap[30]; hold at FF -5.7 ps on 48
+                         endpoints (u_edge.u_left.build[748] to u_edge.edge_left[898]), both modes; hold at SS and TT pass
+electrical     open 1/13 1,779 pins over the 320 ps slew limit at SS (worst u_pred.g107598/B2, 573 ps), 24 at TT, 9 at FF;
+                         one output over 23.04 fF at each corner (worst u_itx.g50801/Y, 23.98 fF at FF)
+ir             open 0/2  VDD 2.73% (19.1 mV at delaybuf_69_core_clk), VSS 2.90% (20.3 mV at a clock buffer of the
+                         transform's gate clone 58), against 2%; 187 and 170 feed points
+rebuilt,       N/A       no view listed, nothing frozen, the kit has no antenna rules
+frozen,
+antenna
+clocks         open 9/10 port skew at SS 60.1 ps against 50 (4 of 1,054 port registers, earliest
+                         u_edge.u_left.pair_sum[84] at 400.9 ps, mean 461 ps); clock slew at TT now passes
+sdc,           pass      sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3
+constrained,
+exceptions
+routing,       not read  still running when this record was written (the router's checker on tiles of the die);
+levels, faults           unjudged on dr-10
+============== ========= ================================================================================================
+
+Setup and electrical are the route's own misses before make eco, the same that eco-1's repair met on the same parasitics. The hold miss at FF is new against the flow's report, which timed hold at SS only in the final stage; eco-1 counted both corners (-5.7 ps before its repair, as here). The drop fell from 4.94% (dr-5's grid) to 2.73% with the M9 straps at 10.8 um, and is still over the limit; both worst points lie by the north edge, where the SRAM stacks take the rows and the grid under them.
+
+Of the seven groups whose results so-dr8-all lost, sdc, exceptions, constrained, clocks and ir are now judged on a routed database of the current RTL, and goals on its RTL; routing is not. The clock tree with gates split by a 30 um span clears the TT clock slew items that failed on dr-5 (154 pins) and that a probe of our own found on dr-8 (308 pins); four port registers of the edge builder's left store come 60 ps before the ports' mean. The project's own clock report was not run on dr-10.
