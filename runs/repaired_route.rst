@@ -102,10 +102,11 @@ clocks         open 9/10 port skew at SS 60.1 ps against 50 (4 of 1,054 port reg
 sdc,           pass      sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3
 constrained,
 exceptions
-routing,       not read  still running when this record was written (the router's checker on tiles of the die);
-levels, faults           unjudged on dr-10
+routing        fail 6/7  every routing item passes (1.704 m of wire); the one failure is the pending row
+                         recon_tile:routing, which no longer matches a miss and is removed
+levels, faults N/A       no hardened block; no fault listed
 ============== ========= ================================================================================================
 
 Setup and electrical are the route's own misses before make eco, the same that eco-1's repair met on the same parasitics. The hold miss at FF is new against the flow's report, which timed hold at SS only in the final stage; eco-1 counted both corners (-5.7 ps before its repair, as here). The drop fell from 4.94% (dr-5's grid) to 2.73% with the M9 straps at 10.8 um, and is still over the limit; both worst points lie by the north edge, where the SRAM stacks take the rows and the grid under them.
 
-Of the seven groups whose results so-dr8-all lost, sdc, exceptions, constrained, clocks and ir are now judged on a routed database of the current RTL, and goals on its RTL; routing is not. The clock tree with gates split by a 30 um span clears the TT clock slew items that failed on dr-5 (154 pins) and that a probe of our own found on dr-8 (308 pins); four port registers of the edge builder's left store come 60 ps before the ports' mean. The project's own clock report was not run on dr-10.
+The run ended SIGNOFF FAIL (13 passed; rtl and routing failed only on their stale pending rows; ir, slack, clocks and electrical open), with 97.8 mW on the workload. Of the seven groups whose results so-dr8-all lost, sdc, exceptions, constrained, clocks, ir and routing are now judged on a routed database of the current RTL, and goals on its RTL. The clock tree with gates split by a 30 um span clears the TT clock slew items that failed on dr-5 (154 pins) and that a probe of our own found on dr-8 (308 pins); four port registers of the edge builder's left store come 60 ps before the ports' mean. The project's own clock report was not run on dr-10.

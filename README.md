@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run dr-10 (route stage of commit a179707, whose flow and RTL equal 1bd1a70's, on the global route of grt-13, with no violation left), streamed by the final stage taking the route as the router left it (FINAL_FROM=5_route.odb, before the repair after routing): M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_cts.png is the placement after the clock tree of an earlier run (cts-7), coloured by unit.
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, commit a179707): setup is met after the clock tree (cts-13, +0.53 ps), the global route has no overflow at -2.48 ps and hold +2.9 ps (grt-13), and the whole detailed route ends with no router violation after six passes in 95 minutes on 12 threads (dr-10). On that route as the router left it the flow's final report reads setup -126.0 ps at SS (the predictor's lane tap selects) and hold +4.4 ps. make eco's repair on the route's parasitics brought setup to +0.1 ps, hold to +3.0 ps and slew misses from 1,779 to 52 (eco-1), but its detailed route stopped with DRT-1231 on a pin that the repair had not touched, and the stage's retry could not read the pin from the error (mended in commit 14a339e, not yet run), so no repaired database exists. Sign-off groups ran on dr-10's final database before make eco (so-dr10, signoff 1.6d, without --record): size, structure, equiv, crossings, placement, grid, macros, power, parasitics, corners, sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass; rtl passes every compare item and failed only on its pending row, which no longer matched a miss and is removed; slack (setup -126 ps at SS on 189 endpoints, hold -5.7 ps at FF on 48), electrical (1,779 pins over the SS slew limit), clocks (port skew 60.1 ps at SS against 50, 4 of 1,054 port registers; clock slew at TT passes) and ir (2.73% on VDD, 2.90% on VSS, against 2%) miss; routing was still running when these figures were written and is unjudged on dr-10. The whole sign-off with --record is still the one on dr-8 of the frozen RTL (so-dr8-all: drc on the deck's 126 drawn windows, lvs, grid, macros, power, placement, parasitics, corners, crossings, bench, gatesim, equiv, size and structure pass; rtl, slack and electrical fail; sdc, exceptions, clocks, constrained, ir, routing and goals lost with its report folder). The goals group, run on its own on 1bd1a70's RTL, fails its three goals as listed below. The figures below name their run and commit; the newest come from commits a179707 and 1873a96 (chain 14) and fe41791 (so-dr8-all).
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets. The back end runs from synthesis to a GDS. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, commit a179707): setup is met after the clock tree (cts-13, +0.53 ps), the global route has no overflow at -2.48 ps and hold +2.9 ps (grt-13), and the whole detailed route ends with no router violation after six passes in 95 minutes on 12 threads (dr-10). On that route as the router left it the flow's final report reads setup -126.0 ps at SS (the predictor's lane tap selects) and hold +4.4 ps. make eco's repair on the route's parasitics brought setup to +0.1 ps, hold to +3.0 ps and slew misses from 1,779 to 52 (eco-1), but its detailed route stopped with DRT-1231 on a pin that the repair had not touched, and the stage's retry could not read the pin from the error (mended in commit 14a339e, not yet run), so no repaired database exists. Sign-off groups ran on dr-10's final database before make eco (so-dr10, signoff 1.6d, without --record): size, structure, equiv, crossings, placement, grid, macros, power (97.8 mW), parasitics, corners, sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass; rtl passes every compare item and failed only on its pending row, which no longer matched a miss and is removed; slack (setup -126 ps at SS on 189 endpoints, hold -5.7 ps at FF on 48), electrical (1,779 pins over the SS slew limit), clocks (port skew 60.1 ps at SS against 50, 4 of 1,054 port registers; clock slew at TT passes) and ir (2.73% on VDD, 2.90% on VSS, against 2%) miss; routing passes every item and, like rtl, failed only on its stale pending row, now removed. The whole sign-off with --record is still the one on dr-8 of the frozen RTL (so-dr8-all: drc on the deck's 126 drawn windows, lvs, grid, macros, power, placement, parasitics, corners, crossings, bench, gatesim, equiv, size and structure pass; rtl, slack and electrical fail; sdc, exceptions, clocks, constrained, ir, routing and goals lost with its report folder). The goals group, run on its own on 1bd1a70's RTL, fails its three goals as listed below. The figures below name their run and commit; the newest come from commits a179707 and 1873a96 (chain 14) and fe41791 (so-dr8-all).
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The GDS of run dr-10 (route stage of commit a179707, whose flow and RTL equal 1b
 | Sign-off DRC (kit deck) | no violation | passes on dr-8's GDS (3 of 3), on the 126 of the die's 630 windows that the deck draws (76,244 markers in 16 rules that stock blocks break too, not judged); passed on dr-7 the same way | so-dr8-all |
 | Sign-off LVS | no short or open | passes on dr-8's GDS (7 of 7) and on dr-7's | so-dr8-all |
 | Sign-off layout: placement, grid, macros | pass | pass on dr-10 (4 of 4, 7 of 7, 15 of 15) and on dr-8; antenna N/A (the kit has no antenna rules) | so-dr10; so-dr8-all |
-| Sign-off routing | no violation | unjudged: still running on dr-10 when these figures were written, and dr-8's result lost with its report folder (the router left 0 violations on both); dr-5's first-pass route failed 39 of 43 items | so-dr10 (unfinished); so-dr8-all; so-dr5-all |
+| Sign-off routing | no violation | every item passes on dr-10 (1.704 m of wire; the run's one failure was the stale pending row, removed); dr-8's result was lost; dr-5's first-pass route failed 39 of 43 items | so-dr10; so-dr5-all |
 | Sign-off logic: size, structure, equiv, crossings | pass | pass on dr-10 (equiv 6 of 6, compared with scan_en = 0; crossings 2 of 2) and on dr-8 | so-dr10; so-dr8-all |
 | Sign-off logic: rtl | pass | every compare item passes on dr-10's final netlist (129 of 98,932 compare points on 20,000 random cycles); the run failed 7 of 8 only on its stale pending row, removed since. On dr-8, 4 of 6 (SRAM gate clones named _sram_N) | so-dr10; so-dr8-all |
 | Power, IR drop at TT | 2% (14 mV) a rail | power passes on dr-10 (3 of 3) and on dr-8 (90.13 mW); drop on dr-10 2.73% on VDD and 2.90% on VSS, by the north edge; on dr-5's grid 4.94% and 4.42%, before M9 ran at 10.8 um (03b7be6) | so-dr10; so-dr8-all; so-dr5-all |
@@ -55,7 +55,7 @@ The GDS of run dr-10 (route stage of commit a179707, whose flow and RTL equal 1b
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power and parasitics passing on it and every rtl compare item passing; CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
@@ -63,7 +63,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
 - The chain of the RTL with both registered paths, rebuilt from an empty folder (chain 14, commit a179707), is routed in full without router violations (dr-10, 95 min on 12 threads with the machine to itself). make eco's repair met setup and hold on its parasitics (eco-1), but the stage's detailed route stopped with DRT-1231 on a pin whose net the repair had not touched (u_edge.edge_above[1384]'s SE pin), and its retry, which looked for the pin in the error's text, found only the code; from commit 14a339e the retry reads the pin from the stage's log. The repaired route, its final stage, the Vt ECO and the whole sign-off wait for a run of that stage.
 - Setup: on dr-10 before make eco the flow's final report misses by 126.0 ps at SS (TNS -6.7 ns), all on the predictor's lane tap selects (position to above_tap), which grt-13's repair had brought within 3 ps on estimated wires; eco-1's repair met setup on the route's parasitics (+0.1 ps) by resizing 189 cells, but no repaired route was saved. Sign-off on dr-8 missed by 119.0 ps on 222 endpoints.
-- Detailed routing: dr-10 and dr-8 end with no router violation; sign-off's drc and lvs pass on dr-8's GDS (so-dr8-all) and have not run on dr-10's; sign-off's routing check was still running on dr-10 when these figures were written, and its result on dr-8 was lost, so it stands unjudged on a routed database of the frozen or current RTL. make eco's detailed route has not yet finished on any route.
+- Detailed routing: dr-10 and dr-8 end with no router violation; sign-off's drc and lvs pass on dr-8's GDS (so-dr8-all) and have not run on dr-10's; sign-off's routing check passes every item on dr-10 (so-dr10). make eco's detailed route has not yet finished on any route.
 - Hold and electrical: by sign-off on dr-10 before make eco, hold -5.7 ps at FF on 48 endpoints in both modes (SS and TT pass), 1,779 pins over the 320 ps slew limit at SS, 24 at TT and 9 at FF, and one output over the capacitance limit at each corner. make eco's repair on dr-10's parasitics met hold (+3.0 ps) and cut slew misses from 1,779 to 52; sign-off has not judged a repaired route.
 - Clocks: sign-off on dr-10 passes 9 of 10 clock items; port skew is 60.1 ps at SS against 50 (4 of 1,054 port registers, the edge builder's left store early). Clock slew at TT, which failed on dr-5 and in a probe of our own on dr-8, passes with gates split by a 30 um span. The project's clock report gives register skew of 108 ps at SS and 90 ps at FF on grt-12 (estimated) and has not run on dr-10, against 60 ps.
 - IR drop: 2.73% on VDD and 2.90% on VSS at TT on dr-10 (so-dr10), worst at clock buffers by the north edge, against 2%; 4.94% and 4.42% on dr-5's grid, before M9 ran at 10.8 um (commit 03b7be6).
