@@ -20,7 +20,10 @@ read_flow_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# every net's pins with their places, to find the nets that the repair touched
+# every net's pins with their cells' places and masters, to find the nets that the repair touched: a resized cell
+# keeps its place but not its pin shapes, so the old wires of its nets may no longer end on an access point of its
+# pins (eco-1 compared places only, so the nets of the 289 cells that its repair resized, by its log, kept their old
+# wires; Vt swaps among them keep their pin shapes and are routed again all the same)
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -28,7 +31,8 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]\
+        [[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -85,7 +89,7 @@ dict for {name pins} [net_pins] {
   }
   incr touched
 }
-utl::info FLW 90 "$touched nets with new or moved pins are routed again"
+utl::info FLW 90 "$touched nets with new, moved or resized pins are routed again"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
