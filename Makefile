@@ -27,6 +27,7 @@ GRT_INPUTS := flow/recon_tile/grt.tcl flow/report_units.tcl $(FUNC_SDC) $(FLOW_L
 ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
 EXTRACT_INPUTS := flow/recon_tile/extract.tcl $(FLOW_LIB)
 ECO_INPUTS := flow/recon_tile/eco.tcl $(FUNC_SDC) $(FLOW_LIB)
+SWAP_INPUTS := flow/recon_tile/eco_swap.tcl $(FUNC_SDC) $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 SOURCES_INPUTS := flow/power_sources.tcl
@@ -35,9 +36,10 @@ VT_INPUTS := eco/vt/vt_swap.tcl flow/gds.sh $(BUILD)/final.odb $(BUILD)/final.sp
 # settings that change a stage's result join its stamp
 export ROUTE_END_ITER ?=
 ROUTE_SETTINGS := $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
-# the final stage starts from the repaired route; FINAL_FROM=5_route.odb takes the route as the router left it
-export FINAL_FROM ?= 5_eco.odb
-FINAL_SETTINGS := $(if $(filter-out 5_eco.odb,$(FINAL_FROM)),FINAL_FROM=$(FINAL_FROM))
+# the final stage starts from the repaired route after its threshold swaps; FINAL_FROM=5_route.odb takes the route as
+# the router left it, and FINAL_FROM=5_eco.odb the repaired route without the swaps
+export FINAL_FROM ?= 5_eco_swap.odb
+FINAL_SETTINGS := $(if $(filter-out 5_eco_swap.odb,$(FINAL_FROM)),FINAL_FROM=$(FINAL_FROM))
 
 OPENROAD := openroad -exit -no_init -no_splash
 # stage name, command, log
@@ -55,7 +57,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_eco.odb
+eco: $(BUILD)/5_eco_swap.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(BUILD)/views/recon_tile.lef
 vt_eco: $(BUILD)/vt/final.gds
@@ -110,6 +112,12 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.sha256
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
 	@$(call STAGE,eco,$(OPENROAD) flow/recon_tile/eco.tcl,$(LOGS)/5_eco.log)
+
+# setup repair by threshold swaps on the repaired route's own extraction; no cell moves and no wire changes
+$(BUILD)/5_eco_swap.odb: $(BUILD)/5_eco.odb $(STAMPS)/swap.sha256
+	@$(call STAGE,eco extract,env ECO_SWAP_STEP=extract $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_extract.log)
+	@$(call STAGE,eco swap,env ECO_SWAP_STEP=swap $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_swap.log)
+	@$(call STAGE,eco apply,env ECO_SWAP_STEP=apply $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_apply.log)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM) $(STAMPS)/final.sha256
 	@$(call STAGE,final,$(OPENROAD) flow/recon_tile/final.tcl,$(LOGS)/6_final.log)

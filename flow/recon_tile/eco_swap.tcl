@@ -1,0 +1,125 @@
+source [file dirname [info script]]/setup.tcl
+foreach script [lsort [glob [file dirname [info script]]/../lib/*.tcl]] {
+  source $script
+}
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# setup repair on the repaired route by threshold swaps alone
+# make eco repairs on the parasitics of the route before it, and the nets that it routes again come out longer or
+# shorter than it estimated: after eco-2 the final stage read -21.4 ps at SS on the lane tap selects (TNS -0.111 ns).
+# A cell and its faster-threshold twin share outline and pins in this kit, so swaps need neither placement nor
+# routing, and the route stays as the router left it. Three sessions:
+# - extract: extraction of the repaired route (a database that extraction has read loses the router's patches when
+#   written, so nothing is saved from it);
+# - swap: that extraction at SS and FF, swaps of cells on failing setup paths to a faster threshold, setup and hold
+#   at both corners before and after (with 3 ps of margin, since a first trial ended at +0.4 ps on 20 swaps), and
+#   the list of swaps; nothing is saved, since the global router, which
+#   follows every swap through a database callback, must have its incremental mode open (without it the session
+#   stopped with signal 11 in GlobalRouter::addDirtyNet) and on closing it took the wires of the swapped cells' nets
+# - apply: the listed swaps on the repaired route, read afresh, which is then saved whole
+set step $::env(ECO_SWAP_STEP)
+if {$step eq "extract"} {
+  open_stage 5_eco.odb ss
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/5_eco.spef.tmp
+  file rename -force $out_dir/5_eco.spef.tmp $out_dir/5_eco.spef
+  exit
+}
+if {$step eq "apply"} {
+  read_db $out_dir/5_eco.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set file [open $out_dir/5_eco_swap.txt r]
+  set swapped 0
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old || [set master [$db findMaster $new]] eq "NULL"} {
+      utl::error FLW 99 "listed swap '$line' does not match the repaired route"
+    }
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 100 "swap '$line' failed"
+    }
+    incr swapped
+  }
+  close $file
+  if {![design_is_routed]} {
+    utl::error FLW 101 "some nets are not routed after the swaps"
+  }
+  utl::info FLW 102 "$swapped listed swaps applied"
+  save_stage 5_eco_swap.odb
+  exit
+}
+
+open_stage 5_eco.odb {ss ff}
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/5_eco.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+# scan flops are barred from synthesis only; their threshold twins are the same cell
+set_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+
+proc report_swap {file_name} {
+  set file [open $file_name w]
+  foreach corner {ss ff} {
+    puts $file "$corner setup worst slack [format %.1f [worst_slack -corner $corner -max]] ps,\
+      total [format %.1f [total_negative_slack -corner $corner -max]] ps"
+    puts $file "$corner hold worst slack [format %.1f [worst_slack -corner $corner -min]] ps,\
+      total [format %.1f [total_negative_slack -corner $corner -min]] ps"
+  }
+  set count [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> tag]} {
+      dict incr count $tag
+    }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $count]]
+  foreach tag {SL L R} {
+    set n [expr {[dict exists $count $tag] ? [dict get $count $tag] : 0}]
+    puts $file "cells $tag $n ([format %.2f [expr {100.0 * $n / $cells}]]% of $cells)"
+  }
+  close $file
+}
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+report_swap $report_dir/5_eco_swap_before.txt
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
+report_swap $report_dir/5_eco_swap_after.txt
+
+set list {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 95 "threshold swap added instance $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    if {[regsub {_(SL|L|R)$} $old {}] ne [regsub {_(SL|L|R)$} $new {}]} {
+      utl::error FLW 96 "threshold swap changed $name from $old to $new, another cell"
+    }
+    lappend list [list $name $old $new]
+  }
+}
+if {[dict size $before] != [llength [[ord::get_db_block] getInsts]]} {
+  utl::error FLW 97 "threshold swap removed instances"
+}
+set file [open $out_dir/5_eco_swap.txt.tmp w]
+foreach entry $list {
+  puts $file $entry
+}
+close $file
+file rename -force $out_dir/5_eco_swap.txt.tmp $out_dir/5_eco_swap.txt
+utl::info FLW 98 "[llength $list] cells swapped to a faster threshold"
