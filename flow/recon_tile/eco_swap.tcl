@@ -18,7 +18,7 @@ set_thread_count $::env(THREADS)
 #   at both corners before and after (with 3 ps of margin, since a first trial ended at +0.4 ps on 20 swaps), and
 #   the list of swaps; nothing is saved, since the global router, which
 #   follows every swap through a database callback, must have its incremental mode open (without it the session
-#   stopped with signal 11 in GlobalRouter::addDirtyNet) and on closing it took the wires of the swapped cells' nets
+#   stopped with signal 11 in GlobalRouter::addDirtyNet), and a database written after closing it had unrouted nets
 # - apply: the listed swaps on the repaired route, read afresh, which is then saved whole
 set step $::env(ECO_SWAP_STEP)
 if {$step eq "extract"} {
@@ -96,6 +96,51 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_swap $report_dir/5_eco_swap_before.txt
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
+
+# slew: the driver of each pin over its limit goes to its fastest-threshold twin, whose stronger drive sharpens the
+# edge on the same wire (final-s1 left 64 pins at SS over 320 ps, worst 366 ps, on nets that make eco's buffers did
+# not reach); a driver already at the fastest threshold stays, and hold at both corners is reported after
+proc slew_drivers {} {
+  global report_dir
+  set drivers {}
+  report_check_types -max_slew -violators > $report_dir/5_eco_swap_slew.txt
+  set file [open $report_dir/5_eco_swap_slew.txt r]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # the report prints bus brackets bare, which a pattern would read as a character class
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach d $driver {
+      dict set drivers [get_full_name [$d instance]] [$d instance]
+    }
+  }
+  return [dict values $drivers]
+}
+# rounds repeat while they find a driver to swap, at most four (a probe's first round took 64 pins to 12 on 9 swaps)
+set slew_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set swaps 0
+  # the timer's instances are used throughout, since its names escape bus brackets where the database's do not
+  foreach inst [slew_drivers] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+    if {$twin eq ""} continue
+    replace_cell $inst [lindex $twin 0]
+    incr swaps
+  }
+  utl::info FLW 103 "slew round $round: $swaps drivers swapped to the fastest threshold"
+  incr slew_swaps $swaps
+  if {!$swaps} break
+}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_swap_electrical_after.txt
 report_swap $report_dir/5_eco_swap_after.txt
 
 set list {}
