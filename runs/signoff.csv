@@ -6,17 +6,17 @@ recon_tile,bench_lanes,4
 recon_tile,bench_sb_cycles,20166
 recon_tile,bench_split_tx_sb_cycles,17765
 recon_tile,bench_tx4_latency,45
-recon_tile,cell_area_um2,28656.6
+recon_tile,cell_area_um2,29352.3
 recon_tile,core_area_um2,60468.5
 recon_tile,die_area_um2,61599.9
 recon_tile,excepted_endpoints,0
 recon_tile,exceptions,2
 recon_tile,filter_intra_patch_cycles_at_4_lanes,22.25
-recon_tile,hold_slack_ns,-0.012959
+recon_tile,hold_slack_ns,0.002736
 recon_tile,period_ns,1
-recon_tile,power_mw,90.1325
-recon_tile,setup_slack_ns,-0.119033
+recon_tile,power_mw,97.8255
+recon_tile,setup_slack_ns,0.003009
 recon_tile,superblock_cycles_at_4_lanes,20166
-recon_tile,synth_cells,158620
-recon_tile,timed_endpoints,134488
-recon_tile,wire_length_um,1.77187e+06
+recon_tile,synth_cells,158208
+recon_tile,timed_endpoints,136248
+recon_tile,wire_length_um,1.70888e+06
