@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A stage budget of 840 ps assumed 70 ps of flop overhead, and SDFHx1 at SS takes 92 to 114 ps in LVT and 121 to 154 ps in RVT.
      - medium
      - The stage budget is 780 ps, and first closure puts flops in LVT.
-     - placed timing at SS within 5% of the period: -11.1 ps after repair in run place-3 (run record RTL timing rework); after the tree -490.5 ps in run cts-4, on the unit clock-gate enables, whose paths cross the tile (run record Clock gates merged and cloned), and +0.2 ps in run cts-7, once the enables came from registers and every gate enable had a balanced tree (run record Clock-gate enables from registers); place-6 -7.1 ps; at global route -5.34 ps on the route's parasitics (grt-7); after the detailed router's first pass, sign-off reads -116.5 ps at SS on the predictor's lane tap selects, with hold -54.2 ps at FF (run record Sign-off on the first-pass route); on the routability-driven placement, place-7 -5.27 ps, cts-8 -10.9 ps, grt-9 -15.2 ps, and -86.8 ps in the flow's final report on dr-5's first-pass route (run record Routability-driven placement and the rebuilt chain); grt-10 +0.07 ps; make eco's repair on a copy of dr-5's route +0.004 ps on the route's parasitics (run record The whole sign-off on dr-5 and the whole route of grt-10); on the frozen RTL, sign-off reads -119.0 ps on dr-8 before make eco, and after the registered predictor ready and tile-wide idle cts-12 reads -2.0 ps and grt-12 -50.2 ps (run record The whole sign-off on dr-8 and the chains of the registered ready); rebuilt from an empty folder, cts-13 +0.53 ps, grt-13 -2.48 ps, and sign-off -126 ps on dr-10 before make eco, whose repair reached +0.1 ps on the route's parasitics before its detailed route stopped (run record The registered ready's chain routed and repaired); not yet met by sign-off
+     - placed timing at SS within 5% of the period: -11.1 ps after repair in run place-3 (run record RTL timing rework); after the tree -490.5 ps in run cts-4, on the unit clock-gate enables, whose paths cross the tile (run record Clock gates merged and cloned), and +0.2 ps in run cts-7, once the enables came from registers and every gate enable had a balanced tree (run record Clock-gate enables from registers); place-6 -7.1 ps; at global route -5.34 ps on the route's parasitics (grt-7); after the detailed router's first pass, sign-off reads -116.5 ps at SS on the predictor's lane tap selects, with hold -54.2 ps at FF (run record Sign-off on the first-pass route); on the routability-driven placement, place-7 -5.27 ps, cts-8 -10.9 ps, grt-9 -15.2 ps, and -86.8 ps in the flow's final report on dr-5's first-pass route (run record Routability-driven placement and the rebuilt chain); grt-10 +0.07 ps; make eco's repair on a copy of dr-5's route +0.004 ps on the route's parasitics (run record The whole sign-off on dr-5 and the whole route of grt-10); on the frozen RTL, sign-off reads -119.0 ps on dr-8 before make eco, and after the registered predictor ready and tile-wide idle cts-12 reads -2.0 ps and grt-12 -50.2 ps (run record The whole sign-off on dr-8 and the chains of the registered ready); rebuilt from an empty folder, cts-13 +0.53 ps, grt-13 -2.48 ps, and sign-off -126 ps on dr-10 before make eco, whose repair reached +0.1 ps on the route's parasitics; with its own route of the repaired nets the final stage read -21.4 ps, and threshold swaps on that route's extraction brought it to +3.0 ps, which sign-off reads too, with hold +2.7 ps at FF (so-s1, run record The registered ready's chain routed and repaired); met by sign-off on final-s1
    * - 9
      - The transpose SRAMs draw 4.3 W/mm2 against 2.9 W/mm2 for the above-row SRAMs, and a grid sized for the latter drops about 3% over them.
      - medium
      - Grid pitches are set over the transpose stacks, with at least two M5 straps per rail across each 256x64.
-     - sign-off ir at 2%, with the feed points of the specification: 4.94% on VDD and 4.42% on VSS on dr-5's final database, worst at the transpose SRAM u_itx.g_store[3], where two of each rail's seven bump columns found no M9 strap under their pads and the stacks lay between fed columns; M9 at 10.8 um from commit 03b7be6 feeds every pad (run record The whole sign-off on dr-5 and the whole route of grt-10), and sign-off then reads 2.73% on VDD and 2.90% on VSS on dr-10's final database, worst at clock buffers by the north edge (run record The registered ready's chain routed and repaired); not yet met
+     - sign-off ir at 2%, with the feed points of the specification: 4.94% on VDD and 4.42% on VSS on dr-5's final database, worst at the transpose SRAM u_itx.g_store[3], where two of each rail's seven bump columns found no M9 strap under their pads and the stacks lay between fed columns; M9 at 10.8 um from commit 03b7be6 feeds every pad (run record The whole sign-off on dr-5 and the whole route of grt-10), and sign-off then reads 2.73% on VDD and 2.90% on VSS on dr-10's final database and on final-s1 (so-s1), worst at clock buffers by the north edge (run record The registered ready's chain routed and repaired); not yet met
    * - 10
      - A CfL chroma block needs the average of its whole luma area, which the plan formed only after the luma block, so each CfL block started 3 to 5 cycles late.
      - medium

@@ -183,4 +183,22 @@ eco-1       1873a96 make eco on dr-10's        +0.1      0           +3.0       
 so-dr10     1873a96 sign-off groups on dr-10's -126      -6.688 (SS) -5.7              not   rtl passes but for its
                     final database, before                           (FF)              run   stale pending row; ir
                     make eco                                                                 2.73% and 2.90%
+eco-2       5383367 make eco on dr-10's        +0.1      0           +3.0              0     2,528 nets routed again
+                    extraction, nets of                                                      in 1 h 8 min (16,330,
+                    resized cells rerouted                                                   791, 428, 13, 0)
+final-e2    5383367 final stage on eco-2       -21.43    -0.111      +3.32             not   lane tap selects; 1.709
+                                                                                       run   m of wire
+swap-1      d275c01 setup repair by threshold  +3.0      0           +2.7                    35 cells to a faster Vt;
+                    swaps on eco-2's                                 (FF)                    SLVT 8.21%
+                    extraction
+final-s1    d275c01 final stage on swap-1      +3.01     0           +3.32                   64 slew lines; clock
+                                                                                             report skew 113 ps (SS)
+so-s1       d275c01 whole sign-off run on      +3.0      0 (SS)      +2.7              pass  SIGNOFF FAIL: 23 pass;
+                    final-s1, --record         (SS)                  (FF)                    slack only on its stale
+                                                                                             row; ir, clocks, 64 slew
+                                                                                             pins, goals open
+swap-2      81f9a6a as swap-1, and slew        +3.0      0           +2.7                    12 slew drivers to SLVT;
+                    drivers to the fastest                           (FF)                    no pin over the limit
+                    threshold
+final-s2    81f9a6a final stage on swap-2      +3.01     0           +3.32                   no slew line; SLVT 8.2%
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
