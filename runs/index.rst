@@ -201,4 +201,11 @@ swap-2      81f9a6a as swap-1, and slew        +3.0      0           +2.7       
                     drivers to the fastest                           (FF)                    no pin over the limit
                     threshold
 final-s2    81f9a6a final stage on swap-2      +3.01     0           +3.32                   no slew line; SLVT 8.2%
+so-s2       bfffb74 whole sign-off run on      +3.0      0 (SS)      +2.7              pass  electrical passes too;
+                    final-s2, --record         (SS)                  (FF)                    ir, clocks (port skew),
+                                                                                             goals open
+vt-2        81f9a6a make vt_eco on final-s2    +3.0      0 (SS)      +3.0                    SLVT 2.0%, RVT 89.7%;
+                                               (SS)                  (FF)                    leakage -55.8%
+so-vt2      bfffb74 sign-off frozen, slack,    +3.0      0 (SS)      +3.0                    clocks fails on port skew
+                    electrical, clocks on vt-2 (SS)                  (FF)                    59.7 ps, as the base
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

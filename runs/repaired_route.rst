@@ -194,3 +194,13 @@ swap-2: slew by threshold swaps
 -------------------------------
 
 The 64 slew pins of so-s1 sit on nets whose drivers are weak for their wire. From commit 81f9a6a the swap stage, after its setup swaps, takes the driver of each pin over its limit to its fastest-threshold twin, in rounds while a round finds one. A first version looked the drivers up by name in the database, whose names do not escape bus brackets as the timer's do, and missed the flops among them (9 drivers swapped, 12 pins left); the stage now keeps the timer's instances. On the stage's own timing, at SS and FF on eco-2's extraction: 12 drivers swapped in the first round and none in the second; no pin is left over the slew limit; setup +3.0 ps at SS, hold +9.7 ps at SS and +2.7 ps at FF, as before; SLVT 8.22% of cells. 47 cells in all moved to a faster threshold. This chain ran in a build folder of its own (hard links to chain 14's databases up to eco-2), so that so-s1 could go on reading final-s1.
+
+so-s2: whole sign-off on final-s2
+---------------------------------
+
+``signoff run signoff/recon_tile.toml -j 12 --record`` (signoff 1.6d) from a checkout of commit bfffb74 (flow of 81f9a6a, pending rows of so-s1's figures), on final-s2's database and GDS, with make vt_eco and a sign-off of its result beside it. Every group that passed in so-s1 passes again, and electrical now passes too (13 of 13): no pin over a slew or capacitance limit at any corner in either mode. slack passes 36 of 36 with the same figures as so-s1 (setup +3.0 ps at SS, hold +2.7 ps at FF). clocks (port skew 59.6 ps at SS against 50, 4 of 1,054 port registers) stays open. ir (2.733% on VDD, 2.901% on VSS) and the three goals stay open as in so-s1; routing passes 6 of 6. The run ended SIGNOFF OPEN: 25 groups pass, and ir, clocks and goals are open on their pending rows. runs/signoff.csv holds this run's figures.
+
+Vt ECO on final-s2
+------------------
+
+``make vt_eco THREADS=3`` on final-s2 (20 min, beside so-s2): 43,829 swaps tried at a threshold of 120 ps of setup slack (38,736 kept), 10,238 at 50 ps (5,055 kept) and 3,224 at 20 ps (all taken back). SLVT 14,737 to 3,626 (8.2% to 2.0%), LVT 47,276 to 14,894, RVT 117,567 to 161,060 (65.5% to 89.7%) of 179,580 cells; standard-cell leakage at TT 309.8 to 137.0 uW (-55.8%); on the stage's own timing setup at SS +3.0 ps before and after, hold at FF +2.7 to +3.0 ps, no slew or capacitance pin before or after. ``signoff run signoff/recon_tile_vt.toml --only frozen,slack,electrical,clocks -j 3`` on its result: frozen 24 of 24 (no cell moved, no wire changed), slack 36 of 36 (setup +3.0 ps, hold +3.0 ps), electrical 13 of 13, and clocks 9 of 10, failing on the same port skew as the base (59.7 ps), which the pending list names for the base configuration only. The ECO's other groups and its whole run were not run.

@@ -14,7 +14,7 @@ recon_tile,exceptions,2
 recon_tile,filter_intra_patch_cycles_at_4_lanes,22.25
 recon_tile,hold_slack_ns,0.002736
 recon_tile,period_ns,1
-recon_tile,power_mw,97.8255
+recon_tile,power_mw,97.8257
 recon_tile,setup_slack_ns,0.003009
 recon_tile,superblock_cycles_at_4_lanes,20166
 recon_tile,synth_cells,158208
