@@ -28,6 +28,7 @@ ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
 EXTRACT_INPUTS := flow/recon_tile/extract.tcl $(FLOW_LIB)
 ECO_INPUTS := flow/recon_tile/eco.tcl $(FUNC_SDC) $(FLOW_LIB)
 SWAP_INPUTS := flow/recon_tile/eco_swap.tcl $(FUNC_SDC) $(FLOW_LIB)
+GRID_INPUTS := flow/recon_tile/eco_grid.tcl $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 SOURCES_INPUTS := flow/power_sources.tcl
@@ -36,8 +37,9 @@ VT_INPUTS := eco/vt/vt_swap.tcl flow/gds.sh $(BUILD)/final.odb $(BUILD)/final.sp
 # settings that change a stage's result join its stamp
 export ROUTE_END_ITER ?=
 ROUTE_SETTINGS := $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
-# the final stage starts from the repaired route after its threshold swaps; FINAL_FROM=5_route.odb takes the route as
-# the router left it, and FINAL_FROM=5_eco.odb the repaired route without the swaps
+# the final stage starts from the repaired route with the grid's added M8 straps and the threshold swaps;
+# FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone, and
+# 5_eco_grid.odb the added straps without the swaps
 export FINAL_FROM ?= 5_eco_swap.odb
 FINAL_SETTINGS := $(if $(filter-out 5_eco_swap.odb,$(FINAL_FROM)),FINAL_FROM=$(FINAL_FROM))
 
@@ -113,9 +115,15 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.sha256
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
 	@$(call STAGE,eco,$(OPENROAD) flow/recon_tile/eco.tcl,$(LOGS)/5_eco.log)
 
-# setup repair by threshold swaps on the repaired route's own extraction; no cell moves and no wire changes
-$(BUILD)/5_eco_swap.odb: $(BUILD)/5_eco.odb $(STAMPS)/swap.sha256
+# M8 straps at half the floorplan's pitch; M8 carries no signal, so the route stays as it was
+$(BUILD)/5_eco_grid.odb: $(BUILD)/5_eco.odb $(STAMPS)/grid.sha256
+	@$(call STAGE,eco grid,$(OPENROAD) flow/recon_tile/eco_grid.tcl,$(LOGS)/5_eco_grid.log)
+
+# threshold swaps on the extraction of the repaired route with the added straps, of clock buffers on early branches and for setup and slew;
+# no cell moves and no wire changes
+$(BUILD)/5_eco_swap.odb: $(BUILD)/5_eco_grid.odb $(STAMPS)/swap.sha256
 	@$(call STAGE,eco extract,env ECO_SWAP_STEP=extract $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_extract.log)
+	@$(call STAGE,eco skew,env ECO_SWAP_STEP=skew $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_skew.log)
 	@$(call STAGE,eco swap,env ECO_SWAP_STEP=swap $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_swap.log)
 	@$(call STAGE,eco apply,env ECO_SWAP_STEP=apply $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_apply.log)
 

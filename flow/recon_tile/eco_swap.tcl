@@ -11,25 +11,116 @@ set_thread_count $::env(THREADS)
 # make eco repairs on the parasitics of the route before it, and the nets that it routes again come out longer or
 # shorter than it estimated: after eco-2 the final stage read -21.4 ps at SS on the lane tap selects (TNS -0.111 ns).
 # A cell and its faster-threshold twin share outline and pins in this kit, so swaps need neither placement nor
-# routing, and the route stays as the router left it. Three sessions:
-# - extract: extraction of the repaired route (a database that extraction has read loses the router's patches when
+# routing, and the route stays as the router left it. Four sessions, on the repaired route with the grid's added M8
+# straps (flow/recon_tile/eco_grid.tcl):
+# - extract: extraction of that route (a database that extraction has read loses the router's patches when
 #   written, so nothing is saved from it);
-# - swap: that extraction at SS and FF, swaps of cells on failing setup paths to a faster threshold, setup and hold
-#   at both corners before and after (with 3 ps of margin, since a first trial ended at +0.4 ps on 20 swaps), and
-#   the list of swaps; nothing is saved, since the global router, which
-#   follows every swap through a database callback, must have its incremental mode open (without it the session
-#   stopped with signal 11 in GlobalRouter::addDirtyNet), and a database written after closing it had unrouted nets
+# - skew: that extraction at SS alone, and the list of clock buffers whose every register lies early (below);
+# - swap: that extraction at SS and FF, the listed clock buffers to RVT, swaps of cells on failing setup paths to a
+#   faster threshold, setup and hold at both corners before and after (with 3 ps of margin, since a first trial ended
+#   at +0.4 ps on 20 swaps), and the list of swaps; nothing is saved, since the global router, which follows every
+#   swap through a database callback, must have its incremental mode open (without it the session stopped with
+#   signal 11 in GlobalRouter::addDirtyNet), and a database written after closing it had unrouted nets
 # - apply: the listed swaps on the repaired route, read afresh, which is then saved whole
 set step $::env(ECO_SWAP_STEP)
+
+# clock buffers on early branches go to the slowest threshold
+# Sign-off held the port registers within 50 ps of their mean arrival at SS and found four of them 59.6 ps early
+# (so-s2): the edge builder's left store, whose two leaf buffers and their root, all LVT, clock 27 registers at 395 ps
+# against a mean of 455 ps. A probe of the same timing read those registers 12.9 ps later at SS, and 4.2 ps at FF,
+# with the three buffers at RVT. A buffer qualifies when every register below it, through buffers and clock gates,
+# arrives more than 40 ps before the mean of all registers at SS, and no SRAM lies below it; each arrival is taken
+# midway between the rising edge's early and late arrival, as the clock report takes it. The swap stage applies the
+# list before its setup repair, and stops if hold then fails at either corner.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      return ""
+    }
+    lappend arrivals [$path arrival]
+  }
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2 * 1e12}]
+}
+if {$step eq "skew"} {
+  open_stage 5_eco_grid.odb ss
+  read_spef $out_dir/5_eco_grid.spef
+  set ::clock_tree_built 1
+  read_flow_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  worst_slack -max
+  set block [ord::get_db_block]
+  # every register's arrival, and the latest register and any SRAM below each clock cell
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set limit [expr {$mean - 40.0}]
+  proc below {inst} {
+    global skew_latest skew_macro
+    set name [$inst getName]
+    if {[info exists skew_latest($name)]} {
+      return
+    }
+    set skew_latest($name) -1e9
+    set skew_macro($name) 0
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[[$sink getMaster] isBlock]} {
+          set skew_macro($name) 1
+        } elseif {[regexp {^(ICG|BUF|HB|INV|CKINV)} $master]} {
+          below $sink
+          set skew_latest($name) [expr {max($skew_latest($name), $skew_latest([$sink getName]))}]
+          set skew_macro($name) [expr {$skew_macro($name) || $skew_macro([$sink getName])}]
+        } else {
+          set pin_name "[$sink getName]/[[$iterm getMTerm] getName]"
+          set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $pin_name]]]
+          if {$pin ne "" && [dict exists $::arrivals [get_full_name $pin]]} {
+            set skew_latest($name) [expr {max($skew_latest($name), [dict get $::arrivals [get_full_name $pin]])}]
+          }
+        }
+      }
+    }
+  }
+  set file [open $out_dir/5_eco_skew.txt.tmp w]
+  set listed 0
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    below [$iterm getInst]
+  }
+  foreach name [lsort [array names skew_latest]] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV).*_ASAP7_75t_(L|SL)$} $master]} continue
+    if {$skew_macro($name) || $skew_latest($name) < -1e8 || $skew_latest($name) >= $limit} continue
+    puts $file [list $name $master [format %.1f $skew_latest($name)]]
+    incr listed
+  }
+  close $file
+  file rename -force $out_dir/5_eco_skew.txt.tmp $out_dir/5_eco_skew.txt
+  utl::info FLW 104 [format "%d clock buffers listed, every register below them before %.1f ps (register mean %.1f ps at SS)" \
+    $listed $limit $mean]
+  exit
+}
 if {$step eq "extract"} {
-  open_stage 5_eco.odb ss
+  open_stage 5_eco_grid.odb ss
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/5_eco.spef.tmp
-  file rename -force $out_dir/5_eco.spef.tmp $out_dir/5_eco.spef
+  write_spef $out_dir/5_eco_grid.spef.tmp
+  file rename -force $out_dir/5_eco_grid.spef.tmp $out_dir/5_eco_grid.spef
   exit
 }
 if {$step eq "apply"} {
-  read_db $out_dir/5_eco.odb
+  read_db $out_dir/5_eco_grid.odb
   set db [ord::get_db]
   set block [ord::get_db_block]
   set file [open $out_dir/5_eco_swap.txt r]
@@ -55,9 +146,9 @@ if {$step eq "apply"} {
   exit
 }
 
-open_stage 5_eco.odb {ss ff}
+open_stage 5_eco_grid.odb {ss ff}
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/5_eco.spef
+  read_spef -corner $corner $out_dir/5_eco_grid.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints $::env(FUNC_SDC)
@@ -95,6 +186,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_swap $report_dir/5_eco_swap_before.txt
 global_route -start_incremental
+
+# the skew step's clock buffers, to their slowest threshold, ahead of the setup repair
+set file [open $out_dir/5_eco_skew.txt r]
+set skew_swaps 0
+foreach line [split [read $file] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [get_cells -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  if {$inst eq "" || [get_property $inst ref_name] ne $master || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+    utl::error FLW 105 "listed clock buffer '$line' does not match the repaired route"
+  }
+  replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
+  incr skew_swaps
+}
+close $file
+foreach corner {ss ff} {
+  set slack [worst_slack -corner $corner -min]
+  if {$slack < 0} {
+    utl::error FLW 106 [format "hold fails at %s (%.1f ps) after %d clock buffers went to RVT" $corner $slack $skew_swaps]
+  }
+}
+utl::info FLW 107 "$skew_swaps clock buffers on early branches to RVT"
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
 
 # slew: the driver of each pin over its limit goes to its fastest-threshold twin, whose stronger drive sharpens the
@@ -167,4 +280,4 @@ foreach entry $list {
 }
 close $file
 file rename -force $out_dir/5_eco_swap.txt.tmp $out_dir/5_eco_swap.txt
-utl::info FLW 98 "[llength $list] cells swapped to a faster threshold"
+utl::info FLW 98 "[llength $list] cells swapped, $skew_swaps of them clock buffers to RVT"
