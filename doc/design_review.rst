@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The transpose SRAMs draw 4.3 W/mm2 against 2.9 W/mm2 for the above-row SRAMs, and a grid sized for the latter drops about 3% over them.
      - medium
      - Grid pitches are set over the transpose stacks, with at least two M5 straps per rail across each 256x64.
-     - sign-off ir at 2%, with the feed points of the specification: 4.94% on VDD and 4.42% on VSS on dr-5's final database, worst at the transpose SRAM u_itx.g_store[3], where two of each rail's seven bump columns found no M9 strap under their pads and the stacks lay between fed columns; M9 at 10.8 um from commit 03b7be6 feeds every pad (run record The whole sign-off on dr-5 and the whole route of grt-10), and sign-off then reads 2.73% on VDD and 2.90% on VSS on dr-10's final database and on final-s1 (so-s1), worst at clock buffers by the north edge (run record The registered ready's chain routed and repaired); not yet met
+     - sign-off ir at 2%, with the feed points of the specification: 4.94% on VDD and 4.42% on VSS on dr-5's final database, worst at the transpose SRAM u_itx.g_store[3], where two of each rail's seven bump columns found no M9 strap under their pads and the stacks lay between fed columns; M9 at 10.8 um from commit 03b7be6 feeds every pad (run record The whole sign-off on dr-5 and the whole route of grt-10), and sign-off then reads 2.73% on VDD and 2.90% on VSS on dr-10's final database and on final-s1 (so-s1), worst at clock buffers by the north edge (run record The registered ready's chain routed and repaired); with make eco's M8 straps at half the floorplan's pitch (commit 0ab28da) sign-off reads 1.48% on VDD, worst at the transpose SRAM u_itx.g_store[3], and 1.57% on VSS on final-g2 (so-g2, run record The grid's half-pitch M8 straps); met
    * - 10
      - A CfL chroma block needs the average of its whole luma area, which the plan formed only after the luma block, so each CfL block started 3 to 5 cycles late.
      - medium

@@ -119,14 +119,14 @@ core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_
 
 core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports. A reset of one cycle must clear every unit, so the reset's term of each gate enable is a single-cycle path from the pin, which the port budget starts 150 ps after the registers' mean clock, to gates that sit some 170 ps ahead of that mean on the tree. Placement therefore feeds the reset to the five unit enables and to the two port gates (in_ready, out_valid) on buffers of their own from the pin (flow/reset_feeds.tcl), off the shared tree of the synchronous resets, which had taken them through the east edge; and after the tree every gate enable, the unit gates' and the merged gates' ANDs, is rebuilt as a balanced buffer tree of fanout 16 (flow/enable_trees.tcl), in place of the chains of up to eight buffers that slew repair leaves on such nets.
 
-The clock tree is built after placement (flow/recon_tile/cts.tcl) from BUFx4 to BUFx16f in LVT, with sink clusters of up to 24 within 40 um, estimated on M5 wire, whose resistance is under half of the platform's default estimate. Before it is built, every clock gate with more than 48 registers is cloned by location, each clone taking a group of up to 48 registers split at the median of the longer side (flow/clone_clock_gates.tcl), so that all gates sit at one level of the tree, each with a shallow tree below it. The builder balances the gates' branches. Only the root nets carry a non-default rule (double spacing). The SRAM clock pins are held off the tree while it is built, since the builder would otherwise put the seven macros on a tree of their own. Each then gets a clone of its unit's gate beside its pin, hung on the trunk above the gates at the net that brings the pin nearest 60 ps ahead of the mean latency of the registers at that SRAM's pins. The early clock gives the SRAM's read data that much more time and its inputs that much more hold margin, which the macros need (about 50 ps of hold at every corner). The scan chains are stitched again once the tree stands, each taking its own flops leaf by leaf, so that a shift step crosses clock skew only where the chain moves to another leaf. The project's clock report (scripts/clock_report.tcl) gives latency and skew at the registers and at the SRAM pins at SS and FF, each corner in a session of its own.
+The clock tree is built after placement (flow/recon_tile/cts.tcl) from BUFx4 to BUFx16f in LVT, with sink clusters of up to 24 within 40 um, estimated on M5 wire, whose resistance is under half of the platform's default estimate. Before it is built, every clock gate with more than 48 registers is cloned by location, each clone taking a group of up to 48 registers split at the median of the longer side (flow/clone_clock_gates.tcl), so that all gates sit at one level of the tree, each with a shallow tree below it. The builder balances the gates' branches. Only the root nets carry a non-default rule (double spacing). The SRAM clock pins are held off the tree while it is built, since the builder would otherwise put the seven macros on a tree of their own. Each then gets a clone of its unit's gate beside its pin, hung on the trunk above the gates at the net that brings the pin nearest 60 ps ahead of the mean latency of the registers at that SRAM's pins. The early clock gives the SRAM's read data that much more time and its inputs that much more hold margin, which the macros need (about 50 ps of hold at every corner). The scan chains are stitched again once the tree stands, each taking its own flops leaf by leaf, so that a shift step crosses clock skew only where the chain moves to another leaf. The project's clock report (scripts/clock_report.tcl) gives latency and skew at the registers and at the SRAM pins at SS and FF, each corner in a session of its own. After routing, make eco takes every clock buffer under which all registers arrive more than 40 ps before the registers' mean at SS, and no SRAM, to RVT (flow/recon_tile/eco_swap.tcl), which delays those branches by about 6 ps a level at SS and 2 ps at FF without moving a cell; sign-off holds the port registers within 50 ps of their mean.
 
 Scan is full. Every flop is a scan flop (SDFH, which has only an inverted output, so data inverts along a chain), in 16 chains balanced by length and stitched by location, from scan_in to scan_out on the south edge. Mode func holds scan_en at 0. Mode shift holds it at 1 and clocks core_clk at 200 MHz.
 
 Power
 -----
 
-The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 at 21.6 um and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
+The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 at 21.6 um and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. make eco adds M8 straps on the routed database midway between those of each rail and one VSS strap by the north edge (flow/recon_tile/eco_grid.tcl), which bring M8 to 10.8 um a rail: the floorplan's 21.6 um left the north rows, under the SRAMs' draw, 2.7 to 2.9% below the supply (run record The grid's half-pitch M8 straps). M8 carries no signal, so the straps cross no wire. Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at TT, 0.7 V), with the workload's activity and the macro powers below, which are estimates.
 

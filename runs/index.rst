@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, and The registered ready's chain routed and repaired.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, and The grid's half-pitch M8 straps.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -208,4 +208,20 @@ vt-2        81f9a6a make vt_eco on final-s2    +3.0      0 (SS)      +3.0       
                                                (SS)                  (FF)                    leakage -55.8%
 so-vt2      bfffb74 sign-off frozen, slack,    +3.0      0 (SS)      +3.0                    clocks fails on port skew
                     electrical, clocks on vt-2 (SS)                  (FF)                    59.7 ps, as the base
+grid-p      35989dd drop probe on final-s2, M8                                               VDD 2.73 to 1.48%, VSS
+                    at half pitch                                                            1.57% with a north-edge
+                                                                                             strap
+final-g1    0ab28da final stage, straps added  +2.66     0                                   one slew pin (320.49 ps)
+                    after the swaps (not                                                     from the straps' coupling
+                    committed)
+final-g2    0ab28da final stage on straps,     +3.21     0           +17.11                  one slew pin (320.49 ps);
+                    then swaps with 33 clock                         (SS)                    clock report skew 95 ps
+                    buffers to RVT                                                           (SS)
+slew-1      0ab28da repair_design on the                                               not   55 nets; route stalled in
+                    straps' extraction, route                                          run   swap at 62 GB; left out
+so-g2       ec92b8e whole sign-off run on      +3.2 (SS) 0 (SS)      +2.7              pass  OPEN: 26 pass; ir, clocks
+                    final-g2, --record                               (FF)                    pass; slew pin, goals
+                                                                                             open
+vt-3        0ab28da make vt_eco on final-g2    +3.2 (SS) 0 (SS)      +3.1                    SLVT 2.0%, RVT 90.0%;
+                                                                     (FF)                    leakage -56.2%
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -12,10 +12,10 @@ recon_tile,die_area_um2,61599.9
 recon_tile,excepted_endpoints,0
 recon_tile,exceptions,2
 recon_tile,filter_intra_patch_cycles_at_4_lanes,22.25
-recon_tile,hold_slack_ns,0.002736
+recon_tile,hold_slack_ns,0.002746
 recon_tile,period_ns,1
-recon_tile,power_mw,97.8257
-recon_tile,setup_slack_ns,0.003009
+recon_tile,power_mw,97.8211
+recon_tile,setup_slack_ns,0.003212
 recon_tile,superblock_cycles_at_4_lanes,20166
 recon_tile,synth_cells,158208
 recon_tile,timed_endpoints,136248

@@ -4,67 +4,67 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 ![Routed layout of recon_tile after the whole detailed route, M3 green, M4 red, M7 blue](runs/recon_tile_route.png)
 
-The GDS of run final-s2 (commit 81f9a6a): chain 14's whole detailed route (dr-10, on grt-13), the repair after routing with its own route of 2,528 nets (eco-2) and the threshold swaps for setup and slew (swap-2), streamed by the final stage: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
+The GDS of run final-g2 (commit 0ab28da): chain 14's whole detailed route (dr-10, on grt-13), the repair after routing with its own route of 2,528 nets (eco-2), the M8 straps at half pitch and the threshold swaps (clock buffers of early branches, setup and slew), streamed by the final stage; the picture equals final-s2's byte for byte, since it draws neither M8 nor thresholds: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, the drop on both rails is over 2%, and four port registers miss the port skew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole run on final-s1 (so-s1, signoff 1.6d, --record) passes 23 groups, among them setup and hold at SS, TT and FF in both modes (setup +3.0 ps at SS, hold +2.7 ps at FF), drc, lvs, gatesim, rtl, routing and power (97.8 mW); electrical (64 slew pins at SS), clocks (port skew 59.6 ps against 50), ir (2.73% on VDD, 2.90% on VSS against 2%) and the three goals stay open. The whole run on final-s2 (so-s2, --record, runs/signoff.csv) passes every group that so-s1 passed and electrical too (13 of 13, no pin over a slew or capacitance limit), and ends SIGNOFF OPEN (25 groups pass; ir, clocks and the three goals open on their rows). The figures below name their run and commit; the newest come from commits d275c01 and 81f9a6a (chain 14 after make eco).
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and one pin is 0.5 ps over the slew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole run on final-s1 (so-s1, signoff 1.6d, --record) passes 23 groups, among them setup and hold at SS, TT and FF in both modes (setup +3.0 ps at SS, hold +2.7 ps at FF), drc, lvs, gatesim, rtl, routing and power (97.8 mW); electrical (64 slew pins at SS), clocks (port skew 59.6 ps against 50), ir (2.73% on VDD, 2.90% on VSS against 2%) and the three goals stay open. The whole run on final-s2 (so-s2, --record, runs/signoff.csv) passes every group that so-s1 passed and electrical too (13 of 13, no pin over a slew or capacitance limit), and ends SIGNOFF OPEN (25 groups pass; ir, clocks and the three goals open on their rows). From commit 0ab28da make eco also adds M8 straps at half the floorplan's pitch, which cross no signal wire, and its swap stage takes the clock buffers of early branches to RVT. Sign-off's whole run on that result (so-g2, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing, ir (1.48% on VDD, 1.57% on VSS) and clocks (port skew 40.7 ps at SS) now among them; electrical is open on one pin (u_pred.g102625/A, 320.5 ps against 320 at SS, which the straps' coupling raised on a net whose drivers are already at the fastest threshold), and the three goals stay open. The figures below name their run and commit; the newest come from commit 0ab28da (final-g2, so-g2, vt-3).
 
 ## Targets and results
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass (15 of 15 items) | so-s1 (whole run on d275c01); signoff 1.6d --only bench in CI on 1bd1a70 (clean checkout, empty HOME) |
-| Coverage, lines and branches | 90% | 99.37%, 98.60% | so-s1; signoff 1.6d --only coverage in CI on 1bd1a70 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20; survivors 24, 92, 93, 101 and 102 (listed in doc/verification.rst) | so-s1; signoff 1.6d --only mutants in CI on 1bd1a70 |
-| sb_cycles x min(lanes, 4) / 4 | 1,700 | 20,166 | so-s1 (RTL of 1bd1a70): goal fails |
-| tx4_latency | 20 | 45 (44 before the gates took a wake-up cycle) | so-s1: goal fails |
-| fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | so-s1: goal fails |
+| Bench on RTL (12 runs, bit-exact to the model) | all pass | 12 of 12 pass (15 of 15 items) | so-g2 (whole run on ec92b8e), so-s1; signoff 1.6d --only bench in CI on 1bd1a70 (clean checkout, empty HOME) |
+| Coverage, lines and branches | 90% | 99.37%, 98.60% | so-g2, so-s1; signoff 1.6d --only coverage in CI on 1bd1a70 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20; survivors 24, 92, 93, 101 and 102 (listed in doc/verification.rst) | so-g2, so-s1; signoff 1.6d --only mutants in CI on 1bd1a70 |
+| sb_cycles x min(lanes, 4) / 4 | 1,700 | 20,166 | so-g2 and so-s1 (RTL of 1bd1a70): goal fails |
+| tx4_latency | 20 | 45 (44 before the gates took a wake-up cycle) | so-g2, so-s1: goal fails |
+| fi_patch_cycles x min(lanes, 4) / 4 | 2 | 22.25 | so-g2, so-s1: goal fails |
 | Cells (requirement estimate, about) | 50,000 | 158,620 with every RTL register kept | synthesis synth-7, 3b37c13 (153,080 in synth-5 with equal registers merged) |
 | Cells (size check: 1.5 x locked 100,000, buffers and ties aside) | 150,000 | 145,372 | signoff --only size, netlist of 3b37c13 |
 | Starting utilization | 54% | 54%: core 347.76 x 173.88 um, die 349.92 x 176.04 um, for the frozen RTL's netlist (floorplan of 3b37c13); 53.9% (core 344.52 x 172.26 um) and 64.2% as placed after routing on dr-5 | flow log of the floorplan of 3b37c13; scripts/check_layout.tcl on the final database of dr-5 |
 | Outline aspect | about 2:1 | 2.000 (core 347.76 x 173.88 um), 1.988 (die); utilization 53.8% at the outline and 64.2% as placed after routing | scripts/check_layout.tcl on the final database of dr-8 (0a47161) |
 | Placed WNS at SS, func | within 5% (-50 ps) | -5.27 ps, TNS -0.055 ns after repair_timing | place-7, f6c067d |
 | Scan chains | 16, balanced | 16 of 2,030 or 2,031 flops (32,482) on the frozen RTL's placement, each shifted in simulation (19 of 19 items), and 16 of 16 on dr-7's final netlist; the self-test fails on the cut chain | scripts/scan_shift.sh on the global placement of 0a47161 and the final netlist of dr-7 |
-| SLVT share of cells | at most 35% | 8.2% (RVT 65.5%, LVT 26.3% of 179,580) on final-s2 and on final-s1; dr-8: 8.1% | scripts/check_layout.tcl on final-s2 (81f9a6a) and final-s1 (d275c01) |
+| SLVT share of cells | at most 35% | 8.2% (RVT 65.5%, LVT 26.3% of 179,580) on final-g2, as on final-s2 and final-s1; dr-8: 8.1% | scripts/check_layout.tcl on final-g2 (0ab28da), final-s2 (81f9a6a) and final-s1 (d275c01) |
 | signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | signoff 1.6d on the global placement of 0a47161 |
 | Floorplan and scan check (21 items) | pass | 21 of 21, with the transpose stacks' 1.08 um gap | make check_floorplan on the global placement of 0a47161 |
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | +0.53 ps (cts-13); -2.0 ps in cts-12 from the same commit, -103.2 ps in cts-11 (tile idle into the parser), -176.0 ps in cts-10 (predictor ready) | cts-13, a179707; cts-12, 1bd1a70; cts-11, 761db30; cts-10, 0a47161 |
 | Hold after the clock tree | 0 ps | +4.7 ps with 4,306 hold buffers (cts-13); 4,704 in cts-12, 6,108 in cts-10 | cts-13, a179707; cts-12, 1bd1a70; cts-10, 0a47161 |
-| Clock skew at the registers (project's clock report) | 60 ps | 113 ps at SS and 73 ps at FF on final-s2's database and extraction (the same on final-s1): earliest u_edge.u_left.pair_sum[64] at 395 ps, latest u_itx.u_engine.values[652] at 507 ps at SS; SRAM pins 65 ps (SS) and 48 ps (FF) ahead of the registers' mean (plan about 60); 163 and 101 ps on dr-8 | scripts/clock_report.tcl on final-s2 (81f9a6a) and final-s1 (d275c01); on dr-8 (0a47161) |
+| Clock skew at the registers (project's clock report) | 60 ps | 95 ps at SS and 66 ps at FF on final-g2's database and extraction, with the early branches' clock buffers at RVT: earliest u_itx.u_engine.fetched[7] at 413 ps, latest u_itx.u_engine.values[652] at 508 ps at SS; SRAM pins 65 ps (SS) and 48 ps (FF) ahead of the registers' mean (plan about 60); 113 and 73 ps on final-s2, 163 and 101 ps on dr-8 | scripts/clock_report.tcl on final-g2 (0ab28da), final-s2 (81f9a6a); on dr-8 (0a47161) |
 | Global route overflow (M2 to M7) | 0 | 0 in grt-13 (M2 61%, M3 64% used, 2.075 m of wire), grt-12, grt-11, grt-10 and grt-9; grt-4 had 50 | grt-13, a179707; grt-12, 1bd1a70 |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | grt-13: setup -2.48 ps, TNS -0.003 ns (the edge builder's left read select into the above-row filter), hold +2.9 ps, 81 lines of the electrical report over the slew limit; grt-12 (same commit, chain 13): -50.2 ps on one predictor lane's tap select | grt-13, a179707; grt-12, 1bd1a70 |
 | Detailed routing | no violations | dr-10 (chain 14): 0 after 6 passes (58,974 after the first), 95 min on 12 threads with nothing beside it, 47.8 GB peak with about 16 GB in swap, 1.703 m of wire, no antenna violation; dr-8 (frozen RTL): 0 after 7 passes in 2 h 40 min; dr-9 (chain 13) stopped unfinished; dr-7 left 2 after 64 passes | dr-10, a179707; dr-8, 0a47161; dr-9, 1bd1a70 |
 | Setup and hold on the route before make eco (the flow's final report on its own extraction, SS, func) | 0 ps | dr-10: setup -126.0 ps, TNS -6.688 ns, all ten worst paths the predictor's lane tap selects (position to above_tap), hold +4.4 ps; dr-8 (frozen RTL): setup -119.0 ps, hold -13.0 ps | final stage on dr-10 (FINAL_FROM=5_route.odb), a179707; on dr-8, 0a47161 |
 | Repair after routing (make eco), on the route's parasitics at SS and FF | 0 ps | setup -88.1 ps to +0.004 ps (235 cells resized, 168 of them to a faster Vt), hold -28.8 ps to +3.0 ps (313 buffers), 450 buffers for slew; 2,599 nets to route again; its detailed route was not run on this first-pass route | eco-t1, make eco's repair on a copy of dr-5's route, commit f1f378c |
 | Repair after routing on the whole route (make eco), route's parasitics at SS and FF | 0 ps | eco-2 on dr-10: setup -126.0 to +0.1 ps (189 cells resized, 144 to a faster Vt), hold -5.7 to +3.0 ps (127 buffers), slew misses 1,779 to 52 (338 buffers); 2,528 nets with new, moved or resized pins routed again with no violation after five passes in 1 h 8 min (eco-1, which compared places only, stopped with DRT-1231); the final stage on it read -21.43 ps at SS on its own extraction (final-e2) | eco-2, 5383367; eco-1, 1873a96 |
-| Threshold swaps on the repaired route (make eco's last stage, on its own extraction at SS and FF) | 0 ps, no slew miss | swap-2: 35 cells to a faster Vt for setup (-21.4 to +3.0 ps at SS) and 12 slew drivers to SLVT (64 pins to none), hold +2.7 ps at FF unchanged, no cell moved and no wire changed; the final stage reads setup +3.01 ps, hold +3.32 ps at SS and no slew miss (final-s2); swap-1 (setup only) left the 64 slew pins | swap-2 and final-s2, 81f9a6a; swap-1 and final-s1, d275c01 |
+| Threshold swaps on the repaired route (make eco's last stage, on its own extraction at SS and FF) | 0 ps, no slew miss | swap-2: 35 cells to a faster Vt for setup (-21.4 to +3.0 ps at SS) and 12 slew drivers to SLVT (64 pins to none), hold +2.7 ps at FF unchanged, no cell moved and no wire changed; the final stage reads setup +3.01 ps, hold +3.32 ps at SS and no slew miss (final-s2); swap-1 (setup only) left the 64 slew pins ; on the straps' extraction (final-g2): -21.9 to +3.2 ps at SS with 33 clock buffers to RVT and 48 cells for setup and slew, hold +2.7 ps at FF, and the final stage reads setup +3.21 ps at SS and one slew pin (320.49 ps) | final-g2, 0ab28da; swap-2 and final-s2, 81f9a6a; swap-1 and final-s1, d275c01 |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
-| Sign-off timing, setup (SS, func) | 0 ps | +3.0 ps at SS (the filter-intra patch engine's carry_q to near), +63.0 ps at TT, +93.0 ps at FF, both modes; -126 ps on dr-10 before make eco | so-s1 (final-s1); so-dr10 |
-| Sign-off timing, hold | 0 ps | +2.7 ps at FF (u_edge.u_left.build to build), +6.8 ps at TT, +9.1 ps at SS, both modes; dr-10 before make eco: -5.7 ps at FF | so-s1; so-dr10 |
-| Sign-off electrical | within Liberty and SDC limits | 13 of 13 on final-s2: no pin over a slew or capacitance limit at SS, TT or FF in either mode; final-s1: 64 pins over the 320 ps slew limit at SS in each mode (worst 366 ps); dr-10 before make eco: 1,779 | so-s2; so-s1; so-dr10 |
-| Sign-off parasitics | every loaded net extracted | passes on final-s1 (3 of 3), dr-10, dr-8 and dr-5 | so-s1; so-dr10; so-dr8-all |
-| Sign-off corners, sdc, constrained, exceptions, crossings | pass | all pass on final-s1 (corners 11 of 11, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, crossings 2 of 2) | so-s1 |
-| Sign-off clocks | pass | 9 of 10 on final-s1: port skew 59.6 ps at SS against 50 (4 of 1,054 port registers, the edge builder's left store early); TT and FF port skew and TT clock slew (48.9 ps against 60) pass | so-s1 |
-| Sign-off DRC (kit deck) | no violation | passes on final-s1's GDS (3 of 3), on the 126 of the die's 630 windows that the deck draws (76,631 markers in 16 rules that stock blocks break too, not judged); passed on dr-8 and dr-7 the same way | so-s1; so-dr8-all |
-| Sign-off LVS | no short or open | passes on final-s1's GDS (7 of 7), and on dr-8's and dr-7's | so-s1; so-dr8-all |
-| Sign-off layout: placement, grid, macros | pass | pass on final-s1 (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-s1 |
-| Sign-off routing | no violation | 6 of 6 on final-s1 (1.709 m of wire, 2,243,647 vias, no router violation) | so-s1 |
-| Sign-off logic: size, structure, equiv, crossings | pass | pass on final-s1 (equiv 6 of 6, compared with scan_en = 0; crossings 2 of 2) | so-s1 |
-| Sign-off logic: rtl | pass | 7 of 7 on final-s1's netlist (129 of 98,932 compare points rest on 20,000 random cycles rather than proof) | so-s1 |
-| Power, IR drop at TT | 2% (14 mV) a rail | power passes on final-s1 (97.8 mW on the workload, 1.25 mW of it leakage); drop 2.73% on VDD and 2.90% on VSS, by the north edge, as on dr-10 before make eco; on dr-5's grid 4.94% and 4.42%, before M9 ran at 10.8 um (03b7be6) | so-s1; so-dr10; so-dr5-all |
-| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and final netlists of final-s1 | so-s1 |
+| Sign-off timing, setup (SS, func) | 0 ps | +3.2 ps at SS (a predictor lane's position to above_tap), +62.6 ps at TT, +92.7 ps at FF, both modes; so-s1: +3.0 ps; -126 ps on dr-10 before make eco | so-g2 (final-g2); so-s1; so-dr10 |
+| Sign-off timing, hold | 0 ps | +2.7 ps at FF (u_edge.u_left.build to build), +6.8 ps at TT, +9.3 ps at SS, both modes; dr-10 before make eco: -5.7 ps at FF | so-g2; so-s1; so-dr10 |
+| Sign-off electrical | within Liberty and SDC limits | 11 of 13 on final-g2: u_pred.g102625/A at 320.5 ps against the 320 ps slew limit at SS, in each mode (on signoff/pending); TT, FF and capacitance pass. final-s2: 13 of 13; final-s1: 64 pins over at SS (worst 366 ps); dr-10 before make eco: 1,779 | so-g2; so-s2; so-s1; so-dr10 |
+| Sign-off parasitics | every loaded net extracted | passes on final-g2 (3 of 3), final-s1, dr-10, dr-8 and dr-5 | so-g2; so-s1; so-dr10; so-dr8-all |
+| Sign-off corners, sdc, constrained, exceptions, crossings | pass | all pass on final-g2, as on final-s1 (corners 11 of 11, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, crossings 2 of 2) | so-g2; so-s1 |
+| Sign-off clocks | pass | 10 of 10 on final-g2: port skew 40.7 ps at SS (earliest port register u_itx.u_engine.fetch_address[2] at 415.1 ps, mean 455.8 ps), 33.4 ps at TT, 29.9 ps at FF; TT clock slew 49.2 ps against 60. final-s1 and final-s2: port skew 59.6 ps at SS, 4 of 1,054 port registers over | so-g2; so-s2; so-s1 |
+| Sign-off DRC (kit deck) | no violation | passes on final-g2's GDS (3 of 3), on the 126 of the die's 630 windows that the deck draws (84,615 markers in 16 rules that stock blocks break too, not judged; the added M8 straps' vias onto M7 took V7.M8.AUX.2 from 7,721 to 15,705, the same marker as the floorplan grid's own vias there); passed on final-s1 (76,631 markers), dr-8 and dr-7 the same way | so-g2; so-s1; so-dr8-all |
+| Sign-off LVS | no short or open | passes on final-g2's GDS (7 of 7), and on final-s1's, dr-8's and dr-7's | so-g2; so-s1; so-dr8-all |
+| Sign-off layout: placement, grid, macros | pass | pass on final-g2 with the added straps, as on final-s1 (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-g2; so-s1 |
+| Sign-off routing | no violation | 6 of 6 on final-g2 (1.709 m of wire, 2,243,647 vias, no router violation, nothing but the grid on M8 and M9), as on final-s1 | so-g2; so-s1 |
+| Sign-off logic: size, structure, equiv, crossings | pass | pass on final-g2, as on final-s1 (equiv 6 of 6, compared with scan_en = 0; crossings 2 of 2) | so-g2; so-s1 |
+| Sign-off logic: rtl | pass | 7 of 7 on final-g2's netlist, as on final-s1's (129 of 98,932 compare points rest on 20,000 random cycles rather than proof) | so-g2; so-s1 |
+| Power, IR drop at TT | 2% (14 mV) a rail | both pass on final-g2: 97.8 mW on the workload (1.25 mW of it leakage); drop 1.48% on VDD (10.4 mV at the transpose SRAM u_itx.g_store[3]) and 1.57% on VSS (11.0 mV at a clock delay buffer, 31.3, 132.3 um). final-s2 and final-s1, before the M8 straps at half pitch: 2.73% and 2.90% by the north edge; dr-5's grid 4.94% and 4.42%, before M9 ran at 10.8 um (03b7be6) | so-g2; so-s2; so-s1; so-dr5-all |
+| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and final netlists of final-g2, as of final-s1 | so-g2; so-s1 |
 | Vt ECO (RVT at least 30%, SLVT at most 35%) | no new setup, hold or electrical miss | make vt_eco on final-s2: SLVT 8.2% to 2.0%, RVT 65.5% to 89.7% of 179,580 cells; standard-cell leakage at TT 309.8 to 137.0 uW (-55.8%); setup at SS +3.0 ps on both, hold at FF +2.7 to +3.0 ps, no slew or capacitance pin before or after (the stage's own timing); signoff/recon_tile_vt.toml --only frozen,slack,electrical,clocks on its result: frozen 24 of 24 (no cell moved, no wire changed), slack 36 of 36 (setup +3.0 ps, hold +3.0 ps), electrical 13 of 13, clocks 9 of 10 (port skew 59.7 ps, as the base); the ECO's whole run was not run | make vt_eco at THREADS=3 on final-s2 (81f9a6a), 20 min beside sign-off; signoff/recon_tile_vt.toml |
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1, runs/signoff.csv); CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1); M8 straps at half the floorplan's pitch and the clock buffers of early branches at RVT in make eco, on which sign-off's ir (1.48% and 1.57%) and clocks (port skew 40.7 ps) groups pass with 26 groups in all (so-g2, runs/signoff.csv); CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 45 cycles against 20, for the same reason and for the cost of a same-plane dependent block; the unit gates' wake-up cycle added one.
-- Sign-off's whole run on final-s2 (so-s2, --record, runs/signoff.csv) leaves open only ir, clocks (port skew) and the three goals, each on its pending row; everything else passes, electrical included (13 of 13).
-- Clocks: sign-off on final-s1 passes 9 of 10 clock items; port skew is 59.6 ps at SS against 50 (4 of 1,054 port registers, the edge builder's left store early, as on dr-10), while TT and FF port skew and TT clock slew pass. The project's clock report gives register skew of 113 ps at SS and 73 ps at FF on final-s2, against 60 ps. Delaying the four early port registers' clocks by a buffer each, ahead of make eco's repair, is the fix in view; it was not tried.
-- IR drop: 2.73% on VDD and 2.90% on VSS at TT on final-s1 (so-s1), worst at clock buffers by the north edge, where the SRAM stacks stand and the nearest feed points lie 20 um or more to the south, against 2%; 4.94% and 4.42% on dr-5's grid, before M9 ran at 10.8 um (commit 03b7be6). A denser M8 and M9 mesh over the north rows means a new floorplan and chain.
+- Sign-off's whole run on final-g2 (so-g2, --record, runs/signoff.csv) leaves open only electrical (one slew pin) and the three goals, each on its pending row; ir and clocks pass for the first time, and every other group passes as on final-s2.
+- Register clock skew: sign-off's clocks group passes on final-g2 (port skew 40.7 ps at SS against 50). The project's clock report gives register skew of 95 ps at SS and 66 ps at FF on final-g2 against 60 ps (113 and 73 on final-s2; listed in signoff/pending): the late end is the transform engine's values registers (508 ps at SS), which the RVT rule for early branches cannot move; a later tree for the early branches, or an earlier one for the late, is what it needs.
+- Electrical: one pin 0.5 ps over the slew limit at SS (u_pred.g102625/A, 320.5 ps against 320) on final-g2, raised by the added M8 straps' coupling to the M7 wire below, on a net whose driver and the driver before it are both BUFx2 at SLVT, so no threshold swap mends it. A slew repair with its own route on the straps' extraction was tried, and its detailed route stalled in swap at 62 GB on 12 threads and on 5 (run record The grid's half-pitch M8 straps). The straps belong in the floorplan's grid at the chain's next run, ahead of make eco's repair, which then sees their coupling.
 - Sign-off rtl: 7 of 7 on final-s1's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Vt ECO: make vt_eco on final-s2 meets the product's mix (RVT 89.7%, SLVT 2.0%) and cuts TT leakage by 55.8%; sign-off's frozen, slack and electrical groups pass on its result (recon_tile_vt, --only), and its clocks group fails on the same port skew as the base (59.7 ps), which signoff/pending names only for the base configuration. Its whole sign-off run waits for a closed base.
@@ -81,7 +81,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 30 minutes at THREADS=4 on a clean checkout of a179707 with an empty HOME, beside the flow's synthesis and placement on 10 threads (55 on 1bd1a70 on the machine before) (60 at THREADS=6 on f49049b), over the 20 that CI aims at |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of every net whose pins it changed, moved or resized; then extraction of the repaired route and threshold swaps on it for setup and slew, which move no cell and change no wire, flow/recon_tile/eco_swap.tcl); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, FINAL_FROM=5_eco.odb the repaired route without the swaps |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of every net whose pins it changed, moved or resized; then M8 straps at half the floorplan's pitch, which cross no signal wire (flow/recon_tile/eco_grid.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone, 5_eco_grid.odb the added straps without the swaps |
 | `make views` | Hand-off views: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist and GDS, and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
 | `make signoff` | Every result from the sources, the whole `signoff run` with --record, then the scan shift simulation, layout checks, clock report and four-state simulation |
