@@ -47,7 +47,7 @@ A stage between the straps and the swaps ran repair_design on the straps' extrac
 so-g2: whole sign-off on final-g2
 ---------------------------------
 
-``signoff run signoff/recon_tile.toml -j 11 --record`` (signoff 1.6d) from a checkout of commit ec92b8e (flow of 0ab28da; pending rows without ir and clocks, and with the slew pin), on final-g2's database and GDS, in 85 minutes, with make vt_eco, the Vt ECO's sign-off and the project's clock report and layout check beside it. It ended SIGNOFF OPEN: 26 groups pass, and electrical and goals are open on their rows. runs/signoff.csv holds its figures.
+``signoff run signoff/recon_tile.toml -j 11 --record`` (signoff 1.6d) from a checkout of commit ec92b8e (flow of 0ab28da; pending rows without ir and clocks, and with the slew pin), on final-g2's database and GDS, in 93 minutes, with make vt_eco, the Vt ECO's sign-off and the project's clock report and layout check beside it. It ended SIGNOFF OPEN: 26 groups pass, and electrical and goals are open on their rows. runs/signoff.csv holds its figures.
 
 ============== ========= ================================================================================================
 Group          Result    Figures
@@ -90,4 +90,13 @@ vt-3 and so-vt3: the Vt ECO on final-g2
 
 ``make vt_eco THREADS=3`` on final-g2 (1,058 s, beside so-g2): SLVT 14,738 to 3,640 (8.2% to 2.0%), LVT 47,243 to 14,333, RVT 117,599 to 161,607 (65.5% to 90.0%) of 179,580 cells; standard-cell leakage at TT 309.6 to 135.6 uW (-56.2%); on the stage's own timing setup +3.2 ps at SS before and after, hold at FF +2.7 to +3.1 ps, one slew or capacitance pin before and after (the pin above). The 33 clock buffers that the swap stage took to RVT stay there: the ECO leaves clock-tree cells alone.
 
-RESULT-SO-VT3
+``signoff run signoff/recon_tile_vt.toml -j 4`` (signoff 1.6d, without --record) from a checkout of commit f283a77 (pending rows keyed recon_tile*, so that they stand for this configuration too), on vt-3's database and GDS, in 130 minutes beside so-g2 and CI. It ended SIGNOFF FAIL on one item: record, since runs/signoff.csv holds no row for recon_tile_vt (the configuration has never run with --record). Otherwise 27 groups pass and electrical and goals are open on their rows, as on the base:
+
+- frozen 24 of 24: no cell added, removed or moved, no net rerouted, no change on any layer or in the clock tree; 44,268 cells resized (threshold twins).
+- slack 36 of 36: setup +3.2 ps at SS, +62.6 ps at TT, +92.7 ps at FF; hold +17.4 ps at SS, +9.1 ps at TT, +3.1 ps at FF (so-g2: +9.3, +6.8 and +2.7 ps).
+- clocks 10 of 10: port skew 40.8 ps at SS, 33.4 ps at TT, 30.0 ps at FF; TT clock slew 49.1 ps.
+- ir 2 of 2: VDD 1.479%, VSS 1.563%. power 3 of 3: 97.2 mW on the workload, leakage 1.05 mW at TT (so-g2: 97.8 and 1.25 mW).
+- electrical 11 of 13: the same pin as the base, u_pred.g102625/A at 320.5 ps at SS in each mode.
+- drc 3 of 3 (84,615 markers in the 16 rules not judged, as the base), lvs 7 of 7, gatesim 24 of 24, rtl 7 of 7, equiv 6 of 6, routing 6 of 6, grid 7 of 7, and every other group as in so-g2.
+
+The Vt ECO's whole run with --record is the next step for its record item.

@@ -224,4 +224,6 @@ so-g2       ec92b8e whole sign-off run on      +3.2 (SS) 0 (SS)      +2.7       
                                                                                              open
 vt-3        0ab28da make vt_eco on final-g2    +3.2 (SS) 0 (SS)      +3.1                    SLVT 2.0%, RVT 90.0%;
                                                                      (FF)                    leakage -56.2%
+so-vt3      f283a77 whole sign-off run of      +3.2 (SS) 0 (SS)      +3.1              pass  FAIL on record only (no
+                    recon_tile_vt on vt-3                            (FF)                    --record row); 27 pass
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run final-g2 (commit 0ab28da): chain 14's whole detailed route (dr-10, on grt-13), the repair after routing with its own route of 2,528 nets (eco-2), the M8 straps at half pitch and the threshold swaps (clock buffers of early branches, setup and slew), streamed by the final stage; the picture equals final-s2's byte for byte, since it draws neither M8 nor thresholds: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and one pin is 0.5 ps over the slew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole run on final-s1 (so-s1, signoff 1.6d, --record) passes 23 groups, among them setup and hold at SS, TT and FF in both modes (setup +3.0 ps at SS, hold +2.7 ps at FF), drc, lvs, gatesim, rtl, routing and power (97.8 mW); electrical (64 slew pins at SS), clocks (port skew 59.6 ps against 50), ir (2.73% on VDD, 2.90% on VSS against 2%) and the three goals stay open. The whole run on final-s2 (so-s2, --record, runs/signoff.csv) passes every group that so-s1 passed and electrical too (13 of 13, no pin over a slew or capacitance limit), and ends SIGNOFF OPEN (25 groups pass; ir, clocks and the three goals open on their rows). From commit 0ab28da make eco also adds M8 straps at half the floorplan's pitch, which cross no signal wire, and its swap stage takes the clock buffers of early branches to RVT. Sign-off's whole run on that result (so-g2, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing, ir (1.48% on VDD, 1.57% on VSS) and clocks (port skew 40.7 ps at SS) now among them; electrical is open on one pin (u_pred.g102625/A, 320.5 ps against 320 at SS, which the straps' coupling raised on a net whose drivers are already at the fastest threshold), and the three goals stay open. The figures below name their run and commit; the newest come from commit 0ab28da (final-g2, so-g2, vt-3).
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and one pin is 0.5 ps over the slew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole runs on those databases (so-s1 and so-s2, signoff 1.6d) passed setup and hold at SS, TT and FF in both modes, drc, lvs, gatesim, rtl, routing, power and, on final-s2, electrical, and left ir (2.73% on VDD, 2.90% on VSS against 2%), clocks (port skew 59.6 ps against 50) and the three goals open. From commit 0ab28da make eco also adds M8 straps at half the floorplan's pitch, which cross no signal wire, and its swap stage takes the clock buffers of early branches to RVT. Sign-off's whole run on that result (so-g2, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing, ir (1.48% on VDD, 1.57% on VSS) and clocks (port skew 40.7 ps at SS) now among them; electrical is open on one pin (u_pred.g102625/A, 320.5 ps against 320 at SS, which the straps' coupling raised on a net whose drivers are already at the fastest threshold), and the three goals stay open. The figures below name their run and commit; the newest come from commit 0ab28da (final-g2, so-g2, vt-3, so-vt3).
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ The GDS of run final-g2 (commit 0ab28da): chain 14's whole detailed route (dr-10
 | Sign-off logic: rtl | pass | 7 of 7 on final-g2's netlist, as on final-s1's (129 of 98,932 compare points rest on 20,000 random cycles rather than proof) | so-g2; so-s1 |
 | Power, IR drop at TT | 2% (14 mV) a rail | both pass on final-g2: 97.8 mW on the workload (1.25 mW of it leakage); drop 1.48% on VDD (10.4 mV at the transpose SRAM u_itx.g_store[3]) and 1.57% on VSS (11.0 mV at a clock delay buffer, 31.3, 132.3 um). final-s2 and final-s1, before the M8 straps at half pitch: 2.73% and 2.90% by the north edge; dr-5's grid 4.94% and 4.42%, before M9 ran at 10.8 um (03b7be6) | so-g2; so-s2; so-s1; so-dr5-all |
 | Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and final netlists of final-g2, as of final-s1 | so-g2; so-s1 |
-| Vt ECO (RVT at least 30%, SLVT at most 35%) | no new setup, hold or electrical miss | make vt_eco on final-s2: SLVT 8.2% to 2.0%, RVT 65.5% to 89.7% of 179,580 cells; standard-cell leakage at TT 309.8 to 137.0 uW (-55.8%); setup at SS +3.0 ps on both, hold at FF +2.7 to +3.0 ps, no slew or capacitance pin before or after (the stage's own timing); signoff/recon_tile_vt.toml --only frozen,slack,electrical,clocks on its result: frozen 24 of 24 (no cell moved, no wire changed), slack 36 of 36 (setup +3.0 ps, hold +3.0 ps), electrical 13 of 13, clocks 9 of 10 (port skew 59.7 ps, as the base); the ECO's whole run was not run | make vt_eco at THREADS=3 on final-s2 (81f9a6a), 20 min beside sign-off; signoff/recon_tile_vt.toml |
+| Vt ECO (RVT at least 30%, SLVT at most 35%) | no new setup, hold or electrical miss | make vt_eco on final-g2 (vt-3): SLVT 8.2% to 2.0%, RVT 65.5% to 90.0% of 179,580 cells; standard-cell leakage at TT 309.6 to 135.6 uW (-56.2%); on the stage's own timing setup at SS +3.2 ps before and after, hold at FF +2.7 to +3.1 ps, the one slew pin of the base before and after. Whole sign-off run of signoff/recon_tile_vt.toml on it (so-vt3, without --record): 27 groups pass, frozen 24 of 24 (no cell moved, no wire changed), slack 36 of 36 (setup +3.2 ps at SS, hold +3.1 ps at FF), clocks 10 of 10, ir (1.48%, 1.56%), power (97.2 mW, leakage 1.05 mW at TT), drc, lvs, gatesim and rtl among them; electrical and goals open on the base's rows; it ends SIGNOFF FAIL on its record item alone, since runs/signoff.csv has no row for recon_tile_vt. vt-2 on final-s2: RVT 89.7%, -55.8% | vt-3 at THREADS=3 on final-g2 (0ab28da), 18 min; so-vt3 (f283a77), signoff 1.6d -j 4 |
 
 ## Closed and open
 
@@ -67,7 +67,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - Electrical: one pin 0.5 ps over the slew limit at SS (u_pred.g102625/A, 320.5 ps against 320) on final-g2, raised by the added M8 straps' coupling to the M7 wire below, on a net whose driver and the driver before it are both BUFx2 at SLVT, so no threshold swap mends it. A slew repair with its own route on the straps' extraction was tried, and its detailed route stalled in swap at 62 GB on 12 threads and on 5 (run record The grid's half-pitch M8 straps). The straps belong in the floorplan's grid at the chain's next run, ahead of make eco's repair, which then sees their coupling.
 - Sign-off rtl: 7 of 7 on final-s1's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
-- Vt ECO: make vt_eco on final-s2 meets the product's mix (RVT 89.7%, SLVT 2.0%) and cuts TT leakage by 55.8%; sign-off's frozen, slack and electrical groups pass on its result (recon_tile_vt, --only), and its clocks group fails on the same port skew as the base (59.7 ps), which signoff/pending names only for the base configuration. Its whole sign-off run waits for a closed base.
+- Vt ECO: make vt_eco on final-g2 meets the product's mix (RVT 90.0%, SLVT 2.0%) and cuts TT leakage by 56.2%. Its whole sign-off run (so-vt3) passes 27 groups, frozen, slack, clocks and ir among them, with electrical and goals open on the base's rows, and fails only its record item: runs/signoff.csv has no row for recon_tile_vt until the configuration runs whole with --record, which is the next step.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - Corner sample on cleared flags: a block's above-left sample comes from the corner store, whose lookup falls back to its second entry without checking that entry's valid bit. AV1's own availability flags always fill one entry (4,181 random tiles and the committed cases), but a neighbour whose flags are cleared against them, as the entropy decoder could send for a palette or intra block copy block, leaves the corner at 0 (a 16x16 4:2:0 image reproduces it by hand, tests/unit/writeback/corner.sh). The interface now requires AV1's flags for every block; the RTL is unchanged, and the case is not among the committed bench cases (Verification, section Write-back entries).
 - The design is flat, so flat timing across a hierarchy does not apply.
@@ -80,7 +80,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 30 minutes at THREADS=4 on a clean checkout of a179707 with an empty HOME, beside the flow's synthesis and placement on 10 threads (55 on 1bd1a70 on the machine before) (60 at THREADS=6 on f49049b), over the 20 that CI aims at |
+| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of every net whose pins it changed, moved or resized; then M8 straps at half the floorplan's pitch, which cross no signal wire (flow/recon_tile/eco_grid.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone, 5_eco_grid.odb the added straps without the swaps |
 | `make views` | Hand-off views: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist and GDS, and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
