@@ -35,7 +35,7 @@ skew-1: the clock buffers of early branches
 
 so-s2's four port registers over the limit sit in the edge builder's left store, clocked by two LVT leaf buffers (BUFx16f, 12 and 15 sinks) under one LVT buffer below the clock gate u_edge_cg.u_icg_clone_46 (RVT): 27 registers between 394.6 and 396.2 ps at SS, against a register mean of 455.3 ps. A probe on final-s2 with the three buffers at RVT read those registers 12.9 ps later at SS (407.5 to 409.2 ps) and 4.2 ps later at FF; the worst hold into them, on the probe's own constraints (the SDC without the flow's settings for scan_en), went from +20.5 to +15.6 ps at FF.
 
-The swap stage's new first session (skew) lists every clock buffer, inverter or delay cell at LVT or SLVT under which every register arrives more than 40 ps before the mean of all registers at SS and no SRAM lies: on the straps' extraction, 33 buffers (the three under the left store's gate, three under each of two more of the edge builder's gates, the branches of seven of the transform's gates, three under a gate of reconstruction, and a leaf buffer of the root with the delay buffer above it), every register below them before 415.8 ps against a mean of 455.8 ps. The swap session takes them to RVT before its setup repair and stops if hold then fails at either corner; it did not (hold +10.0 ps at SS, +2.7 ps at FF).
+The swap stage's new first session (skew) lists every clock buffer, inverter or delay cell at LVT or SLVT under which every register arrives more than 40 ps before the mean of all registers at SS and no SRAM lies: on the straps' extraction, 33 buffers (the three under the left store's gate, three under each of two more of the edge builder's gates, the branches of seven of the transform's gates, three under a gate of reconstruction, and a leaf buffer of the root with the delay buffer above it), every register below them before 415.8 ps against a mean of 455.8 ps. The swap session takes them to RVT before its setup repair and stops if hold then fails at either corner; it did not (hold +10.0 ps at SS, +2.7 ps at FF). On a copy of the list whose first entry named BUFx12f for the BUFx16f that stands there, the swap session stopped with FLW-105 (listed clock buffer does not match the repaired route) in 4 minutes; the hold guard (FLW-106) has not been seen to fire, since no bad input for it was built.
 
 The project's clock report on final-g2 (make clock_report): register skew 95 ps at SS (earliest u_itx.u_engine.fetched[7] at 413 ps, latest u_itx.u_engine.values[652] at 508 ps, mean 456 ps) and 66 ps at FF (244 to 310 ps), against 113 and 73 ps on final-s2 and a limit of 60; SRAM clock pins 65 ps (SS) and 48 ps (FF) ahead of the registers' mean, as before. The late end, the transform engine's values registers, is untouched: the rule only slows branches, and a later tree for the early ones is what the remaining skew needs.
 
