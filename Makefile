@@ -28,18 +28,18 @@ ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
 EXTRACT_INPUTS := flow/recon_tile/extract.tcl $(FLOW_LIB)
 ECO_INPUTS := flow/recon_tile/eco.tcl $(FUNC_SDC) $(FLOW_LIB)
 SWAP_INPUTS := flow/recon_tile/eco_swap.tcl $(FUNC_SDC) $(FLOW_LIB)
-GRID_INPUTS := flow/recon_tile/eco_grid.tcl $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
 SOURCES_INPUTS := flow/power_sources.tcl
-# the Vt ECO starts from the closed database, which joins its stamp by content; the ECO never rebuilds it
+# the Vt ECO starts from the closed database, which joins its stamp by content
 VT_INPUTS := eco/vt/vt_swap.tcl flow/gds.sh $(BUILD)/final.odb $(BUILD)/final.spef $(FUNC_SDC) $(FLOW_LIB)
+# the delivered database: the Vt ECO's, from which the views, the scan shift and the project's checks are made
+DELIVERED := $(BUILD)/vt
 # settings that change a stage's result join its stamp
 export ROUTE_END_ITER ?=
 ROUTE_SETTINGS := $(if $(ROUTE_END_ITER),ROUTE_END_ITER=$(ROUTE_END_ITER))
-# the final stage starts from the repaired route with the grid's added M8 straps and the threshold swaps;
-# FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone, and
-# 5_eco_grid.odb the added straps without the swaps
+# the final stage starts from the repaired route with the threshold swaps;
+# FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone
 export FINAL_FROM ?= 5_eco_swap.odb
 FINAL_SETTINGS := $(if $(filter-out 5_eco_swap.odb,$(FINAL_FROM)),FINAL_FROM=$(FINAL_FROM))
 
@@ -115,13 +115,9 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.sha256
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
 	@$(call STAGE,eco,$(OPENROAD) flow/recon_tile/eco.tcl,$(LOGS)/5_eco.log)
 
-# M8 straps at half the floorplan's pitch; M8 carries no signal, so the route stays as it was
-$(BUILD)/5_eco_grid.odb: $(BUILD)/5_eco.odb $(STAMPS)/grid.sha256
-	@$(call STAGE,eco grid,$(OPENROAD) flow/recon_tile/eco_grid.tcl,$(LOGS)/5_eco_grid.log)
-
-# threshold swaps on the extraction of the repaired route with the added straps, of clock buffers on early branches and for setup and slew;
+# threshold swaps on the extraction of the repaired route, of clock buffers on early branches and for setup and slew;
 # no cell moves and no wire changes
-$(BUILD)/5_eco_swap.odb: $(BUILD)/5_eco_grid.odb $(STAMPS)/swap.sha256
+$(BUILD)/5_eco_swap.odb: $(BUILD)/5_eco.odb $(STAMPS)/swap.sha256
 	@$(call STAGE,eco extract,env ECO_SWAP_STEP=extract $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_extract.log)
 	@$(call STAGE,eco skew,env ECO_SWAP_STEP=skew $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_skew.log)
 	@$(call STAGE,eco swap,env ECO_SWAP_STEP=swap $(OPENROAD) flow/recon_tile/eco_swap.tcl,$(LOGS)/5_eco_swap.log)
@@ -137,13 +133,15 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 $(BUILD)/final.png: $(BUILD)/final.gds flow/gds_image.py
 	$(PYTHON) flow/gds_image.py $(BUILD)/final.gds $@ 1000
 
-# hand-off views: abstract, timing models at SS and FF, each corner in a session of its own
-$(BUILD)/views/recon_tile.lef: $(BUILD)/final.odb $(STAMPS)/views.sha256
+# hand-off views of the delivered database: abstract, timing models at SS and FF, each corner in a session of its own
+$(BUILD)/views/recon_tile.lef: $(DELIVERED)/final.gds $(STAMPS)/views.sha256
 	@mkdir -p $(BUILD)/views
-	@$(call STAGE,views ss,env VIEW_CORNER=ss $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ss.log)
-	@$(call STAGE,views ff,env VIEW_CORNER=ff $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ff.log)
+	@$(call STAGE,views ss,env VIEW_CORNER=ss VIEW_FROM=$(notdir $(DELIVERED)) $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ss.log)
+	@$(call STAGE,views ff,env VIEW_CORNER=ff VIEW_FROM=$(notdir $(DELIVERED)) $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ff.log)
 
-# leakage recovery on the closed database: cells move to a higher threshold of the same footprint where slack allows
+# leakage recovery on the closed database: cells move to a higher threshold of the same footprint where slack allows;
+# the stamp reads the closed database, so that is built first
+$(STAMPS)/vt.sha256: $(BUILD)/final.odb
 $(BUILD)/vt/final.odb: $(STAMPS)/vt.sha256
 	@mkdir -p $(BUILD)/vt
 	@$(call STAGE,vt eco,env VT_START_DB=$(BUILD)/final.odb VT_OUT_DB=$@ $(OPENROAD) eco/vt/vt_swap.tcl,$(LOGS)/8_vt_eco.log)
@@ -163,21 +161,23 @@ ci:
 	scripts/scan_shift.sh --out build/scan_shift $(BUILD)/3_gpl.v
 	scripts/scan_shift.sh --selftest --out build/scan_shift_selftest $(BUILD)/3_gpl.v
 
-# every result from the sources, then the whole sign-off and the project's own checks
+# every result from the sources, the whole sign-off of the closed database and of the Vt ECO's, each with
+# --record, then the project's own checks on the delivered database
 signoff: final views check_power_sources
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) --record
-	scripts/scan_shift.sh $(BUILD)/final.v
+	signoff run signoff/$(DESIGN)_vt.toml --out build/signoff/$(DESIGN)_vt --record
+	scripts/scan_shift.sh $(DELIVERED)/final.v
 	$(MAKE) check_layout clock_report region_report
 	tests/fourstate/run.sh
 
-# utilization, outline, pin sides and Vt mix of the final database; clock latency and skew at SS and FF
-check_layout: $(BUILD)/final.odb
-	LAYOUT_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_layout.tcl
+# utilization, outline, pin sides and Vt mix of the delivered database; clock latency and skew at SS and FF
+check_layout: $(DELIVERED)/final.odb
+	LAYOUT_DB=$(DELIVERED)/final.odb $(OPENROAD) scripts/check_layout.tcl
 # placement utilization in 40 um regions, a report for the design review rather than a check
-region_report: $(BUILD)/final.odb
-	REGION_DB=$(BUILD)/final.odb $(OPENROAD) scripts/region_utilization.tcl
-clock_report: $(BUILD)/final.odb
-	CLOCK_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/clock_report.tcl
+region_report: $(DELIVERED)/final.odb
+	REGION_DB=$(DELIVERED)/final.odb $(OPENROAD) scripts/region_utilization.tcl
+clock_report: $(DELIVERED)/final.odb
+	CLOCK_DB=$(DELIVERED)/final.odb SPEF=$(DELIVERED)/final.spef $(OPENROAD) scripts/clock_report.tcl
 
 clean:
 	rm -rf $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/*.spef $(BUILD)/final.* $(BUILD)/views $(STAMPS)

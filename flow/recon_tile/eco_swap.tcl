@@ -11,8 +11,7 @@ set_thread_count $::env(THREADS)
 # make eco repairs on the parasitics of the route before it, and the nets that it routes again come out longer or
 # shorter than it estimated: after eco-2 the final stage read -21.4 ps at SS on the lane tap selects (TNS -0.111 ns).
 # A cell and its faster-threshold twin share outline and pins in this kit, so swaps need neither placement nor
-# routing, and the route stays as the router left it. Four sessions, on the repaired route with the grid's added M8
-# straps (flow/recon_tile/eco_grid.tcl):
+# routing, and the route stays as the router left it. Four sessions, on the repaired route:
 # - extract: extraction of that route (a database that extraction has read loses the router's patches when
 #   written, so nothing is saved from it);
 # - skew: that extraction at SS alone, and the list of clock buffers whose every register lies early (below);
@@ -45,8 +44,8 @@ proc clock_arrival {pin} {
   return [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2 * 1e12}]
 }
 if {$step eq "skew"} {
-  open_stage 5_eco_grid.odb ss
-  read_spef $out_dir/5_eco_grid.spef
+  open_stage 5_eco.odb ss
+  read_spef $out_dir/5_eco.spef
   set ::clock_tree_built 1
   read_flow_constraints $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
@@ -113,14 +112,14 @@ if {$step eq "skew"} {
   exit
 }
 if {$step eq "extract"} {
-  open_stage 5_eco_grid.odb ss
+  open_stage 5_eco.odb ss
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/5_eco_grid.spef.tmp
-  file rename -force $out_dir/5_eco_grid.spef.tmp $out_dir/5_eco_grid.spef
+  write_spef $out_dir/5_eco.spef.tmp
+  file rename -force $out_dir/5_eco.spef.tmp $out_dir/5_eco.spef
   exit
 }
 if {$step eq "apply"} {
-  read_db $out_dir/5_eco_grid.odb
+  read_db $out_dir/5_eco.odb
   set db [ord::get_db]
   set block [ord::get_db_block]
   set file [open $out_dir/5_eco_swap.txt r]
@@ -146,9 +145,9 @@ if {$step eq "apply"} {
   exit
 }
 
-open_stage 5_eco_grid.odb {ss ff}
+open_stage 5_eco.odb {ss ff}
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/5_eco_grid.spef
+  read_spef -corner $corner $out_dir/5_eco.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints $::env(FUNC_SDC)

@@ -8,9 +8,11 @@ file mkdir $view_dir
 set_thread_count $::env(THREADS)
 
 # one corner in each session, so that no view takes another corner's delays
+# the views come from the delivered database, the Vt ECO's, with its own extraction
 set corner $::env(VIEW_CORNER)
-open_stage final.odb $corner
-read_spef $out_dir/final.spef
+set from $::env(VIEW_FROM)
+open_stage $from/final.odb $corner
+read_spef $out_dir/$from/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -23,7 +25,7 @@ write_timing_model -library_name recon_tile_$corner $view_dir/recon_tile_$corner
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/recon_tile.lef
   write_sdc -no_timestamp $view_dir/recon_tile.sdc
-  file copy -force $out_dir/final.v $view_dir/recon_tile.v
-  file copy -force $out_dir/final.spef $view_dir/recon_tile.spef
-  file copy -force $out_dir/final.gds $view_dir/recon_tile.gds
+  file copy -force $out_dir/$from/final.v $view_dir/recon_tile.v
+  file copy -force $out_dir/$from/final.spef $view_dir/recon_tile.spef
+  file copy -force $out_dir/$from/final.gds $view_dir/recon_tile.gds
 }
