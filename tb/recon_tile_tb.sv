@@ -71,6 +71,8 @@ module recon_tile_tb;
   bit block_last_sb [MAX_BLOCKS];
   int block_last_in [MAX_BLOCKS];
   int block_first_out [MAX_BLOCKS];
+  desc_t block_desc [MAX_BLOCKS];
+  int block_sb_row [MAX_BLOCKS];
   int config_count;
   int config_index [MAX_CONFIGS];
   int config_blocks_before [MAX_CONFIGS];
@@ -209,8 +211,14 @@ module recon_tile_tb;
   function automatic void decode_case();
     int i;
     int out_total;
+    int sb_row;
+    int sb_x;
+    bit sb_start;
     i = 0;
     out_total = 0;
+    sb_row = -1;
+    sb_x = 0;
+    sb_start = 1'b1;
     block_count = 0;
     config_count = 0;
     while (i < in_count) begin
@@ -224,6 +232,7 @@ module recon_tile_tb;
         config_index[config_count] = i;
         config_blocks_before[config_count] = block_count;
         config_count++;
+        sb_start = 1'b1;
         i++;
       end else if (beat[127:126] == BEAT_DESC) begin
         int width;
@@ -257,6 +266,17 @@ module recon_tile_tb;
         block_last_in[block_count] = i + coefficient_beats;
         block_first_out[block_count] = out_total;
         out_total += width * height / 4;
+
+        // a superblock row starts at a superblock no further right than the one before
+        if (sb_start) begin
+          if (int'(beat[13:2]) <= sb_x) begin
+            sb_row++;
+          end
+          sb_x = int'(beat[13:2]);
+        end
+        sb_start = beat[87];
+        block_desc[block_count] = beat[DESC_W-1:0];
+        block_sb_row[block_count] = sb_row;
         block_count++;
         i += 1 + prediction_beats + coefficient_beats;
       end else begin
@@ -524,26 +544,128 @@ module recon_tile_tb;
     figures.push_back($sformatf("FIGURE %s %0d", name, largest));
   endfunction
 
+  // latest earlier block of b's plane that covers the sample, with row -1 for the bottom row of superblock row sb_row
+  function automatic int writer(int b, int column, int sb_row, int row);
+    int found;
+    found = -1;
+    for (int a = b - 1; a >= 0 && block_sb_row[a] >= sb_row; a--) begin
+      int left;
+      int top;
+      left = int'(block_desc[a].x);
+      top = int'(block_desc[a].y);
+      if (block_sb_row[a] == sb_row && block_plane[a] == block_plane[b] && column >= left && column < left + block_width[a]) begin
+        if (row >= 0 && row >= top && row < top + block_height[a]) begin
+          return a;
+        end
+        if (row < 0 && (found < 0 || top + block_height[a] > int'(block_desc[found].y) + block_height[found])) begin
+          found = a;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int carrier(int a, int column, int row);
+    for (int k = block_first_out[a]; k <= last_out(a); k++) begin
+      if (int'(out_beats[k][47:42]) == column % 64 && int'(out_beats[k][53:48]) == (row - row % 4) % 64) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a sample whose writer or beat is not found counts as owed, and so does a beat taken in the cycle of
+  // the coefficient beat; both can only leave the block out of the figure
+  function automatic bit owed(int b, int column, int sb_row, int row, int start);
+    int a;
+    int k;
+    a = writer(b, column, sb_row, row);
+    if (a < 0) begin
+      return 1'b1;
+    end
+    if (row < 0) begin
+      row = int'(block_desc[a].y) + block_height[a] - 1;
+    end
+    k = carrier(a, column, row);
+    return k < 0 || out_time[k] >= start;
+  endfunction
+
+  // the edge builder reads the full spans for every mode, clamped at the plane's edge
+  function automatic bit prediction_ready(int b);
+    desc_t descriptor;
+    int x;
+    int y;
+    int start;
+    int above_sb_row;
+    int above_span;
+    int left_span;
+    descriptor = block_desc[b];
+    x = int'(descriptor.x);
+    y = int'(descriptor.y);
+    start = in_time[block_last_in[b]];
+    // the mode field decides even on a filter-intra block, as in the edge builder's cfl wait
+    if (descriptor.mode == MODE_CFL || descriptor.mode == MODE_EXTERNAL) begin
+      return 1'b0;
+    end
+    above_sb_row = (y == 0) ? block_sb_row[b] - 1 : block_sb_row[b];
+    above_span = block_width[b] << descriptor.have_above_right;
+    if (above_span > int'(descriptor.cols_to_edge)) begin
+      above_span = int'(descriptor.cols_to_edge);
+    end
+    left_span = block_height[b] << descriptor.have_below_left;
+    if (left_span > int'(descriptor.rows_to_edge)) begin
+      left_span = int'(descriptor.rows_to_edge);
+    end
+
+    // above row with above-right
+    if (descriptor.have_above) begin
+      for (int column = x; column < x + above_span; column++) begin
+        if (owed(b, column, above_sb_row, y - 1, start)) begin
+          return 1'b0;
+        end
+      end
+    end
+
+    // left column with below-left
+    if (descriptor.have_left) begin
+      for (int row = y; row < y + left_span; row++) begin
+        if (owed(b, x - 1, block_sb_row[b], row, start)) begin
+          return 1'b0;
+        end
+      end
+    end
+
+    // above-left corner
+    if (descriptor.have_above && descriptor.have_left && owed(b, x - 1, above_sb_row, y - 1, start)) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void tx4_figure();
     int largest;
     int count;
+    int ready_count;
     largest = 0;
     count = 0;
+    ready_count = 0;
     for (int b = 0; b < block_count; b++) begin
       if (block_width[b] == 4 && block_height[b] == 4 && block_coef_rows[b] > 0) begin
-        int start;
-        start = in_time[block_last_in[b]];
-        if (b > 0 && out_time[last_out(b - 1)] > start) begin
-          start = out_time[last_out(b - 1)];
-        end
-        if (out_time[last_out(b)] - start > largest) begin
-          largest = out_time[last_out(b)] - start;
-        end
         count++;
+        if (prediction_ready(b)) begin
+          if (out_time[last_out(b)] - in_time[block_last_in[b]] > largest) begin
+            largest = out_time[last_out(b)] - in_time[block_last_in[b]];
+          end
+          ready_count++;
+        end
       end
     end
     if (count == 0) begin
       report("tx4_latency: the case has no 4x4 block with coefficients");
+      return;
+    end
+    if (ready_count == 0) begin
+      report($sformatf("tx4_latency: none of the case's %0d 4x4 blocks with coefficients has its prediction ready", count));
       return;
     end
     figures.push_back($sformatf("FIGURE tx4_latency %0d", largest));
