@@ -14,10 +14,6 @@ set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_64
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# mode
-# scan_en is held high while the chains shift, which selects SI on every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # loads and drivers
 set_load 4 [get_ports in_ready]
 set_load 10 [get_ports {out_valid out_sample[*] out_tag[*]}]
@@ -46,6 +42,12 @@ set_input_delay {*}$outside -max 500 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 set_output_delay {*}$outside -max 500 [get_ports {out_valid out_sample[*] out_tag[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_sample[*] out_tag[*]}]
+
+# scan enable, south
+# scan_en is timed rather than held, so that its tree to every SE pin and clock gate test enable gets a budget. The
+# tester changes it within a fifth of the shift period after a rising edge, as it does the scan inputs.
+set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # reset, south
 # core_rst_n has the budget of mode func

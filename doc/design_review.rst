@@ -30,7 +30,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - 4
      - Holding a 4x4 block's last coefficient beat until the transform engine is free starves the blocks behind it and costs every 8x8 coding block 4 to 5 cycles.
      - high
-     - The 20-cycle bound counts from the later of the block's last coefficient beat and the previous block's last output beat. The parser never holds a beat for the engine and buffers a block ahead.
+     - The parser never holds a beat for the engine and buffers a block ahead. The 20-cycle bound counts from the block's own last coefficient beat, as requirement 4 gives, and is missed (Throughput and latency in the specification).
      - bench figure tx4_latency in run test=workload
    * - 5
      - In column order a block's right column leaves last, so a dependent right neighbour waits for it. With split luma transforms or 8x8 coding blocks, a superblock takes 1,792 to 1,952 cycles.

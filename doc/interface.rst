@@ -10,7 +10,7 @@ Ports
 Port                    Direction Width   Edge  Function
 ======================= ========= ======= ===== ==================================================
 core_clk                input     1       south The only clock, 1.0 GHz in mode func
-core_rst_n              input     1       south Synchronous reset, active low
+core_rst_n              input     1       south Synchronous reset, active low, from a register at the pin
 in_valid                input     1       west  A beat is offered on in_data
 in_ready                output    1       west  The tile takes the beat offered
 in_data                 input     128     west  Input beat
@@ -18,10 +18,14 @@ out_valid               output    1       east  A beat is offered on out_sample 
 out_ready               input     1       east  The loop filter takes the beat offered
 out_sample              output    40      east  Four samples of one column
 out_tag                 output    16      east  Position of the four samples
-scan_en                 input     1       south Scan shift enable, 0 in mode func
+scan_en                 input     1       south Scan shift enable, 0 in mode func; in mode shift it changes within 1 ns after a rising edge of core_clk
 scan_in                 input     16      south Scan chain inputs
 scan_out                output    16      south Scan chain outputs
 ======================= ========= ======= ===== ==================================================
+
+core_rst_n reaches in_ready, out_valid and the five unit clock-gate enables within one cycle, so it must arrive within 150 ps of the clock at the tile's registers. The parent drives it from the last register of its reset synchronizer, placed at the pin. Driven from a shared synchronizer or through the parent's own reset buffers, it can miss that budget, and a one-cycle reset may then leave a unit's gate closed.
+
+In mode shift core_clk runs at 200 MHz at most. scan_en must then be stable from 1 ns after the rising edge of core_clk at which it changes until the next rising edge, 4 ns later. Its tree to every scan flop and clock-gate test enable is timed to that budget at SS and FF.
 
 Both streams transfer a beat on a rising edge of core_clk at which valid and ready are both high. A valid, once raised, is held with its data until the transfer. The tile keeps that rule on out_valid, and it expects it on in_valid. The tile may raise and lower in_ready in any cycle.
 
@@ -51,7 +55,7 @@ Bits      Field         Reset value Meaning
 ========= ============= =========== =============================================
 0         bd10          0           1 for 10-bit samples, 0 for 8-bit samples
 1         mono          0           1 for monochrome, 0 for 4:2:0
-13:2      tile_width_m1 4095        Tile width in luma samples, minus 1
+13:2      tile_width_m1 4095        AV1's tile width in luma samples (MiCols x 4 at the frame's right edge), minus 1; no result depends on it
 ========= ============= =========== =============================================
 
 A configuration beat is taken in its turn. If earlier blocks are still inside the tile, in_ready stays low after the configuration beat until the last of them has left through out_sample, and the new values then apply to every later block. A configuration beat starts a new tile. The tile holds no state between tiles that a later block can see, because every neighbor of the new tile is marked unavailable in its descriptors.
@@ -72,16 +76,16 @@ Bits      Field             Meaning
 30:27     tx_type           AV1 transform type, 0 (DCT_DCT) to 15 (H_FLIPADST)
 31        lossless          Lossless block: 4x4 Walsh-Hadamard transform
 35:32     mode              AV1 intra mode 0 (DC_PRED) to 13 (UV_CFL_PRED), or 14 (prediction beats)
-38:36     angle_delta       Signed angle delta, -3 to 3, for directional modes
+38:36     angle_delta       Signed angle delta, -3 to 3, for directional modes; ignored in other modes (mode 14 included)
 39        filter_intra      Filter-intra block (luma, up to 32x32); mode is then ignored
 42:40     fi_mode           Filter-intra mode, 0 to 4
-48:43     cfl_alpha         Signed CfL alpha, -16 to 16
+48:43     cfl_alpha         Signed CfL alpha, -16 to 16; ignored in other blocks
 49        edge_filter       enable_intra_edge_filter of the sequence
 50        edge_smooth       The above or left block uses a smooth mode (the AV1 filter type)
 51        have_above        The row above is available
 52        have_left         The column to the left is available
-53        have_above_right  The samples above and to the right are available
-54        have_below_left   The samples to the left and below are available
+53        have_above_right  AV1's haveAboveRt; ignored when have_above is 0
+54        have_below_left   AV1's haveBelowLt; ignored when have_left is 0
 62:55     cols_to_edge      maxX - x + 1, saturated at 255
 70:63     rows_to_edge      maxY - y_frame + 1, saturated at 255
 75:71     cfl_cols_m1       CfL blocks: columns of coded subsampled luma in the block's area, minus 1
@@ -118,7 +122,7 @@ Bits   Field      Meaning
 ====== ========== =============================================================
 1:0    plane      0 luma, 1 Cb, 2 Cr
 7:2    column     Column of the samples, x modulo 64
-13:8   row        Row r of the first sample, modulo 64
+13:8   row        Row of the first sample inside the superblock row (y plus its row in the block), modulo 64
 14     last_tx    Last beat of the transform block
 15     last_sb    Last beat of a block whose descriptor has last_sb set
 ====== ========== =============================================================
@@ -130,7 +134,7 @@ A transform block of w x h samples gives exactly w * h / 4 output beats.
 Reset
 -----
 
-core_rst_n is sampled on the rising edge of core_clk. While it is low, in_ready and out_valid are low from the first cycle, and no beat moves. Every block in flight and every beat held in the tile is dropped, and the configuration returns to its reset values. In the first cycle after core_rst_n returns high, in_ready is high, and a beat offered then is taken. The first beat of the next stream may be of any type; a stream that starts with a descriptor uses the reset configuration.
+core_rst_n is sampled on the rising edge of core_clk. While it is low, in_ready and out_valid are low from the first cycle, and no beat moves. Every block in flight and every beat held in the tile is dropped, and the configuration returns to its reset values. In the first cycle after core_rst_n returns high, in_ready is high, and a beat offered then is taken. The next stream starts a new tile, with a configuration beat or a descriptor; a stream that starts with a descriptor uses the reset configuration.
 
 There is one clock and one reset, so no part of the tile is reset alone.
 

@@ -115,18 +115,18 @@ Every macro is single-port, with read data one cycle after the address, and sits
 Clocking, reset and test
 ------------------------
 
-core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_gate around ICGx1_ASAP7_75t_R), enabled by the unit's activity or by reset, since a gate that stayed closed in reset would leave its unit's state uncleared. The activity terms (the unit's own busy state and the valid signals offered to it) are registered on the free-running clock one cycle ahead of the cycle that they open, and the register drives the gate, since the terms cross the tile and the gates sit early on the clock tree (a combinational enable missed setup at the gates by up to 570 ps after global route in run grt-3). A unit that was asleep therefore wakes one cycle after a valid reaches it, and until then its ready outputs are held low at the top, so that nothing is taken while its clock is off. The edge builder, which clears its arrays in the cycle that marks a new tile, also wakes while a configuration beat waits at the parser's head (cfg_pending). The wake-up cycle added one cycle to tx4_latency (45 against 44, bench run test=workload). The gates' test enable is scan_en. Synthesis also infers a gate for every register bank of four or more flops written under one enable (607 gates in run synth-3), and the scan stitch joins their test enables to scan_en, so that every flop shifts. At the floorplan each inferred gate is merged with its unit's gate: it takes the unit gate's input clock, and the AND of both enables (flow/merge_clock_gates.tcl). The gated clock is the same, because both gates latch while the clock is low and each has scan_en as its test enable. The unit gate keeps the registers without an enable of their own.
+core_clk is the only clock. Each unit runs on its own clock gate (wrapper clock_gate around ICGx1_ASAP7_75t_R), enabled by the unit's activity or by reset, since a gate that stayed closed in reset would leave its unit's state uncleared. The activity terms (the unit's own busy state and the valid signals offered to it) are registered on the free-running clock one cycle ahead of the cycle that they open, and the register drives the gate, since the terms cross the tile and the gates sit early on the clock tree (a combinational enable missed setup at the gates by up to 570 ps after global route in run grt-3). A unit that was asleep therefore wakes one cycle after a valid reaches it, and until then its ready outputs are held low at the top, so that nothing is taken while its clock is off. The edge builder, which clears its arrays in the cycle that marks a new tile, also wakes while a configuration beat waits at the parser's head (cfg_pending). The gates' test enable is scan_en. Synthesis also infers a gate for every register bank of four or more flops written under one enable (607 gates in run synth-3), and the scan stitch joins their test enables to scan_en, so that every flop shifts. At the floorplan each inferred gate is merged with its unit's gate: it takes the unit gate's input clock, and the AND of both enables (flow/merge_clock_gates.tcl). The gated clock is the same, because both gates latch while the clock is low and each has scan_en as its test enable. The unit gate keeps the registers without an enable of their own.
 
 core_rst_n is synchronous. It clears control state, queues, the scoreboard and the corner valid bits, and leaves datapath registers and the memories as they are. The interface document gives what is seen at the ports. A reset of one cycle must clear every unit, so the reset's term of each gate enable is a single-cycle path from the pin, which the port budget starts 150 ps after the registers' mean clock, to gates that sit some 170 ps ahead of that mean on the tree. Placement therefore feeds the reset to the five unit enables and to the two port gates (in_ready, out_valid) on buffers of their own from the pin (flow/reset_feeds.tcl), off the shared tree of the synchronous resets, which had taken them through the east edge; and after the tree every gate enable, the unit gates' and the merged gates' ANDs, is rebuilt as a balanced buffer tree of fanout 16 (flow/enable_trees.tcl), in place of the chains of up to eight buffers that slew repair leaves on such nets.
 
 The clock tree is built after placement (flow/recon_tile/cts.tcl) from BUFx4 to BUFx16f in LVT, with sink clusters of up to 24 within 40 um, estimated on M5 wire, whose resistance is under half of the platform's default estimate. Before it is built, every clock gate with more than 48 registers is cloned by location, each clone taking a group of up to 48 registers split at the median of the longer side (flow/clone_clock_gates.tcl), so that all gates sit at one level of the tree, each with a shallow tree below it. The builder balances the gates' branches. Only the root nets carry a non-default rule (double spacing). The SRAM clock pins are held off the tree while it is built, since the builder would otherwise put the seven macros on a tree of their own. Each then gets a clone of its unit's gate beside its pin, hung on the trunk above the gates at the net that brings the pin nearest 60 ps ahead of the mean latency of the registers at that SRAM's pins. The early clock gives the SRAM's read data that much more time and its inputs that much more hold margin, which the macros need (about 50 ps of hold at every corner). The scan chains are stitched again once the tree stands, each taking its own flops leaf by leaf, so that a shift step crosses clock skew only where the chain moves to another leaf. The project's clock report (scripts/clock_report.tcl) gives latency and skew at the registers and at the SRAM pins at SS and FF, each corner in a session of its own. After routing, make eco takes every clock buffer under which all registers arrive more than 40 ps before the registers' mean at SS, and no SRAM, to RVT (flow/recon_tile/eco_swap.tcl), which delays those branches by about 6 ps a level at SS and 2 ps at FF without moving a cell; sign-off holds the port registers within 50 ps of their mean.
 
-Scan is full. Every flop is a scan flop (SDFH, which has only an inverted output, so data inverts along a chain), in 16 chains balanced by length and stitched by location, from scan_in to scan_out on the south edge. Mode func holds scan_en at 0. Mode shift holds it at 1 and clocks core_clk at 200 MHz.
+Scan is full. Every flop is a scan flop (SDFH, which has only an inverted output, so data inverts along a chain), in 16 chains balanced by length and stitched by location, from scan_in to scan_out on the south edge. Mode func holds scan_en at 0. Mode shift clocks core_clk at 200 MHz and times scan_en as an input that changes within 1 ns after a rising edge (input delay 0 to 1,000 ps), so its tree to every SE pin and clock-gate test enable is checked at SS and FF. The flow times only the tree's hold, from an input delay of 0.
 
 Power
 -----
 
-The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 at 21.6 um and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. make eco adds M8 straps on the routed database midway between those of each rail and one VSS strap by the north edge (flow/recon_tile/eco_grid.tcl), which bring M8 to 10.8 um a rail: the floorplan's 21.6 um left the north rows, under the SRAMs' draw, 2.7 to 2.9% below the supply (run record The grid's half-pitch M8 straps). M8 carries no signal, so the straps cross no wire. Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
+The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. M8 at 21.6 um left the north rows, under the SRAMs' draw, 2.7 to 2.9% below the supply, since they drew through the M7 straps alone over up to 22 um (run record The grid's half-pitch M8 straps). Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at TT, 0.7 V), with the workload's activity and the macro powers below, which are estimates.
 
@@ -169,7 +169,9 @@ The inverse transform sets the rate at present. Its microcoded engine issues one
 
 A same-plane dependent block costs the time from the write-back of the group that completes its left column or above row to its edge being presented: 9 cycles for a 4x4 right neighbour and 13 for a 4x4 block below, up to 42 and 46 for 64x64 (measured in the edge builder's unit bench with an immediate predictor). The predictor adds 6 cycles from the edge to its first group, and reconstruction 2 more to the output register.
 
-The 4x4 latency bound counts from the later of the block's last coefficient beat and the previous block's last output beat. Its parts are the four-point transform path (12 cycles from the last coefficient beat, idle unit), and, when the previous block is a same-plane neighbour, the dependency above: about 9 cycles of edge build, 6 of prediction, 2 of reconstruction and 4 output beats, 21 cycles in all. Both parts run side by side, so the bound can be met when the transform is idle. In the workload the transform is usually still busy with the larger block before, which is what the measured figure shows.
+tx4_latency is the 4x4 latency of requirement 4. It counts, for every 4x4 block with residual whose prediction is ready, the cycles from the taking of the block's last coefficient beat to the taking of its last output beat, and gives the largest. A block's prediction is ready when it is not CfL, its mode is not 14, and its edges read no sample that an earlier block still owes when that coefficient beat is taken, that is, no sample whose output beat has not yet been taken. The edges are the above row with its above-right part, the left column with its below-left part, and the above-left corner, as far as the block's availability flags, cols_to_edge and rows_to_edge reach.
+
+The bound is missed. In the sustained workload (bench run test=workload) 30 of the 388 4x4 blocks with residual have their prediction ready, and they take 115 to 2,360 cycles (median 621). The parser takes coefficients well ahead of the transform, which works through the blocks in their order, so each of these blocks waits behind the larger blocks before it. The worst, a Cb block, waited behind two 16x16 luma blocks, four 8x8 chroma blocks and an 8x8 luma block, and left 18 cycles after the transform reached it. With the transform idle and every neighbour written long before, the bound is missed too: in a probe tile 16 wide and 8 high of 4x4 luma blocks with residual, at 8 and 10 bits, each descriptor sent 30 to 2,000 idle cycles after the block before had left and out_ready high, a block took 28 to 35 cycles, with its first output beat 25 to 31 cycles after its last coefficient beat.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +187,8 @@ The 4x4 latency bound counts from the later of the block's last coefficient beat
      - bench run test=workload
    * - tx4_latency
      - 20
-     - 45
-     - bench run test=workload (commit 2e89a91; 44 before the unit gates took a wake-up cycle)
+     - 2,360
+     - bench run test=workload (commit 841fa8a)
    * - fi_patch_cycles x min(lanes, 4) / 4
      - 2
      - 22.25
@@ -247,4 +249,4 @@ South-east band           Reconstruction, next to the ``out_`` pins
 
 The two SRAMs of a transpose stack stand 1.08 um (four rows) apart. Abutted, the wire into the upper SRAM's lowest pin broke the M4 spacing to the lower SRAM's obstruction: those were the last two violations of the whole route of grt-10 (record The whole sign-off on dr-5 and the whole route of grt-10). The regions' x positions were laid out for a 240 um core and scale with the real width; the channels do not. Every macro has a 2 um halo, taps stop 2 um short of every macro, and the mouths of the three channels carry soft blockages, as does the strip between the east transpose stack and the luma SRAM, which faces no pins. The transpose channel was 28 um at first. The engine then spilled east of the east stack, and every global route overflowed on its nets crossing that stack (record Clock tree and routing), so the channel now holds the engine with the band below the stacks. ``in_`` pins lie on the west edge and ``out_`` pins on the east edge, on M4; core_clk, core_rst_n, scan_en, scan_in and scan_out lie in the middle of the south edge, on M5.
 
-Signals are routed on M2 to M7 and the clock on M4 to M7, and M8 and M9 carry only the grid. The global route reserves a quarter of every layer's tracks and gives no net a non-default rule, since the tree builder's rule on over 2,000 gated roots kept the router restarting its iterations (run record Clock gates merged and cloned). Fillers of each threshold flavour go in after detailed routing, and there are no decap cells.
+Signals are routed on M2 to M7 and the clock on M4 to M7, and M8 and M9 carry only the grid. The global route, and the placer's routability estimate, hold back 50% of the tracks on M2 and M3, 35% on M4 and 10% on M5 to M7, and the global route gives no net a non-default rule, since the tree builder's rule on over 2,000 gated roots kept the router restarting its iterations (run record Clock gates merged and cloned). Fillers of each threshold flavour go in after detailed routing, and there are no decap cells.

@@ -215,9 +215,14 @@ Figure                  Run          Definition
 sb_cycles               workload     Largest interval between the taking of consecutive output beats with last_sb set
                                      (tag bit 15). The first superblock has no interval of its own.
 lanes                   workload     recon_pkg::LANES_DEFAULT.
-tx4_latency             workload     Largest, over every 4x4 transform block with coef_rows above 0, of the cycles
-                                     from the later of the taking of its last coefficient beat and of the previous
-                                     block's last output beat (tag bit 14), to the taking of its own last output beat.
+tx4_latency             workload     Largest, over every 4x4 transform block with coef_rows above 0 whose prediction
+                                     is ready, of the cycles from the taking of its last coefficient beat to the
+                                     taking of its last output beat (tag bit 14). A block's prediction is ready when
+                                     its mode is neither 13 (CfL) nor 14 and no sample of its edges (above row and
+                                     above-right, left column and below-left, within the availability flags,
+                                     cols_to_edge and rows_to_edge, and the above-left corner) is carried by an
+                                     output beat that is taken in or after that cycle. A sample whose block or beat
+                                     the bench cannot find counts as owed.
 fi_patch_cycles         filter_intra Largest, over every filter-intra block at least 16 samples wide and high, of the
                                      cycles between the taking of its output beats w * h / 16 and 3 * w * h / 16
                                      (counted from 0 in the block), divided by the w * h / 16 patches of 4x2 samples
