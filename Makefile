@@ -172,7 +172,7 @@ signoff: final views check_power_sources
 
 # utilization, outline, pin sides and Vt mix of the delivered database; clock latency and skew at SS and FF
 check_layout: $(DELIVERED)/final.odb
-	LAYOUT_DB=$(DELIVERED)/final.odb $(OPENROAD) scripts/check_layout.tcl
+	LAYOUT_DB=$(DELIVERED)/final.odb VT_ECO=1 $(OPENROAD) scripts/check_layout.tcl
 # placement utilization in 40 um regions, a report for the design review rather than a check
 region_report: $(DELIVERED)/final.odb
 	REGION_DB=$(DELIVERED)/final.odb $(OPENROAD) scripts/region_utilization.tcl
