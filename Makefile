@@ -62,7 +62,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco_swap.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png
 views: $(BUILD)/views/recon_tile.lef
-vt_eco: $(BUILD)/vt/final.gds
+vt_eco: $(BUILD)/vt/final.gds $(BUILD)/vt/final.spef
 
 # a stage reruns when the content of its inputs changes, never for a date alone
 $(STAMPS)/%.sha256: FORCE
@@ -134,7 +134,7 @@ $(BUILD)/final.png: $(BUILD)/final.gds flow/gds_image.py
 	$(PYTHON) flow/gds_image.py $(BUILD)/final.gds $@ 1000
 
 # hand-off views of the delivered database: abstract, timing models at SS and FF, each corner in a session of its own
-$(BUILD)/views/recon_tile.lef: $(DELIVERED)/final.gds $(STAMPS)/views.sha256
+$(BUILD)/views/recon_tile.lef: $(DELIVERED)/final.gds $(DELIVERED)/final.spef $(STAMPS)/views.sha256
 	@mkdir -p $(BUILD)/views
 	@$(call STAGE,views ss,env VIEW_CORNER=ss VIEW_FROM=$(notdir $(DELIVERED)) $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ss.log)
 	@$(call STAGE,views ff,env VIEW_CORNER=ff VIEW_FROM=$(notdir $(DELIVERED)) $(OPENROAD) flow/recon_tile/views.tcl,$(LOGS)/7_views_ff.log)
@@ -145,6 +145,10 @@ $(STAMPS)/vt.sha256: $(BUILD)/final.odb
 $(BUILD)/vt/final.odb: $(STAMPS)/vt.sha256
 	@mkdir -p $(BUILD)/vt
 	@$(call STAGE,vt eco,env VT_START_DB=$(BUILD)/final.odb VT_OUT_DB=$@ $(OPENROAD) eco/vt/vt_swap.tcl,$(LOGS)/8_vt_eco.log)
+
+# the hand-off's parasitics, from the ECO's own database
+$(BUILD)/vt/final.spef: $(BUILD)/vt/final.odb $(STAMPS)/extract.sha256
+	@$(call STAGE,vt extract,env EXTRACT_DB=vt/final.odb $(OPENROAD) flow/recon_tile/extract.tcl,$(LOGS)/8_vt_extract.log)
 
 $(BUILD)/vt/final.gds: $(BUILD)/vt/final.odb
 	@$(call STAGE,vt gds,flow/gds.sh $(BUILD)/vt,$(LOGS)/8_vt_gds.log)
@@ -176,7 +180,7 @@ check_layout: $(DELIVERED)/final.odb
 # placement utilization in 40 um regions, a report for the design review rather than a check
 region_report: $(DELIVERED)/final.odb
 	REGION_DB=$(DELIVERED)/final.odb $(OPENROAD) scripts/region_utilization.tcl
-clock_report: $(DELIVERED)/final.odb
+clock_report: $(DELIVERED)/final.spef
 	CLOCK_DB=$(DELIVERED)/final.odb SPEF=$(DELIVERED)/final.spef $(OPENROAD) scripts/clock_report.tcl
 
 clean:

@@ -481,8 +481,3 @@ puts $report ""
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
 puts [exec cat $out_dir/reports/vt_swap.txt]
-
-# the hand-off's parasitics, extracted from the swapped database
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef.tmp
-file rename -force $out_dir/final.spef.tmp $out_dir/final.spef
