@@ -126,7 +126,7 @@ Scan is full. Every flop is a scan flop (SDFH, which has only an inverted output
 Power
 -----
 
-The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. M8 at 21.6 um left the north rows, under the SRAMs' draw, 2.7 to 2.9% below the supply, since they drew through the M7 straps alone over up to 22 um (run record The grid's half-pitch M8 straps). Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
+The supplies are VDD and VSS. Standard-cell rails run on M1 and M2, straps on M5, M6 and M7 (5.4 um pitch on M5 and M6, 21.6 um on M7), and a mesh of M8 and M9 at 10.8 um whose M9 straps are the block's supply pins. At 10.8 um every bump pad of the drop analysis below covers an M9 strap of its own rail. M8 at 21.6 um left the north rows, under the SRAMs' draw, 2.7 to 2.9% below the supply, since they drew through the M7 straps alone over up to 22 um (run record The grid's half-pitch M8 straps). M8's pattern starts with VDD and is offset so that the last strap of each rail lies within 7 um of the north edge (VDD at y = 168.68 um, VSS at 172.28 um). Signals route on M1 to M7 only. M5 straps cross every SRAM and connect down to its M4 supply stripes.
 
 Static IR drop must stay within 2% of the supply on each rail (14 mV at TT, 0.7 V), with the workload's activity and the macro powers below, which are estimates.
 

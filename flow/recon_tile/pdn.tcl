@@ -11,8 +11,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0
 # M8 carries no signal, so its straps run at the M9 pitch: at 21.6 um the north rows, under the SRAMs' draw, drew
-# through the M7 straps alone over up to 22 um and dropped 2.7 to 2.9% (run record The grid's half-pitch M8 straps)
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+# through the M7 straps alone over up to 22 um and dropped 2.7 to 2.9%. The pattern starts with VDD and is offset
+# so that each rail's last strap lies within 7 um of the north edge: with the last VSS strap 10 um below it, a
+# probe of the drop read 1.98% on VSS (run record The grid's half-pitch M8 straps).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.6 -nets {VDD VSS}
 # at half the M8 pitch every 16 um bump pad covers an M9 strap of its own rail; at 21.6 um two of each
 # rail's seven bump columns found none, and the drop over the transpose stacks reached 4.9%
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
