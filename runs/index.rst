@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, and The grid's half-pitch M8 straps.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, The grid's half-pitch M8 straps, and The floorplan's M8 mesh and the delivered database.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -226,4 +226,22 @@ vt-3        0ab28da make vt_eco on final-g2    +3.2 (SS) 0 (SS)      +3.1       
                                                                      (FF)                    leakage -56.2%
 so-vt3      f283a77 whole sign-off run of      +3.2 (SS) 0 (SS)      +3.1              pass  FAIL on record only (no
                     recon_tile_vt on vt-3                            (FF)                    --record row); 27 pass
+synth-11    6ec8297 synthesis from an empty                                                  same sources as synth-10
+                    build folder
+grt-p       6b5c909 chain to global route, M8                                                first try of the floorplan's
+                    at 10.8 um (old offset),                                                 M8 mesh; stopped for the
+                    stopped                                                                  north VSS strap
+gpl-5       6ec8297 global placement, scan                                                   32,525 scan flops in 16
+                    stitched                                                                 chains
+place-12    6ec8297 repair_timing, legalized   +0.43     0           not run  not run  not   12 threads
+                                                                                       run
+cts-14      6ec8297 clock tree and repair      +0.08     0           +5.0     not run  not   4,432 hold buffers
+                                                                                       run
+grt-14      6ec8297 global route and repair    -0.02     0           -1.47    0        not   2.030 m of wire
+                                                                                       run
+dr-11       6ec8297 whole route of grt-14, 6                                           0     105 min on 12 threads;
+                    passes                                                                   1.668 m of wire
+eco-3       6ec8297 make eco on dr-11's        0.0       0           +3.1                    2,262 slew pins to 13 on
+                    extraction; repair's own                                                 its estimate; 2,423 nets
+                    figures                                                                  routed again
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

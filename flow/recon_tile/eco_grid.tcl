@@ -7,6 +7,8 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # M8 straps at half the floorplan's pitch, on the routed database
+# not in the flow since the floorplan's grid carries M8 at 10.8 um; it ran in make eco at commit 0ab28da, whose
+# floorplan had M8 at 21.6 um
 # Sign-off's drop analysis on final-s2 read 2.73% on VDD and 2.90% on VSS against 2% (so-s2), worst by the north
 # edge, where the last M8 straps of the floorplan's 21.6 um pitch lie 19 um (VDD) and 22 um (VSS) below the edge and
 # the north rows draw through the thin M7 straps alone. A probe of the same analysis read 1.48% and 1.57% with the
