@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run final-g2 (commit 0ab28da): chain 14's whole detailed route (dr-10, on grt-13), the repair after routing with its own route of 2,528 nets (eco-2), the M8 straps at half pitch and the threshold swaps (clock buffers of early branches, setup and slew), streamed by the final stage; the picture equals final-s2's byte for byte, since it draws neither M8 nor thresholds: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and one pin is 0.5 ps over the slew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole runs on those databases (so-s1 and so-s2, signoff 1.6d) passed setup and hold at SS, TT and FF in both modes, drc, lvs, gatesim, rtl, routing, power and, on final-s2, electrical, and left ir (2.73% on VDD, 2.90% on VSS against 2%), clocks (port skew 59.6 ps against 50) and the three goals open. From commit 0ab28da make eco also adds M8 straps at half the floorplan's pitch, which cross no signal wire, and its swap stage takes the clock buffers of early branches to RVT. Sign-off's whole run on that result (so-g2, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing, ir (1.48% on VDD, 1.57% on VSS) and clocks (port skew 40.7 ps at SS) now among them; electrical is open on one pin (u_pred.g102625/A, 320.5 ps against 320 at SS, which the straps' coupling raised on a net whose drivers are already at the fastest threshold), and the three goals stay open. The figures below name their run and commit; the newest layout figures come from commit 0ab28da (final-g2, so-g2, vt-3, so-vt3), and the bench figures from commit 841fa8a.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and one pin is 0.5 ps over the slew limit at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. That RTL's chain was built from an empty folder (chain 14, flow of commit a179707) and routed in full with no router violation (dr-10). make eco then repairs on the route's parasitics and routes again every net whose pins it changed, moved or resized (eco-2, commit 5383367: 2,528 nets, no violation after five passes), and ends with threshold swaps on the repaired route's own extraction that need no new wire: 35 cells for setup and 12 slew drivers (swap-2, commit 81f9a6a). Sign-off's whole runs on those databases (so-s1 and so-s2, signoff 1.6d) passed setup and hold at SS, TT and FF in both modes, drc, lvs, gatesim, rtl, routing, power and, on final-s2, electrical, and left ir (2.73% on VDD, 2.90% on VSS against 2%), clocks (port skew 59.6 ps against 50) and the three goals open. From commit 0ab28da make eco also adds M8 straps at half the floorplan's pitch, which cross no signal wire, and its swap stage takes the clock buffers of early branches to RVT. Sign-off's whole run on that result (so-g2, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing, ir (1.48% on VDD, 1.57% on VSS) and clocks (port skew 40.7 ps at SS) now among them; electrical is open on one pin (u_pred.g102625/A, 320.5 ps against 320 at SS, which the straps' coupling raised on a net whose drivers are already at the fastest threshold), and the three goals stay open. The figures below name their run and commit; the newest finished layout's figures come from commit 0ab28da (final-g2, so-g2, vt-3, so-vt3), and the bench figures from commit 841fa8a.
 
 The flow has changed since final-g2, and no layout of the present flow has been finished or signed off. From commit 6ec8297 the floorplan's grid carries M8 at 10.8 um a rail, as make eco's added straps had it, so make eco's repair sees the straps' coupling and no longer adds them (flow/recon_tile/eco_grid.tcl stays in the tree outside the flow; it runs in make eco at commit 0ab28da). The Vt ECO's database is the delivered one: make views writes every hand-off view from it and its own extraction, and make signoff runs both sign-off configurations with --record and then the scan shift simulation, the layout check with the RVT floor and the clock report on it. Mode shift times scan_en against a 1 ns input budget in place of holding it at 1. Chain 15, this flow from an empty build folder (commit 6ec8297), has been routed in full with no router violation (dr-11: 0 after 6 passes, 105 minutes on 12 threads); make eco's repair on its extraction took setup from -87.6 to 0.0 ps and hold from -10.3 to +3.1 ps on its own estimate (eco-3), and its route of 2,423 nets, which met DRT-1231 and was restarted by the stage's retry, had not finished when this was written. The threshold swaps, final stage, Vt ECO, views and sign-off have not run on it (run record The floorplan's M8 mesh and the delivered database).
 
