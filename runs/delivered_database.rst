@@ -50,7 +50,7 @@ make eco on dr-11's extraction (eco-3) found 113 setup endpoints down to -87.6 p
    [ERROR DRT-1231] Pin u_parser.u_coef_queue.storage\[1\]\[102\]$_DFF_P_/D does not have access point
    [WARNING FLW-0094] pin u_parser.u_coef_queue.storage\[1\]\[102\]$_DFF_P_/D lost its access point: net u_parser.head\[102\] is routed again (attempt 2)
 
-The second attempt's passes left 18,835 and 5,549 violations, against eco-2's 16,330 and 791, and took about 30 minutes each with the process at 67 GB of virtual memory and up to 27 GB in swap. The third pass was under way, over two hours into the stage, when this record was written; the stage's route has not finished, so chain 15 has no repaired database yet.
+The second attempt's passes left 18,835 and 5,549 violations, against eco-2's 16,330 and 791, and took about 30 minutes each with the process at 67 GB of virtual memory and up to 27 GB in swap. The third pass stood at 13,410 violations at 70% of the die, two and a half hours into the stage, when this record was written, so the route was not converging as eco-2's did; the stage's route has not finished, so chain 15 has no repaired database yet.
 
 scan_en in mode shift
 ---------------------
