@@ -27,6 +27,7 @@ GRT_INPUTS := flow/recon_tile/grt.tcl flow/report_units.tcl $(FUNC_SDC) $(FLOW_L
 ROUTE_INPUTS := flow/recon_tile/route.tcl $(FLOW_LIB)
 EXTRACT_INPUTS := flow/recon_tile/extract.tcl $(FLOW_LIB)
 ECO_INPUTS := flow/recon_tile/eco.tcl $(FUNC_SDC) $(FLOW_LIB)
+ECO_ROUTE_INPUTS := flow/recon_tile/eco_route.tcl $(FLOW_LIB)
 SWAP_INPUTS := flow/recon_tile/eco_swap.tcl $(FUNC_SDC) $(FLOW_LIB)
 FINAL_INPUTS := flow/recon_tile/final.tcl flow/report_units.tcl flow/gds.sh $(FUNC_SDC) $(FLOW_LIB)
 VIEWS_INPUTS := flow/recon_tile/views.tcl $(FUNC_SDC) $(FLOW_LIB)
@@ -108,12 +109,16 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.sha256
 $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.sha256
 	@$(call STAGE,route,$(OPENROAD) flow/recon_tile/route.tcl,$(LOGS)/5_route.log)
 
-# the repair after routing works on the route's extracted parasitics and routes again only the nets that it touched
+# the repair after routing works on the route's extracted parasitics, routes the nets that it touched again globally
+# and keeps the guides of all; the block is then routed again in detail in a session of its own
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract.sha256
 	@$(call STAGE,extract,$(OPENROAD) flow/recon_tile/extract.tcl,$(LOGS)/5_extract.log)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
+$(BUILD)/5_eco_grt.odb: $(BUILD)/5_route.spef $(STAMPS)/eco.sha256
 	@$(call STAGE,eco,$(OPENROAD) flow/recon_tile/eco.tcl,$(LOGS)/5_eco.log)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco_grt.odb $(STAMPS)/eco_route.sha256
+	@$(call STAGE,eco route,$(OPENROAD) flow/recon_tile/eco_route.tcl,$(LOGS)/5_eco_route.log)
 
 # threshold swaps on the extraction of the repaired route, of clock buffers on early branches and for setup and slew;
 # no cell moves and no wire changes
@@ -166,10 +171,18 @@ ci:
 	scripts/scan_shift.sh --selftest --out build/scan_shift_selftest $(BUILD)/3_gpl.v
 
 # every result from the sources, the whole sign-off of the closed database and of the Vt ECO's, each with
-# --record, then the project's own checks on the delivered database
+# --record, side by side on SIGNOFF_JOBS cores each (the command locks runs/signoff.csv while it writes its rows),
+# then the project's own checks on the delivered database
+SIGNOFF_JOBS ?= 7
 signoff: final views check_power_sources
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) --record
-	signoff run signoff/$(DESIGN)_vt.toml --out build/signoff/$(DESIGN)_vt --record
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record \
+	  > build/signoff/$(DESIGN).out 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_vt.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_vt --record \
+	  > build/signoff/$(DESIGN)_vt.out 2>&1 & vt=$$!; \
+	wait $$base; base_status=$$?; wait $$vt; vt_status=$$?; \
+	cat build/signoff/$(DESIGN).out build/signoff/$(DESIGN)_vt.out; \
+	[ $$base_status -eq 0 ] && [ $$vt_status -eq 0 ]
 	scripts/scan_shift.sh $(DELIVERED)/final.v
 	$(MAKE) check_layout clock_report region_report
 	tests/fourstate/run.sh

@@ -9,8 +9,9 @@ set_thread_count $::env(THREADS)
 
 # repair on the routed database
 # slew, load, setup and hold are judged on the extracted parasitics of the route at both corners; repaired and new
-# cells are legalized, the wires of every net whose pins changed or moved are taken out, and only those nets are
-# routed again, globally and then in detail
+# cells are legalized, and the nets whose pins changed or moved are routed again globally. Every signal wire is then
+# taken out, keeping the global route's guides, and the next stage (eco_route.tcl) routes the whole block in detail
+# in a session of its own
 open_stage 5_route.odb {ss ff}
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/5_route.spef
@@ -89,61 +90,21 @@ dict for {name pins} [net_pins] {
   }
   incr touched
 }
-utl::info FLW 90 "$touched nets with new, moved or resized pins are routed again"
+utl::info FLW 90 "$touched nets with new, moved or resized pins are routed again globally"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# the detailed router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose access point a
-# moved neighbour took (eco-1 stopped so on u_edge.edge_above\[1384\]$_DFF_P_/SE); that net's wires are taken out
-# too and the route runs again, at most four more times. The error that reaches Tcl carries only its code, so the
-# pin is read from the router's last such line in the stage's log; any other error, or a pin that cannot be found,
-# stops the stage
-proc access_pin_from_log {} {
-  global out_dir
-  set log_name $out_dir/logs/5_eco.log
-  if {![file readable $log_name]} {
-    return ""
-  }
-  set file [open $log_name r]
-  set text [read $file]
-  close $file
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$pins eq ""} {
-    return ""
-  }
-  return [lindex $pins end]
-}
-set attempts 0
-set retried {}
-while {[catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1} message]} {
-  incr attempts
-  if {$attempts > 4 || ![string match *DRT-1231* $message]} {
-    utl::error FLW 91 "detailed route of the repair failed: $message"
-  }
-  set pin_name [access_pin_from_log]
-  if {$pin_name eq "" || $pin_name in $retried} {
-    utl::error FLW 92 "detailed route of the repair stopped with DRT-1231, and no new pin was found in the log"
-  }
-  lappend retried $pin_name
-  set pin [$block findITerm $pin_name]
-  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
-    utl::error FLW 93 "detailed route of the repair stopped on pin $pin_name, which has no net to route again"
-  }
+# the detailed route starts from the guides alone: an incremental detailed route can stop with DRT-1231 on a pin of
+# a net that the repair did not touch, whose access point a moved neighbour took, and a second detailed_route in the
+# same session inherits the first one's violations; with every wire taken out, the router finds each pin's access
+# before it routes any net
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  utl::warn FLW 94 "pin $pin_name lost its access point: net [$net getName] is routed again (attempt [expr {$attempts + 1}])"
-}
-
-set fillers {}
-foreach vt $vt_list {
-  foreach kind {FILLER FILLERxp5} {
-    lappend fillers ${kind}_ASAP7_75t_$vt_tag($vt)
+    incr destroyed
   }
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply
-save_stage 5_eco.odb
+utl::info FLW 95 "wires of $destroyed more nets are taken out; the whole block is routed again in detail"
+save_stage 5_eco_grt.odb
