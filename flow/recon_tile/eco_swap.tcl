@@ -30,7 +30,8 @@ set step $::env(ECO_SWAP_STEP)
 # with the three buffers at RVT. A buffer qualifies when every register below it, through buffers and clock gates,
 # arrives more than 40 ps before the mean of all registers at SS, and no SRAM lies below it; each arrival is taken
 # midway between the rising edge's early and late arrival, as the clock report takes it. The swap stage applies the
-# list before its setup repair, and stops if hold then fails at either corner.
+# list before its setup repair, takes back each listed buffer that delays the capture clock of a failing hold path
+# more than its launch clock, and stops if hold still fails at either corner.
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set arrivals {}
@@ -188,7 +189,7 @@ global_route -start_incremental
 
 # the skew step's clock buffers, to their slowest threshold, ahead of the setup repair
 set file [open $out_dir/5_eco_skew.txt r]
-set skew_swaps 0
+set listed [dict create]
 foreach line [split [read $file] \n] {
   if {$line eq ""} continue
   lassign $line name master
@@ -197,15 +198,75 @@ foreach line [split [read $file] \n] {
     utl::error FLW 105 "listed clock buffer '$line' does not match the repaired route"
   }
   replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
-  incr skew_swaps
+  dict set listed [[sta::sta_to_db_inst $inst] getName] [list $inst $master]
 }
 close $file
+
+# a listed buffer that delays the capture clock of a failing hold path more than its launch clock goes back to its
+# threshold: the clock cells from a register's clock pin up to the root, through buffers, inverters and clock gates
+proc clock_cells {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend cells [$inst getName]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+  }
+  return $cells
+}
+proc clock_pin_of {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set inst [get_cells -of_objects $pin]
+  foreach candidate [get_pins -quiet -of_objects $inst] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+set reverted 0
+for {set round 1} {$round <= 4} {incr round} {
+  set failing 0
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      incr failing
+      set capture [clock_pin_of [get_property $path endpoint]]
+      if {$capture eq ""} continue
+      set start [get_property $path startpoint]
+      set launch_cells {}
+      if {![get_property $start is_port]} {
+        set launch_cells [clock_cells $start]
+      }
+      foreach name [clock_cells $capture] {
+        if {![dict exists $listed $name] || $name in $launch_cells} continue
+        lassign [dict get $listed $name] inst master
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        dict unset listed $name
+        incr reverted
+      }
+    }
+  }
+  if {!$failing} break
+}
+set skew_swaps [dict size $listed]
 foreach corner {ss ff} {
   set slack [worst_slack -corner $corner -min]
   if {$slack < 0} {
-    utl::error FLW 106 [format "hold fails at %s (%.1f ps) after %d clock buffers went to RVT" $corner $slack $skew_swaps]
+    utl::error FLW 106 [format "hold fails at %s (%.1f ps) with %d clock buffers at RVT, %d taken back" $corner $slack \
+      $skew_swaps $reverted]
   }
 }
+utl::info FLW 108 "$reverted listed clock buffers taken back to their threshold for hold"
 utl::info FLW 107 "$skew_swaps clock buffers on early branches to RVT"
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
 

@@ -84,10 +84,10 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics and a new route of every net whose pins it changed, moved or resized; then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics, a new global route of every net whose pins it changed, moved or resized, and a whole new detailed route from the kept guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
 | `make views` | Hand-off views of the delivered database, the Vt ECO's: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF of its own extraction, and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist, GDS and extraction (flow/recon_tile/extract.tcl), and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
-| `make signoff` | Every result from the sources, the Vt ECO and the views included; the whole `signoff run` of signoff/recon_tile.toml and then of signoff/recon_tile_vt.toml, each with --record; then the scan shift simulation of the Vt ECO's netlist, the layout check (with the RVT floor), clock and region reports on its database, and the four-state simulation |
+| `make signoff` | Every result from the sources, the Vt ECO and the views included; the whole `signoff run` of signoff/recon_tile.toml and of signoff/recon_tile_vt.toml side by side, each with --record on SIGNOFF_JOBS cores (7 by default; their logs in build/signoff/NAME.out); then the scan shift simulation of the Vt ECO's netlist, the layout check (with the RVT floor), clock and region reports on its database, and the four-state simulation |
 | `make power_sources` | Writes signoff/power_sources.toml, the drop analysis's feed points on the floorplan's M9 straps under the bump array; `make signoff` stops if the committed copy is stale |
 | `make region_report` | Placement utilization in 40 um regions of the delivered database (scripts/region_utilization.tcl), a report for the design review |
 | `make check_layout`, `make clock_report` | The project's own checks on the delivered database, the Vt ECO's (scripts/check_layout.tcl, scripts/clock_report.tcl; scripts/check_selftest.sh shows each failing on a bad copy) |
