@@ -171,18 +171,12 @@ ci:
 	scripts/scan_shift.sh --selftest --out build/scan_shift_selftest $(BUILD)/3_gpl.v
 
 # every result from the sources, the whole sign-off of the closed database and of the Vt ECO's, each with
-# --record, side by side on SIGNOFF_JOBS cores each (the command locks runs/signoff.csv while it writes its rows),
-# then the project's own checks on the delivered database
-SIGNOFF_JOBS ?= 7
+# --record, one after the other, since two runs side by side outgrow the machine's memory, then the project's own
+# checks on the delivered database
+SIGNOFF_JOBS ?= 14
 signoff: final views check_power_sources
-	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record \
-	  > build/signoff/$(DESIGN).out 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_vt.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_vt --record \
-	  > build/signoff/$(DESIGN)_vt.out 2>&1 & vt=$$!; \
-	wait $$base; base_status=$$?; wait $$vt; vt_status=$$?; \
-	cat build/signoff/$(DESIGN).out build/signoff/$(DESIGN)_vt.out; \
-	[ $$base_status -eq 0 ] && [ $$vt_status -eq 0 ]
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record
+	signoff run signoff/$(DESIGN)_vt.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_vt --record
 	scripts/scan_shift.sh $(DELIVERED)/final.v
 	$(MAKE) check_layout clock_report region_report
 	tests/fourstate/run.sh

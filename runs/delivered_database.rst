@@ -50,7 +50,61 @@ make eco on dr-11's extraction (eco-3) found 113 setup endpoints down to -87.6 p
    [ERROR DRT-1231] Pin u_parser.u_coef_queue.storage\[1\]\[102\]$_DFF_P_/D does not have access point
    [WARNING FLW-0094] pin u_parser.u_coef_queue.storage\[1\]\[102\]$_DFF_P_/D lost its access point: net u_parser.head\[102\] is routed again (attempt 2)
 
-The second attempt's passes left 18,835 and 5,549 violations, against eco-2's 16,330 and 791, and took about 30 minutes each with the process at 67 GB of virtual memory and up to 27 GB in swap. The third pass stood at 13,410 violations at 70% of the die, two and a half hours into the stage, when this record was written, so the route was not converging as eco-2's did; the stage's route has not finished, so chain 15 has no repaired database yet.
+The second attempt's passes left 18,835 and 5,549 violations, against eco-2's 16,330 and 791, and took about 30 minutes each with the process at 67 GB of virtual memory and up to 27 GB in swap; it met DRT-1231 again at the end of its third pass (u_edge.edge_above[635]$_DFF_P_/SE) and was stopped. Its log shows why it could not converge: the first attempt's pass had gone on to 40% of the die after the error, and the second attempt's pass 0 opened at "Completing 10% with 4804 violations", the first attempt's count, and doubled it at each step, so a second detailed_route in the same session inherits the first one's state.
+
+make eco with a whole new detailed route (eco-4)
+------------------------------------------------
+
+From commit 8c54696 the repair stage (eco.tcl) ends after the global route of the nets that it touched: it takes out the wires of every other signal net too, keeping every net's guides, and saves 5_eco_grt.odb. A stage of its own (flow/recon_tile/eco_route.tcl) then routes the whole block in detail from those guides in a fresh session, and any error of the router stops it. With every wire out, the router works out every pin's access before it routes a net, so DRT-1231 on an untouched net cannot arise, and no retry runs in a used session.
+
+``make signoff THREADS=12`` on a clean checkout of commit 8c54696 (build folder of chain 15) started at make eco: the repair gave eco-3's figures to the digit (the same database and parasitics), 2,423 nets were routed again globally, and the wires of 177,294 more nets were taken out. The detailed route read all 2,074,776 guides and ended with no violation after five passes (58,861, 9,156, 6,564, 131, 0), against dr-11's six; 1.674 m of wire and 2,206,219 vias, no antenna violation, 1 h 47 min of the router on 12 threads and a peak of 47.8 GB, with nothing else running.
+
+Threshold swaps and the hold guard (swap-3)
+-------------------------------------------
+
+On eco-4's own extraction the swap stage read setup -13.0 ps at SS (TNS -95.1 ps) and hold +0.8 ps at FF before any swap. The skew step listed 39 clock buffers on early branches (every register below them before 433.0 ps, against a mean of 473.0 ps at SS). With all 39 at RVT, hold at FF fell to -4.2 ps, and the stage's guard stopped it (FLW-106), as designed; that was the guard's first stop on a real input. From commit 97e5a55 the stage takes back each listed buffer that delays the capture clock of a failing hold path more than its launch clock, in rounds, and stops only if hold still fails. On eco-4 it took back 5 of the 39, leaving hold at +0.8 ps at FF; the setup repair then swapped 18 cells to a faster threshold (setup +3.5 ps at SS) and the slew round 29 drivers to SLVT: 81 cells in all, no cell moved, no wire changed.
+
+Twelve SE pins of the edge builder's cloned clock gates stay over the 320 ps slew limit at SS, up to 358.6 ps on the swap stage's timing. They hang on one net of 34 loads spread over 85 um (net10013), driven by a BUFx12f already at SLVT from scan_en's buffer tree, so no threshold swap mends them; the repair had seen 326 ps on that net on dr-11's parasitics, and the new route made it longer. Mending it needs buffers, and so another route of the block, which has not been run.
+
+Final stage, Vt ECO and views
+-----------------------------
+
+``make signoff THREADS=12`` on the same checkout moved to commit 97e5a55 then ran the rest in one go; swap-3 had been built by ``make eco THREADS=12`` in another checkout holding the same content before it was committed, so make found eco-4 and swap-3 current:
+
+========== ========== =================================================================================================
+Stage      Time (s)   Result
+========== ========== =================================================================================================
+final-4    240 + 26   setup +3.54 ps, hold +10.08 ps at SS on its own extraction; 18 slew pins over 320 ps at SS (worst
+                      349.3 ps, the twelve SE pins above and six predictor pins up to 324.8 ps); 65% utilization
+vt-4       894        SLVT 8.3% to 1.8%, LVT 26.4% to 9.4%, RVT 65.3% to 88.8% of 179,649 cells; leakage at TT 312.5 to
+                      134.1 uW (-57.1%); setup at SS +3.5 ps before and after, hold at FF +0.8 to +2.5 ps; 19 slew or
+                      capacitance pins before and after (the stage's own timing, scan_en free)
+vt extract 111        the hand-off's SPEF from the Vt ECO's database (extract.tcl with EXTRACT_DB, its first run)
+views-1    132 + 125  LEF, Liberty at SS and at FF (each in a session of its own), SDC, netlist, SPEF and GDS, all from
+                      the Vt ECO's database (views.tcl with VIEW_FROM, its first run)
+========== ========== =================================================================================================
+
+Sign-off and the project's checks on chain 15
+---------------------------------------------
+
+make signoff ran ``signoff run signoff/recon_tile.toml -j 7 --record`` (so-4) and ``signoff run signoff/recon_tile_vt.toml -j 7 --record`` (so-vt4) side by side (signoff 1.6d). so-4 ended SIGNOFF OPEN in 137 minutes: 26 groups pass and electrical and goals are open on their pending rows; runs/signoff.csv holds its figures.
+
+============ ===================================================================================================
+Group        so-4 on final-4
+============ ===================================================================================================
+slack        36 of 36: setup +3.5 ps at SS, hold +0.8 ps, both modes
+electrical   7 of 13: 18 pins over 320 ps at SS (worst u_edge.g53683_clone_5/SE, 349.3 ps), 12 at TT, 13 at FF
+             (358.6 ps), in both modes
+clocks       10 of 10: port skew 46.9 ps at SS, 31.8 at TT, 27.6 at FF; clock slew 30.2 ps at TT
+ir           1.49% on VDD (at u_itx.g_store[2]'s SRAM), 1.56% on VSS (at a clock buffer, 31.3, 133.4 um)
+power        98.7 mW on the workload
+others       drc, lvs, gatesim, rtl, routing, equiv, crossings, sdc, exceptions, corners, parasitics, grid,
+             macros, placement, bench, coverage, mutants and the rest pass
+============ ===================================================================================================
+
+so-vt4 passed 20 groups, frozen 24 of 24 (no cell moved, no wire changed) and slack 36 of 36 among them, with electrical open as on the base (the same pins), and was then killed by the kernel's out-of-memory killer in its routing group at 22.5 GB, with so-4 running beside it. Its ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record groups did not run, and runs/signoff.csv still has no recon_tile_vt row. make signoff now runs the two configurations one after the other (SIGNOFF_JOBS, 14 by default).
+
+The project's checks ran on the delivered database after the sign-off runs: scripts/scan_shift.sh on vt-4's final netlist shifts all 16 chains (19 of 19 items, 32,525 flops, 95 s); scripts/check_layout.tcl with VT_ECO=1 passes 5 of 5 (53.8% at the outline, RVT 88.8% against the floor of 30%); scripts/clock_report.tcl reads register skew 91 ps at SS (fails against 60) and 53 ps at FF (passes). The clock report's failure stopped make before the region report and the four-state simulation, which did not run.
 
 scan_en in mode shift
 ---------------------
@@ -84,7 +138,5 @@ The 30 blocks take 115 to 2,360 cycles (median 621). The worst, a Cb 4x4 at (192
 Not run
 -------
 
-- make eco's threshold swaps, the final stage, the Vt ECO, the views, the scan shift of the delivered netlist and both sign-off configurations have not run on chain 15. Its build folder holds every database up to the route and its extraction (5_route.odb, 5_route.spef); make eco, rerun there, starts from them.
-- The drop analysis has not run on the new grid, so the ir figures stand on final-g2, whose straps differ from chain 15's by VSS's strap at 3.08 um.
-- views.tcl with VIEW_FROM and extract.tcl with EXTRACT_DB have not run yet; the default of extract.tcl ran as make eco's extraction (103 s).
-- The slew pin of final-g2 was on a net of chain 14; whether chain 15's repair, which sees the straps, leaves any pin over the limit is known only after its swaps and final stage.
+- so-vt4's groups ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record, and so the Vt ECO's --record row; the region report and the four-state simulation of make signoff.
+- A repair of the scan_en net with the twelve slew pins: it needs buffers and another whole route of the block.

@@ -242,6 +242,21 @@ grt-14      6ec8297 global route and repair    -0.02     0           -1.47    0 
 dr-11       6ec8297 whole route of grt-14, 6                                           0     105 min on 12 threads;
                     passes                                                                   1.668 m of wire
 eco-3       6ec8297 make eco on dr-11's        0.0       0           +3.1                    2,262 slew pins to 13 on
-                    extraction; repair's own                                                 its estimate; 2,423 nets
-                    figures                                                                  routed again
+                    extraction; repair's own                                                 its estimate; route of
+                    figures                                                                  2,423 nets stopped
+                                                                                             (DRT-1231, retry)
+eco-4       8c54696 make eco on dr-11's        0.0       0           +3.1              0     whole new detailed route,
+                    extraction, whole new                                                    5 passes, 107 min; 1.674
+                    detailed route                                                           m of wire
+swap-3      97e5a55 threshold swaps on eco-4's +3.5      0           +0.8                    5 of 39 clock buffers
+                    extraction                                       (FF)                    taken back for hold; 81
+                                                                                             swaps; 19 slew pins
+final-4     97e5a55 final stage on swap-3      +3.54     0           +10.08                  18 slew pins (worst
+                                                                                             349.3 ps)
+vt-4        97e5a55 make vt_eco on final-4     +3.5      0           +2.5                    SLVT 1.8%, RVT 88.8%;
+                                                                     (FF)                    leakage -57.1%
+so-4        97e5a55 whole sign-off run on      +3.5 (SS) 0 (SS)      +0.8              pass  OPEN: 26 pass;
+                    final-4, --record                                                        electrical, goals open
+so-vt4      97e5a55 sign-off run of            +3.5 (SS) 0 (SS)      +0.8              pass  20 pass; killed for
+                    recon_tile_vt on vt-4                                                    memory in routing
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
