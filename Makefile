@@ -172,14 +172,20 @@ ci:
 
 # every result from the sources, the whole sign-off of the closed database and of the Vt ECO's, each with
 # --record, one after the other, since two runs side by side outgrow the machine's memory, then the project's own
-# checks on the delivered database
+# checks on the delivered database; each check runs even when one before it fails, and the target fails at the end
+# naming every check that failed
 SIGNOFF_JOBS ?= 14
 signoff: final views check_power_sources
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) --record
 	signoff run signoff/$(DESIGN)_vt.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_vt --record
-	scripts/scan_shift.sh $(DELIVERED)/final.v
-	$(MAKE) check_layout clock_report region_report
-	tests/fourstate/run.sh
+	@failed=; \
+	scripts/scan_shift.sh $(DELIVERED)/final.v || failed="$$failed scan_shift"; \
+	for check in check_layout clock_report region_report; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks passed: scan_shift check_layout clock_report region_report fourstate"
 
 # utilization, outline, pin sides and Vt mix of the delivered database; clock latency and skew at SS and FF
 check_layout: $(DELIVERED)/final.odb
