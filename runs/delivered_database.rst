@@ -102,7 +102,7 @@ others       drc, lvs, gatesim, rtl, routing, equiv, crossings, sdc, exceptions,
              macros, placement, bench, coverage, mutants and the rest pass
 ============ ===================================================================================================
 
-so-vt4 passed 20 groups, frozen 24 of 24 (no cell moved, no wire changed) and slack 36 of 36 among them, with electrical open as on the base (the same pins), and was then killed by the kernel's out-of-memory killer in its routing group at 22.5 GB, with so-4 running beside it. Its ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record groups did not run, and runs/signoff.csv still has no recon_tile_vt row. make signoff now runs the two configurations one after the other (SIGNOFF_JOBS, 14 by default).
+so-vt4 passed 20 groups, frozen 24 of 24 (no cell moved, no wire changed) and slack 36 of 36 among them, with electrical open as on the base (the same pins), and was then killed by the kernel's out-of-memory killer in its routing group at 22.5 GB, with so-4 running beside it. Its ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record groups did not run, and it wrote no recon_tile_vt row. From commit 29f0094 make signoff runs the two configurations one after the other (SIGNOFF_JOBS, 14 by default).
 
 The project's checks ran on the delivered database after the sign-off runs: scripts/scan_shift.sh on vt-4's final netlist shifts all 16 chains (19 of 19 items, 32,525 flops, 95 s); scripts/check_layout.tcl with VT_ECO=1 passes 5 of 5 (53.8% at the outline, RVT 88.8% against the floor of 30%); scripts/clock_report.tcl reads register skew 91 ps at SS (fails against 60) and 53 ps at FF (passes). The clock report's failure stopped make before the region report and the four-state simulation, which did not run.
 
@@ -118,7 +118,7 @@ Mode shift held scan_en at 1, so sign-off timed no path from it. constraints/shi
    1016.1   slack (MET)
    hold: u_pred.u_filter_intra.buffer[11][28]$_DFF_P_/SE   59.29 (MET)
 
-The tree that repair_design built for scan_en's 32,525 SE pins and 643 clock-gate test enables is a string of about 80 buffers, 3.2 ns from the port to its last pin. It meets the budget, and the budget is the one the interface gives, so the tree stays as built. Sign-off has not yet timed it on a routed database.
+The tree that repair_design built for scan_en's 32,525 SE pins and 643 clock-gate test enables is a string of about 80 buffers, 3.2 ns from the port to its last pin. It meets the budget, and the budget is the one the interface gives, so the tree stays as built. On the routed database sign-off's slack group times it at +435.0 ps (so-5, final-4) and +423.5 ps (so-vt5, vt-4) at SS to the worst SE pin.
 
 tx4_latency
 -----------
@@ -135,8 +135,51 @@ sb_cycles                         20,166         20,166
 
 The 30 blocks take 115 to 2,360 cycles (median 621). The worst, a Cb 4x4 at (192, 0), had its last coefficient beat taken in cycle 106,414 and its last output beat in cycle 108,774. The transform took its header in cycle 108,756, after two 16x16 luma blocks, four 8x8 chroma blocks and an 8x8 luma block ahead of it. Of the other 358 blocks, 32 are CfL and 326 read a sample that an earlier block still owed. The bench's definition was checked against a separate script on every block of every case; both are readings of the same definition, so that check is not independent. The idle figure in the specification (28 to 35 cycles) comes from a probe tile that is not among the bench's cases and was not run again here.
 
+make signoff on a clean checkout of aa2cb02 (so-5, so-vt5)
+-----------------------------------------------------------
+
+From commit aa2cb02 make signoff runs each of the project's checks after the two sign-off runs even when one before it fails, and fails at the end naming every failed check. ``make signoff THREADS=12 SIGNOFF_JOBS=14`` on a clean checkout of aa2cb02, with chain 15's build folder and nothing else running, found final-4, vt-4, the Vt ECO's extraction and views-1 current by their inputs' content (they were built from the same content at 97e5a55), redrew the layout picture, and ran the rest one step after another (signoff 1.6d), in 3 h 28 min:
+
+============ ============================================ ============================================
+Group        so-5: signoff/recon_tile.toml on final-4     so-vt5: signoff/recon_tile_vt.toml on vt-4
+============ ============================================ ============================================
+verdict      SIGNOFF OPEN, 26 pass, 97 min                SIGNOFF OPEN, 27 pass, 106 min
+slack        36 of 36: setup +3.5 ps (SS), +112.2 (TT),   36 of 36: setup +3.5 ps (SS), +100.3 (TT),
+             +138.7 (FF); hold +12.9, +6.2, +0.8 ps;      +132.1 (FF); hold +14.9, +6.2, +2.5 ps;
+             shift: scan_en to SE +435.0 ps at SS         shift: scan_en to SE +423.5 ps at SS
+frozen       N/A (the configuration freezes nothing)      24 of 24 against final-4: no change
+electrical   7 of 13: 18 pins over 320 ps at SS (worst    7 of 13: the same pins and figures
+             349.3 ps), 12 at TT, 13 at FF (358.6 ps)
+clocks       10 of 10: port skew 46.9 ps at SS, 31.8 at   10 of 10: port skew 46.9 ps at SS, 31.7 at
+             TT, 27.6 at FF; clock slew 30.2 ps at TT     TT, 27.6 at FF; clock slew 29.8 ps at TT
+ir           1.49% on VDD, 1.56% on VSS                   1.49% on VDD, 1.55% on VSS
+power        98.7 mW (leakage 1.26 mW)                    98.1 mW (leakage 1.05 mW)
+routing      6 of 6: 1.674 m of wire, 2,206,219 vias      6 of 6: the same
+others       drc (83,988 stock markers, not judged),      the same groups pass
+             lvs, gatesim 24 of 24, rtl, equiv, corners,
+             parasitics, sdc, constrained, exceptions,
+             crossings, grid, macros, placement, bench,
+             coverage, mutants, size, structure, design
+goals        0 of 3, on their pending rows                0 of 3, on their pending rows
+============ ============================================ ============================================
+
+Both runs wrote their figures with --record: so-5's row is unchanged from so-4's, and so-vt5 adds the recon_tile_vt row to runs/signoff.csv. The project's checks then ran on the delivered database vt-4:
+
+================================ ==========================================================================
+Check                            Result
+================================ ==========================================================================
+scripts/scan_shift.sh            PASS: 16 of 16 chains shift through vt-4's final netlist, 19 of 19 items
+scripts/check_layout.tcl         5 of 5 with VT_ECO=1: 53.8% at the outline, SLVT 1.8%, RVT 88.8% (floor 30%)
+scripts/clock_report.tcl         5 of 6: register skew 91 ps at SS fails against 60 (424 to 515 ps, mean
+                                 473 ps); 53 ps at FF passes
+scripts/region_utilization.tcl   a report: fullest 40 um region 83.6% (x 120 to 160, y 40 to 80 um)
+tests/fourstate/run.sh           PASS: 120 checked cycles, 4 output beats
+================================ ==========================================================================
+
+make ended with "project checks failed: clock_report" and status 2.
+
 Not run
 -------
 
-- so-vt4's groups ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record, and so the Vt ECO's --record row; the region report and the four-state simulation of make signoff.
 - A repair of the scan_en net with the twelve slew pins: it needs buffers and another whole route of the block.
+- make signoff from an empty build folder: the run above rebuilt nothing before sign-off, since every stage was current by content. The whole chain from synthesis was last run stage by stage across chain 15 (commits 6ec8297 to 97e5a55).

@@ -259,4 +259,10 @@ so-4        97e5a55 whole sign-off run on      +3.5 (SS) 0 (SS)      +0.8       
                     final-4, --record                                                        electrical, goals open
 so-vt4      97e5a55 sign-off run of            +3.5 (SS) 0 (SS)      +0.8              pass  20 pass; killed for
                     recon_tile_vt on vt-4                                                    memory in routing
+so-5        aa2cb02 make signoff: whole        +3.5 (SS) 0 (SS)      +0.8              pass  OPEN: 26 pass;
+                    sign-off on final-4,                                                     electrical, goals open
+                    --record
+so-vt5      aa2cb02 make signoff: whole        +3.5 (SS) 0 (SS)      +2.5              pass  OPEN: 27 pass, frozen
+                    sign-off of recon_tile_vt                                                24 of 24; electrical,
+                    on vt-4, --record                                                        goals open
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

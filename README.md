@@ -6,9 +6,9 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run final-4 (commit 97e5a55, chain 15 from an empty build folder): the whole detailed route dr-11, make eco's repair with a whole new detailed route of the repaired block (eco-4) and its threshold swaps (swap-3), streamed by the final stage; the Vt ECO's GDS (vt-4) draws the same, since the picture shows neither thresholds nor M8: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. ``make signoff THREADS=12`` on a clean checkout of 97e5a55 then built the final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it. Its sign-off of the base configuration (so-4, --record, runs/signoff.csv) ends SIGNOFF OPEN with 26 groups passing (setup +3.5 ps and hold +0.8 ps, ir 1.49% and 1.56%, clocks with port skew 46.9 ps at SS, drc, lvs, gatesim, rtl, routing, power among them) and electrical and the goals open on their pending rows. Its Vt ECO run (so-vt4) passed 20 groups, frozen 24 of 24 and slack 36 of 36 among them, with electrical open, and was then killed by the kernel for memory in its routing group, since make signoff ran both side by side; the Vt ECO's groups ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record have not run on vt-4, and recon_tile_vt has no --record row yet. make signoff now runs the two one after the other. The figures below name their run and commit; the newest layout's figures come from commit 97e5a55 (final-4, vt-4, so-4, so-vt4), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree; the project's clock report reads register skew over its bound at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. The final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it (views-1) were built by make signoff on a clean checkout of 97e5a55. ``make signoff`` on a clean checkout of aa2cb02, with chain 15's build folder, found those results current by content and ran both sign-off configurations one after the other with --record, then the project's checks, in 3 h 28 min: the base configuration on final-4 (so-5) and the Vt ECO's on the delivered database vt-4 (so-vt5) each end SIGNOFF OPEN, with 26 and 27 groups passing and only electrical and the goals open on their pending rows; runs/signoff.csv holds both rows. The figures below name their run and commit; the newest layout's figures come from so-5 and so-vt5 (aa2cb02, databases of 97e5a55), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a.
 
-The Vt ECO's database is the delivered one: make views writes every hand-off view from it and its own extraction (views-1, from vt-4), and make signoff runs both sign-off configurations with --record and then the scan shift simulation, the layout check with the RVT floor and the clock report on it. Mode shift times scan_en against a 1 ns input budget in place of holding it at 1; so-4's slack group passes in both modes with it. The scan shift of vt-4's netlist passes through all 16 chains (19 of 19 items), and the layout check passes on it (5 of 5, RVT floor included); the clock report reads register skew 91 ps at SS (fails against 60) and 53 ps at FF (run record The floorplan's M8 mesh and the delivered database).
+The Vt ECO's database is the delivered one: make views writes every hand-off view from it and its own extraction (views-1, from vt-4). so-vt5 on it: setup +3.5 ps at SS and hold +2.5 ps at FF in both modes, frozen 24 of 24 against final-4 (no cell moved, no wire changed), ir 1.49% and 1.55%, port skew 46.9 ps at SS, drc, lvs, gatesim, rtl and routing passing. Mode shift times scan_en against a 1 ns input budget in place of holding it at 1, and so-vt5's slack group passes with it (+423.5 ps at SS to the worst SE pin). In the same make signoff run the scan shift of vt-4's netlist passes through all 16 chains (19 of 19 items), the layout check passes on vt-4 (5 of 5, RVT floor included), the region report and the four-state simulation ran, and the clock report reads register skew 91 ps at SS (fails against 60) and 53 ps at FF, so the target ends with 'project checks failed: clock_report' (run record The floorplan's M8 mesh and the delivered database).
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ The Vt ECO's database is the delivered one: make views writes every hand-off vie
 | Starting utilization | 54% | 54%: core 347.76 x 173.88 um, die 349.92 x 176.04 um, for the frozen RTL's netlist (floorplan of 3b37c13); 53.9% (core 344.52 x 172.26 um) and 64.2% as placed after routing on dr-5 | flow log of the floorplan of 3b37c13; scripts/check_layout.tcl on the final database of dr-5 |
 | Outline aspect | about 2:1 | 2.000 (core 347.76 x 173.88 um), 1.988 (die); utilization 53.8% at the outline and 64.2% as placed after routing | scripts/check_layout.tcl on the final database of dr-8 (0a47161) |
 | Placed WNS at SS, func | within 5% (-50 ps) | -5.27 ps, TNS -0.055 ns after repair_timing | place-7, f6c067d |
-| Scan chains | 16, balanced | 16 of 2,032 or 2,033 flops (32,525), each shifted in simulation through the Vt ECO's final netlist (19 of 19 items, 4,322 shift cycles); the self-test fails on the cut chain | scripts/scan_shift.sh on vt-4's final netlist (97e5a55); self-test in CI on the placed netlist |
-| SLVT share of cells | at most 35% | 1.8% (RVT 88.8%, LVT 9.4% of 179,649) on the delivered database vt-4; 8.3% on final-4 before the Vt ECO | scripts/check_layout.tcl with VT_ECO=1 on vt-4 (97e5a55) |
+| Scan chains | 16, balanced | 16 of 2,032 or 2,033 flops (32,525), each shifted in simulation through the Vt ECO's final netlist (19 of 19 items, 4,322 shift cycles); the self-test fails on the cut chain | scripts/scan_shift.sh on vt-4's final netlist in make signoff (aa2cb02); self-test in CI on the placed netlist |
+| SLVT share of cells | at most 35% | 1.8% (RVT 88.8%, LVT 9.4% of 179,649) on the delivered database vt-4; 8.3% on final-4 before the Vt ECO | scripts/check_layout.tcl with VT_ECO=1 on vt-4 in make signoff (aa2cb02) |
 | signoff --early on the placed database | pass | placement, sdc, constrained and exceptions pass (SIGNOFF PARTIAL) | signoff 1.6d on the global placement of 0a47161 |
 | Floorplan and scan check (21 items) | pass | 21 of 21, with the transpose stacks' 1.08 um gap | make check_floorplan on the global placement of 0a47161 |
 | Setup after the clock tree, SS, func (estimated parasitics) | 0 ps | +0.53 ps (cts-13); -2.0 ps in cts-12 from the same commit, -103.2 ps in cts-11 (tile idle into the parser), -176.0 ps in cts-10 (predictor ready) | cts-13, a179707; cts-12, 1bd1a70; cts-11, 761db30; cts-10, 0a47161 |
 | Hold after the clock tree | 0 ps | +4.7 ps with 4,306 hold buffers (cts-13); 4,704 in cts-12, 6,108 in cts-10 | cts-13, a179707; cts-12, 1bd1a70; cts-10, 0a47161 |
-| Clock skew at the registers (project's clock report) | 60 ps | 91 ps at SS (424 ps at u_itx.g_store[1].u_transpose.wd_q[33] to 515 ps at u_edge.u_corner.b_sample[36][1], 1,382 registers over 30 ps off the mean) and 53 ps at FF on vt-4's database and extraction; 95 and 66 ps on final-g2 | scripts/clock_report.tcl on vt-4 (97e5a55); final-g2 (0ab28da) |
+| Clock skew at the registers (project's clock report) | 60 ps | 91 ps at SS (424 ps at u_itx.g_store[1].u_transpose.wd_q[33] to 515 ps at u_edge.u_corner.b_sample[36][1], 1,382 registers over 30 ps off the mean) and 53 ps at FF on vt-4's database and extraction; 95 and 66 ps on final-g2 | scripts/clock_report.tcl on vt-4 in make signoff (aa2cb02); final-g2 (0ab28da) |
 | Global route overflow (M2 to M7) | 0 | 0 in grt-14 (M2 60%, M3 64% used, 2.030 m of wire), grt-13 (M2 61%, M3 64% used, 2.075 m of wire), grt-12, grt-11, grt-10 and grt-9; grt-4 had 50 | grt-14, 6ec8297; grt-13, a179707; grt-12, 1bd1a70 |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | grt-13: setup -2.48 ps, TNS -0.003 ns (the edge builder's left read select into the above-row filter), hold +2.9 ps, 81 lines of the electrical report over the slew limit; grt-12 (same commit, chain 13): -50.2 ps on one predictor lane's tap select | grt-13, a179707; grt-12, 1bd1a70 |
 | Detailed routing | no violations | dr-11 (chain 15, the floorplan's M8 mesh): 0 after 6 passes, 105 min on 12 threads, 47.8 GB peak, 1.668 m of wire; dr-10 (chain 14): 0 after 6 passes (58,974 after the first), 95 min on 12 threads with nothing beside it, 47.8 GB peak with about 16 GB in swap, 1.703 m of wire, no antenna violation; dr-8 (frozen RTL): 0 after 7 passes in 2 h 40 min; dr-9 (chain 13) stopped unfinished; dr-7 left 2 after 64 passes | dr-11, 6ec8297; dr-10, a179707; dr-8, 0a47161; dr-9, 1bd1a70 |
@@ -40,37 +40,35 @@ The Vt ECO's database is the delivered one: make views writes every hand-off vie
 | Repair after routing on the whole route (make eco), route's parasitics at SS and FF | 0 ps | eco-2 on dr-10: setup -126.0 to +0.1 ps (189 cells resized, 144 to a faster Vt), hold -5.7 to +3.0 ps (127 buffers), slew misses 1,779 to 52 (338 buffers); 2,528 nets with new, moved or resized pins routed again with no violation after five passes in 1 h 8 min (eco-1, which compared places only, stopped with DRT-1231); the final stage on it read -21.43 ps at SS on its own extraction (final-e2) | eco-2, 5383367; eco-1, 1873a96 |
 | Threshold swaps on the repaired route (make eco's last stage, on its own extraction at SS and FF) | 0 ps, no slew miss | swap-2: 35 cells to a faster Vt for setup (-21.4 to +3.0 ps at SS) and 12 slew drivers to SLVT (64 pins to none), hold +2.7 ps at FF unchanged, no cell moved and no wire changed; the final stage reads setup +3.01 ps, hold +3.32 ps at SS and no slew miss (final-s2); swap-1 (setup only) left the 64 slew pins ; on the straps' extraction (final-g2): -21.9 to +3.2 ps at SS with 33 clock buffers to RVT and 48 cells for setup and slew, hold +2.7 ps at FF, and the final stage reads setup +3.21 ps at SS and one slew pin (320.49 ps) | final-g2, 0ab28da; swap-2 and final-s2, 81f9a6a; swap-1 and final-s1, d275c01 |
 | Sign-off on sources: lock, design, bench, coverage, mutants, size | pass | all pass | signoff 1.6d --only, sources of eb5b34d (runs/signoff.csv) |
-| Sign-off timing, setup (SS, func) | 0 ps | +3.2 ps at SS (a predictor lane's position to above_tap), +62.6 ps at TT, +92.7 ps at FF, both modes; so-s1: +3.0 ps; -126 ps on dr-10 before make eco | so-g2 (final-g2); so-s1; so-dr10 |
-| Sign-off timing, hold | 0 ps | +2.7 ps at FF (u_edge.u_left.build to build), +6.8 ps at TT, +9.3 ps at SS, both modes; dr-10 before make eco: -5.7 ps at FF | so-g2; so-s1; so-dr10 |
-| Sign-off electrical | within Liberty and SDC limits | 7 of 13 on final-4 and on vt-4: 18 pins over 320 ps at SS (worst u_edge.g53683_clone_5/SE, 349.3 ps), 12 at TT, 13 at FF (358.6 ps), in both modes; twelve are clock-gate test-enable pins on one net of scan_en's tree (on signoff/pending); capacitance passes. final-g2: one pin 0.5 ps over | so-4, so-vt4 (97e5a55); so-g2 |
-| Sign-off parasitics | every loaded net extracted | passes on final-g2 (3 of 3), final-s1, dr-10, dr-8 and dr-5 | so-g2; so-s1; so-dr10; so-dr8-all |
-| Sign-off corners, sdc, constrained, exceptions, crossings | pass | all pass on final-g2, as on final-s1 (corners 11 of 11, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, crossings 2 of 2) | so-g2; so-s1 |
-| Sign-off clocks | pass | 10 of 10 on final-g2: port skew 40.7 ps at SS (earliest port register u_itx.u_engine.fetch_address[2] at 415.1 ps, mean 455.8 ps), 33.4 ps at TT, 29.9 ps at FF; TT clock slew 49.2 ps against 60. final-s1 and final-s2: port skew 59.6 ps at SS, 4 of 1,054 port registers over | so-g2; so-s2; so-s1 |
-| Sign-off DRC (kit deck) | no violation | passes on final-g2's GDS (3 of 3), on the 126 of the die's 630 windows that the deck draws (84,615 markers in 16 rules that stock blocks break too, not judged; the added M8 straps' vias onto M7 took V7.M8.AUX.2 from 7,721 to 15,705, the same marker as the floorplan grid's own vias there); passed on final-s1 (76,631 markers), dr-8 and dr-7 the same way | so-g2; so-s1; so-dr8-all |
-| Sign-off LVS | no short or open | passes on final-g2's GDS (7 of 7), and on final-s1's, dr-8's and dr-7's | so-g2; so-s1; so-dr8-all |
-| Sign-off layout: placement, grid, macros | pass | pass on final-g2 with the added straps, as on final-s1 (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-g2; so-s1 |
-| Sign-off routing | no violation | 6 of 6 on final-g2 (1.709 m of wire, 2,243,647 vias, no router violation, nothing but the grid on M8 and M9), as on final-s1 | so-g2; so-s1 |
-| Sign-off logic: size, structure, equiv, crossings | pass | pass on final-g2, as on final-s1 (equiv 6 of 6, compared with scan_en = 0; crossings 2 of 2) | so-g2; so-s1 |
-| Sign-off logic: rtl | pass | 7 of 7 on final-g2's netlist, as on final-s1's (129 of 98,932 compare points rest on 20,000 random cycles rather than proof) | so-g2; so-s1 |
-| Power, IR drop at TT | 2% (14 mV) a rail | both pass on final-g2: 97.8 mW on the workload (1.25 mW of it leakage); drop 1.48% on VDD (10.4 mV at the transpose SRAM u_itx.g_store[3]) and 1.57% on VSS (11.0 mV at a clock delay buffer, 31.3, 132.3 um). final-s2 and final-s1, before the M8 straps at half pitch: 2.73% and 2.90% by the north edge; dr-5's grid 4.94% and 4.42%, before M9 ran at 10.8 um (03b7be6) | so-g2; so-s2; so-s1; so-dr5-all |
-| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized and final netlists of final-g2, as of final-s1 | so-g2; so-s1 |
-| Vt ECO (RVT at least 30%, SLVT at most 35%) | no new setup, hold or electrical miss | make vt_eco on final-4 (vt-4): SLVT 8.3% to 1.8%, RVT 65.3% to 88.8% of 179,649 cells; standard-cell leakage at TT 312.5 to 134.1 uW (-57.1%); on the stage's own timing setup at SS +3.5 ps before and after, hold at FF +0.8 to +2.5 ps, 19 slew or capacitance pins before and after. Its sign-off run (so-vt4): 20 groups pass, frozen 24 of 24 and slack 36 of 36 among them, electrical open as on the base; killed for memory before ir, rtl, routing, clocks, sdc, constrained, exceptions, goals and record ran | vt-4 at THREADS=12 (97e5a55), 15 min; so-vt4, signoff 1.6d -j 7 beside so-4 |
+| Sign-off timing, setup (SS, func) | 0 ps | vt-4: +3.5 ps at SS (u_edge.left_read_select[9] to u_edge.u_above.filtered_current[5]), +100.3 ps at TT, +132.1 ps at FF; mode shift +423.5 ps at SS (scan_en to an SE pin). final-4: +3.5, +112.2 and +138.7 ps; -126 ps on dr-10 before make eco | so-vt5, so-5 (aa2cb02); so-dr10 |
+| Sign-off timing, hold | 0 ps | vt-4: +2.5 ps at FF (u_edge.u_left.build[614] to u_edge.edge_left[764]), +6.2 ps at TT, +14.9 ps at SS, both modes. final-4: +0.8, +6.2 and +12.9 ps; dr-10 before make eco: -5.7 ps at FF | so-vt5, so-5 (aa2cb02); so-dr10 |
+| Sign-off electrical | within Liberty and SDC limits | 7 of 13 on vt-4 and on final-4: 18 pins over 320 ps at SS (worst u_edge.g53683_clone_5/SE, 349.3 ps), 12 at TT, 13 at FF (358.6 ps), in both modes; twelve are clock-gate test-enable pins on one net of scan_en's tree (on signoff/pending); capacitance passes (worst 19.9 fF against 23.0). final-g2: one pin 0.5 ps over | so-vt5, so-5 (aa2cb02); so-g2 |
+| Sign-off parasitics | every loaded net extracted | 3 of 3 on vt-4 and on final-4 (0 of 179,717 loaded nets without parasitics) | so-vt5, so-5 (aa2cb02) |
+| Sign-off corners, sdc, constrained, exceptions, crossings | pass | all pass on vt-4 and on final-4 (corners 11 of 11, sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, crossings 4 of 4) | so-vt5, so-5 (aa2cb02) |
+| Sign-off clocks | pass | 10 of 10 on vt-4: port skew 46.9 ps at SS (earliest port register u_itx.u_engine.pending[23] at 426.1 ps, mean 473.0 ps), 31.7 ps at TT, 27.6 ps at FF; TT clock slew 29.8 ps against 60; final-4: port skew the same within 0.1 ps, clock slew 30.2 ps | so-vt5, so-5 (aa2cb02) |
+| Sign-off DRC (kit deck) | no violation | 3 of 3 on vt-4's GDS and on final-4's, on the 126 of the die's 630 windows that the deck draws (83,988 markers in 16 rules that stock blocks break too, not judged) | so-vt5, so-5 (aa2cb02) |
+| Sign-off LVS | no short or open | 7 of 7 on vt-4's GDS and on final-4's (0 of 179,719 nets open, 0 shorts) | so-vt5, so-5 (aa2cb02) |
+| Sign-off layout: placement, grid, macros | pass | pass on vt-4 and final-4 (4 of 4, 7 of 7, 15 of 15); antenna N/A (the kit has no antenna rules) | so-vt5, so-5 (aa2cb02) |
+| Sign-off routing | no violation | 6 of 6 on vt-4 and final-4 (1.674 m of wire, 2,206,219 vias, no router violation, nothing but the grid on M8 and M9) | so-vt5, so-5 (aa2cb02) |
+| Sign-off logic: size, structure, equiv, crossings | pass | pass on vt-4 and final-4 (size 2 of 2, structure 6 of 6, equiv 6 of 6 compared with scan_en = 0, crossings 4 of 4) | so-vt5, so-5 (aa2cb02) |
+| Sign-off logic: rtl | pass | 7 of 7 on vt-4's netlist and final-4's (129 of 98,932 compare points rest on 20,000 random cycles rather than proof) | so-vt5, so-5 (aa2cb02) |
+| Power, IR drop at TT | 2% (14 mV) a rail | both pass on vt-4: 98.1 mW on the workload (1.05 mW of it leakage, against 1.26 mW on final-4's 98.7 mW); drop 1.49% on VDD (10.4 mV at the transpose SRAM u_itx.g_store[2]) and 1.55% on VSS (10.8 mV at a clock buffer, 31.3, 133.4 um). final-s2 and final-s1, before the M8 straps at half pitch: 2.73% and 2.90% by the north edge | so-vt5, so-5 (aa2cb02); so-s2; so-s1 |
+| Gate-level simulation (gatesim) | pass | 24 of 24 runs pass on the synthesized netlist and on vt-4's and final-4's final netlists | so-vt5, so-5 (aa2cb02) |
+| Vt ECO (RVT at least 30%, SLVT at most 35%) | no new setup, hold or electrical miss | make vt_eco on final-4 (vt-4): SLVT 8.3% to 1.8%, RVT 65.3% to 88.8% of 179,649 cells; standard-cell leakage at TT 312.5 to 134.1 uW (-57.1%); on the stage's own timing setup at SS +3.5 ps before and after, hold at FF +0.8 to +2.5 ps, 19 slew or capacitance pins before and after. Its sign-off run (so-vt5): SIGNOFF OPEN with 27 groups passing, frozen 24 of 24 among them; electrical open with the same pins as final-4's, and the goals | vt-4 at THREADS=12 (97e5a55), 15 min; so-vt5 (aa2cb02) |
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1); M8 straps at half the floorplan's pitch and the clock buffers of early branches at RVT in make eco, on which sign-off's ir (1.48% and 1.57%) and clocks (port skew 40.7 ps) groups pass with 26 groups in all (so-g2, runs/signoff.csv); CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1); M8 straps at half the floorplan's pitch and the clock buffers of early branches at RVT in make eco, on which sign-off's ir (1.48% and 1.57%) and clocks (port skew 40.7 ps) groups pass with 26 groups in all (so-g2); every hand-off view from the Vt ECO's database and its own extraction; scan_en timed in mode shift against the interface's budget; make signoff's complete run of both sign-off configurations with --record and the project's checks on the delivered database (so-5, so-vt5, runs/signoff.csv); CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
 - Throughput: the inverse transform runs at about 0.2 samples a cycle on blocks above 4x4, against the four that the tile needs (run record Inverse transform: three attempts).
 - 4x4 latency: 2,360 cycles against 20, counted from a block's own last coefficient beat over the 4x4 blocks whose prediction is ready: each waits behind the larger blocks before it in the transform, which the parser feeds well ahead. With the transform idle and every neighbour written long before, a 4x4 block still takes 28 to 35 cycles (a probe tile of 4x4 luma blocks; its cause has not been traced stage by stage).
-- Sign-off's whole run on final-4 (so-4, --record, runs/signoff.csv, from make signoff on a clean checkout of 97e5a55) leaves open only electrical and the three goals, each on its pending row. The Vt ECO's whole run (so-vt4) was killed for memory beside it; its remaining groups and its --record row are open, so make signoff's one complete run that the hand-off needs has not been made: make signoff now runs the two configurations one after the other.
-- Register clock skew: sign-off's clocks group passes on final-4 (port skew 46.9 ps at SS against 50). The project's clock report gives register skew of 91 ps at SS and 53 ps at FF on vt-4 against 60 (listed in signoff/pending); 5 of the 39 early-branch clock buffers went back to their threshold for hold, and the late end is the corner store's registers; a later tree for the early branches, or an earlier one for the late, is what it needs.
-- Electrical: 18 pins over the slew limit at SS on final-4 and vt-4 (worst 349.3 ps; 358.6 ps at FF). Twelve are the test-enable pins of the edge builder's cloned clock gates on one net of 34 loads over 85 um from scan_en's tree, driven by a BUFx12f already at SLVT; make eco's repair saw it at 326 ps on the parasitics of the route before it, and the whole new route lengthened it. Mending it needs buffers and another route of the block, not run.
-- Sign-off rtl: 7 of 7 on final-s1's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
+- Sign-off: make signoff on a clean checkout of aa2cb02 ran both configurations with --record (runs/signoff.csv). The base on final-4 (so-5) ends SIGNOFF OPEN with 26 groups passing, and the Vt ECO's on the delivered database vt-4 (so-vt5) with 27 (frozen among them); in both only electrical and the three goals are open, each on its pending row.
+- Register clock skew: sign-off's clocks group passes on vt-4 and final-4 (port skew 46.9 ps at SS against 50). The project's clock report gives register skew of 91 ps at SS and 53 ps at FF on vt-4 against 60 (listed in signoff/pending), so make signoff ends with that check failed; 5 of the 39 early-branch clock buffers went back to their threshold for hold, and the late end is the corner store's registers; a later tree for the early branches, or an earlier one for the late, is what it needs.
+- Electrical: 18 pins over the slew limit at SS on vt-4 and final-4 (worst 349.3 ps; 358.6 ps at FF). Twelve are the test-enable pins of the edge builder's cloned clock gates on one net of 34 loads over 85 um from scan_en's tree, driven by a BUFx12f already at SLVT; make eco's repair saw it at 326 ps on the parasitics of the route before it, and the whole new route lengthened it. Mending it needs buffers and another route of the block, not run.
+- Sign-off rtl: 7 of 7 on vt-4's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
-- Vt ECO: make vt_eco on final-4 (vt-4) meets the product's mix (RVT 88.8%, SLVT 1.8%) and cuts TT leakage by 57.1%; its sign-off (so-vt4) is open as above.
-- Hand-off: every view comes from vt-4 (views-1), and its netlist shifts through all 16 chains; the region report of make signoff did not run, since the clock report's skew failure stopped make before it.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - Corner sample on cleared flags: a block's above-left sample comes from the corner store, whose lookup falls back to its second entry without checking that entry's valid bit. AV1's own availability flags always fill one entry (4,181 random tiles and the committed cases), but a neighbour whose flags are cleared against them, as the entropy decoder could send for a palette or intra block copy block, leaves the corner at 0 (a 16x16 4:2:0 image reproduces it by hand, tests/unit/writeback/corner.sh). The interface now requires AV1's flags for every block; the RTL is unchanged, and the case is not among the committed bench cases (Verification, section Write-back entries).
 - The design is flat, so flat timing across a hierarchy does not apply.
@@ -87,7 +85,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics, a new global route of every net whose pins it changed, moved or resized, and a whole new detailed route from the kept guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
 | `make views` | Hand-off views of the delivered database, the Vt ECO's: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF of its own extraction, and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist, GDS and extraction (flow/recon_tile/extract.tcl), and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
-| `make signoff` | Every result from the sources, the Vt ECO and the views included; the whole `signoff run` of signoff/recon_tile.toml and then of signoff/recon_tile_vt.toml, each with --record on SIGNOFF_JOBS cores (14 by default); then the scan shift simulation of the Vt ECO's netlist, the layout check (with the RVT floor), clock and region reports on its database, and the four-state simulation |
+| `make signoff` | Every result from the sources, the Vt ECO and the views included; the whole `signoff run` of signoff/recon_tile.toml and then of signoff/recon_tile_vt.toml, each with --record on SIGNOFF_JOBS cores (14 by default); then the scan shift simulation of the Vt ECO's netlist, the layout check (with the RVT floor), clock and region reports on its database, and the four-state simulation, each run even when one before it fails; the target fails if any of them fails and names each. On a clean checkout of aa2cb02 with every stage current it took 3 h 28 min (so-5 97 min, so-vt5 106 min) |
 | `make power_sources` | Writes signoff/power_sources.toml, the drop analysis's feed points on the floorplan's M9 straps under the bump array; `make signoff` stops if the committed copy is stale |
 | `make region_report` | Placement utilization in 40 um regions of the delivered database (scripts/region_utilization.tcl), a report for the design review |
 | `make check_layout`, `make clock_report` | The project's own checks on the delivered database, the Vt ECO's (scripts/check_layout.tcl, scripts/clock_report.tcl; scripts/check_selftest.sh shows each failing on a bad copy) |
@@ -99,6 +97,8 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | `tests/fourstate/run.sh` | Four-state simulation of the tile after reset in Icarus |
 
 build/ holds every result and is never committed. Stages rerun when the content of their inputs changes.
+
+flow/recon_tile/eco_grid.tcl, which added M8 straps at half the pitch of an older floorplan's grid to the routed block, is outside the build and CI, since the floorplan's grid now carries M8 at 10.8 um; it runs in make eco at commit 0ab28da.
 
 ## Documents
 
