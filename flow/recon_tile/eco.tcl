@@ -8,7 +8,8 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 # repair on the routed database
-# slew, load, setup and hold are judged on the extracted parasitics of the route at both corners; repaired and new
+# slew, load, setup and hold are judged at both corners on the extracted parasitics of the route for the nets that
+# the repair leaves as they were, and on a new global route for those that it makes or changes; repaired and new
 # cells are legalized, and the nets whose pins changed or moved are routed again globally. Every signal wire is then
 # taken out, keeping the global route's guides, and the next stage (eco_route.tcl) routes the whole block in detail
 # in a session of its own
@@ -53,7 +54,6 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_ele
 
 set before [net_pins]
 remove_fillers
-global_route -start_incremental
 
 # the cloned gates that clock the SRAMs drive each macro's clock pin over a long wire, and as ICGx1 their outputs
 # reached 392 ps of slew against 320 (grt-7); repair may not resize clock gates, so they are sized up here
@@ -71,13 +71,59 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-repair_design
-repair_timing -setup -repair_tns 100
+# parasitics
+# a net that the repair leaves as it was keeps the extracted parasitics of the route; a net that it makes or changes
+# is estimated from its cells' places. Without that estimate a new net had no wire at all to the repair: a buffer
+# that it put on the scan enable net of the edge builder's cloned clock gates (34 loads over 85 um) left a net that
+# it judged within the limit and that the next route's extraction put at 349 ps. The estimate is made for every net
+# first and the extraction then replaces it on the nets that it covers; no net may change between the estimate and
+# the repair, so the estimate follows the filler removal and the clock gates' sizing. (An estimate on the global
+# route stops the repair: its buffer trees need a route to every pin, and the route of one buffered net reached 11 of
+# its 15 pins.)
+# On the placement that dr-11 routed, the platform's wire values put the slew of the pins that they estimate over
+# 200 ps at a median of 0.87 of dr-11's extracted slew (0.74 at the 99th percentile, 11,833 pins); with the wire
+# capacitance raised by 30%, at 1.06 (0.89 at the 99th percentile, 20,674 pins). The estimate runs with that
+# capacitance.
+set estimate_scale 1.3
+set file [open $platform_dir/setRC.tcl r]
+set scaled 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $line -> res cap]} {
+    set_wire_rc -signal -resistance $res -capacitance [expr {$cap * $estimate_scale}]
+    incr scaled
+  }
+}
+close $file
+if {$scaled != 1} {
+  utl::error FLW 115 "the platform's signal wire values were not found to scale"
+}
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+global_route -start_incremental
+utl::info FLW 117 "[sta::max_slew_violation_count] pins over their slew limit before the repair"
+# the repair keeps a margin of 15% below each slew and capacitance limit against the whole new route that follows:
+# between dr-11's extraction and that of the route after eco-4, the slew of pins over 200 ps moved by up to 8% at
+# the 99th percentile and 22% at the 99.9th (14,671 pins), and no pin at or under 272 ps in dr-11 went over 320 ps
+repair_design -slew_margin 15 -cap_margin 15
+# the setup repair keeps the design repair's buffers, and the design repair runs again after it, before the hold
+# buffers go in: with both repairs run once, the setup repair took out 5 buffers and left 9 predictor pins at 343 to
+# 380 ps of slew
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 3 -verbose
 detailed_placement
 check_placement -verbose
 report_eco $report_dir/5_eco_after.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_after.txt
+# no stage after this one adds a buffer, so a pin that the repair leaves over its limit stops the flow here
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$slew_misses > 0 || $cap_misses > 0} {
+  utl::error FLW 116 "the repair left $slew_misses pins over their slew limit and $cap_misses over their capacitance\
+    limit (5_eco_electrical_after.txt)"
+}
 
 set block [ord::get_db_block]
 set touched 0
