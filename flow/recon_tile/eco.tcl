@@ -9,10 +9,9 @@ set_thread_count $::env(THREADS)
 
 # repair on the routed database
 # slew, load, setup and hold are judged at both corners on the extracted parasitics of the route for the nets that
-# the repair leaves as they were, and on a new global route for those that it makes or changes; repaired and new
-# cells are legalized, and the nets whose pins changed or moved are routed again globally. Every signal wire is then
-# taken out, keeping the global route's guides, and the next stage (eco_route.tcl) routes the whole block in detail
-# in a session of its own
+# the repair leaves as they were, and on an estimate from cell places for those that it makes or changes; repaired
+# and new cells are legalized. Every signal wire is then taken out, the whole block is routed again globally, and
+# the next stage (eco_route.tcl) routes it in detail from those guides in a session of its own
 open_stage 5_route.odb {ss ff}
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/5_route.spef
@@ -101,7 +100,6 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
-global_route -start_incremental
 utl::info FLW 117 "[sta::max_slew_violation_count] pins over their slew limit before the repair"
 # the repair keeps a margin of 15% below each slew and capacitance limit against the whole new route that follows:
 # between dr-11's extraction and that of the route after eco-4, the slew of pins over 200 ps moved by up to 8% at
@@ -129,15 +127,9 @@ set block [ord::get_db_block]
 set touched 0
 dict for {name pins} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr touched
 }
-utl::info FLW 90 "$touched nets with new, moved or resized pins are routed again globally"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+utl::info FLW 90 "$touched nets have new, moved or resized pins"
 
 # the detailed route starts from the guides alone: an incremental detailed route can stop with DRT-1231 on a pin of
 # a net that the repair did not touch, whose access point a moved neighbour took, and a second detailed_route in the
@@ -152,5 +144,14 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 95 "wires of $destroyed more nets are taken out; the whole block is routed again in detail"
+utl::info FLW 95 "wires of $destroyed nets are taken out; the whole block is routed again in detail"
+
+# the guides come from a new global route of the whole block, with the settings of the grt stage (which routed the
+# block in 2 min 20 s); an incremental global route of the 8,394 touched nets ran on one thread for over 25 minutes
+# in a probe of this stage without ending
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M3 0.50
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
 save_stage 5_eco_grt.odb
