@@ -31,7 +31,8 @@ set step $::env(ECO_SWAP_STEP)
 # arrives more than 40 ps before the mean of all registers at SS, and no SRAM lies below it; each arrival is taken
 # midway between the rising edge's early and late arrival, as the clock report takes it. The swap stage applies the
 # list before its setup repair, takes back each listed buffer that delays the capture clock of a failing hold path
-# more than its launch clock, and stops if hold still fails at either corner.
+# more than its launch clock, slows cells on the hold paths that are left (below), and stops if hold still fails at
+# either corner.
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set arrivals {}
@@ -259,6 +260,54 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$failing} break
 }
 set skew_swaps [dict size $listed]
+
+# hold that the listed buffers do not explain: the launch register of each failing hold path goes to its next slower
+# threshold (SLVT to LVT, LVT to RVT) if the setup slack at its outputs is at least 50 ps, in rounds while a round
+# finds one; like every swap here it moves no cell and changes no wire. The whole new route after make eco's margin
+# repair left 21 endpoints at FF under 0 ps before any swap (worst -6.1 ps), each fed by a launch register at LVT
+# through hold buffers or gates already at RVT.
+set hold_setup_floor 50.0
+set hold_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  # the launch registers of a round are listed before any other query of the timer, since a setup slack read or a
+  # swap leaves the paths of the list stale (reading them then stopped the session on an assertion)
+  set starts [dict create]
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[get_property $start is_port]} continue
+      set inst [get_cells -of_objects $start]
+      dict set starts [get_full_name $inst] $inst
+    }
+  }
+  set picks [dict create]
+  foreach inst [dict values $starts] {
+    if {![regexp {_ASAP7_75t_(SL|L)$} [get_property $inst ref_name]]} continue
+    set slack 1e30
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      set value [get_property $output slack_max]
+      if {[string is double -strict $value]} {
+        set slack [expr {min($slack, $value)}]
+      }
+    }
+    if {$slack >= $hold_setup_floor} {
+      dict set picks [get_full_name $inst] $inst
+    }
+  }
+  set swaps 0
+  foreach inst [dict values $picks] {
+    regexp {^(.*)_ASAP7_75t_(SL|L)$} [get_property $inst ref_name] -> base tag
+    set slower [expr {$tag eq "SL" ? "L" : "R"}]
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]
+    if {$twin eq ""} continue
+    replace_cell $inst [lindex $twin 0]
+    incr swaps
+  }
+  utl::info FLW 118 "hold round $round: $swaps cells to a slower threshold"
+  incr hold_swaps $swaps
+  if {!$swaps} break
+}
 foreach corner {ss ff} {
   set slack [worst_slack -corner $corner -min]
   if {$slack < 0} {
@@ -268,6 +317,7 @@ foreach corner {ss ff} {
 }
 utl::info FLW 108 "$reverted listed clock buffers taken back to their threshold for hold"
 utl::info FLW 107 "$skew_swaps clock buffers on early branches to RVT"
+utl::info FLW 119 "$hold_swaps cells to a slower threshold for hold"
 repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
 
 # slew: the driver of each pin over its limit goes to its fastest-threshold twin, whose stronger drive sharpens the
