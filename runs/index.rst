@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, The grid's half-pitch M8 straps, and The floorplan's M8 mesh and the delivered database.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, The grid's half-pitch M8 straps, The floorplan's M8 mesh and the delivered database, and The repair after routing with a slew margin.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -265,4 +265,16 @@ so-5        aa2cb02 make signoff: whole        +3.5 (SS) 0 (SS)      +0.8       
 so-vt5      aa2cb02 make signoff: whole        +3.5 (SS) 0 (SS)      +2.5              pass  OPEN: 27 pass, frozen
                     sign-off of recon_tile_vt                                                24 of 24; electrical,
                     on vt-4, --record                                                        goals open
+eco-5       a9c30f8 make eco on dr-11's        0.0       0           +3.1              0     15% slew margin: 1,231
+                    extraction with a 15%                                                    buffers, 525 resized, 0
+                    margin, whole new route                                                  slew pins; route 5
+                                                                                             passes, 1.672 m
+swap-4      16ad39c threshold swaps on eco-5's +3.3      0           +0.1                    52 clock buffers to RVT,
+                    extraction                                       (FF)                    20 launch registers
+                                                                                             slower for hold; 100
+                                                                                             swaps; 0 slew pins
+final-5     16ad39c final stage on swap-4      +3.29     0           +0.15                   no slew pin at SS
+vt-5        16ad39c make vt_eco on final-5     +3.3      0           +1.2                    SLVT 1.6%, RVT 90.9%;
+                                                                     (FF)                    leakage -60.0%; 0 slew
+                                                                                             pins
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

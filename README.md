@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run final-4 (commit 97e5a55, chain 15 from an empty build folder): the whole detailed route dr-11, make eco's repair with a whole new detailed route of the repaired block (eco-4) and its threshold swaps (swap-3), streamed by the final stage; the Vt ECO's GDS (vt-4) draws the same, since the picture shows neither thresholds nor M8: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree; the project's clock report reads register skew over its bound at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. The final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it (views-1) were built by make signoff on a clean checkout of 97e5a55. ``make signoff`` on a clean checkout of aa2cb02, with chain 15's build folder, found those results current by content and ran both sign-off configurations one after the other with --record, then the project's checks, in 3 h 28 min: the base configuration on final-4 (so-5) and the Vt ECO's on the delivered database vt-4 (so-vt5) each end SIGNOFF OPEN, with 26 and 27 groups passing and only electrical and the goals open on their pending rows; runs/signoff.csv holds both rows. The figures below name their run and commit; the newest layout's figures come from so-5 and so-vt5 (aa2cb02, databases of 97e5a55), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a.
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree; the project's clock report reads register skew over its bound at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. The final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it (views-1) were built by make signoff on a clean checkout of 97e5a55. ``make signoff`` on a clean checkout of aa2cb02, with chain 15's build folder, found those results current by content and ran both sign-off configurations one after the other with --record, then the project's checks, in 3 h 28 min: the base configuration on final-4 (so-5) and the Vt ECO's on the delivered database vt-4 (so-vt5) each end SIGNOFF OPEN, with 26 and 27 groups passing and only electrical and the goals open on their pending rows; runs/signoff.csv holds both rows. The figures below name their run and commit; the newest layout's figures come from so-5 and so-vt5 (aa2cb02, databases of 97e5a55), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a. make eco's repair and the threshold swaps after it changed after those runs (commits 036023c to 16ad39c): the repair estimates every net that it makes or changes, keeps 15% under each slew and capacitance limit and stops the flow on a pin left over, and the swaps slow launch registers for hold. Chain 16, built with them from dr-11 in the same build folder, reaches the Vt ECO (vt-5: SLVT 1.6%, RVT 90.9%, TT leakage -60.0%, setup +3.3 ps at SS, hold +1.2 ps at FF and no slew or capacitance pin at SS, FF or TT on the stage's own timing); sign-off has not been run on it, so no figure below comes from it (run record The repair after routing with a slew margin).
 
 The Vt ECO's database is the delivered one: make views writes every hand-off view from it and its own extraction (views-1, from vt-4). so-vt5 on it: setup +3.5 ps at SS and hold +2.5 ps at FF in both modes, frozen 24 of 24 against final-4 (no cell moved, no wire changed), ir 1.49% and 1.55%, port skew 46.9 ps at SS, drc, lvs, gatesim, rtl and routing passing. Mode shift times scan_en against a 1 ns input budget in place of holding it at 1, and so-vt5's slack group passes with it (+423.5 ps at SS to the worst SE pin). In the same make signoff run the scan shift of vt-4's netlist passes through all 16 chains (19 of 19 items), the layout check passes on vt-4 (5 of 5, RVT floor included), the region report and the four-state simulation ran, and the clock report reads register skew 91 ps at SS (fails against 60) and 53 ps at FF, so the target ends with 'project checks failed: clock_report' (run record The floorplan's M8 mesh and the delivered database).
 
@@ -66,7 +66,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - 4x4 latency: 2,360 cycles against 20, counted from a block's own last coefficient beat over the 4x4 blocks whose prediction is ready: each waits behind the larger blocks before it in the transform, which the parser feeds well ahead. With the transform idle and every neighbour written long before, a 4x4 block still takes 28 to 35 cycles (a probe tile of 4x4 luma blocks; its cause has not been traced stage by stage).
 - Sign-off: make signoff on a clean checkout of aa2cb02 ran both configurations with --record (runs/signoff.csv). The base on final-4 (so-5) ends SIGNOFF OPEN with 26 groups passing, and the Vt ECO's on the delivered database vt-4 (so-vt5) with 27 (frozen among them); in both only electrical and the three goals are open, each on its pending row.
 - Register clock skew: sign-off's clocks group passes on vt-4 and final-4 (port skew 46.9 ps at SS against 50). The project's clock report gives register skew of 91 ps at SS and 53 ps at FF on vt-4 against 60 (listed in signoff/pending), so make signoff ends with that check failed; 5 of the 39 early-branch clock buffers went back to their threshold for hold, and the late end is the corner store's registers; a later tree for the early branches, or an earlier one for the late, is what it needs.
-- Electrical: 18 pins over the slew limit at SS on vt-4 and final-4 (worst 349.3 ps; 358.6 ps at FF). Twelve are the test-enable pins of the edge builder's cloned clock gates on one net of 34 loads over 85 um from scan_en's tree, driven by a BUFx12f already at SLVT; make eco's repair saw it at 326 ps on the parasitics of the route before it, and the whole new route lengthened it. Mending it needs buffers and another route of the block, not run.
+- Electrical: sign-off reads 18 pins over the slew limit at SS on vt-4 and final-4 (so-vt5, so-5; worst 349.3 ps, 358.6 ps at FF), twelve of them the test-enable pins of the edge builder's cloned clock gates on one net that make eco's repair had buffered with no wire estimate for the new net. make eco now estimates every net that the repair makes or changes, keeps 15% under each slew and capacitance limit, and stops if a pin is left over; the threshold swaps mend hold on the new route with slower launch registers. Chain 16 (commit 16ad39c, from dr-11) is built with them through the Vt ECO, whose stage reads no slew or capacitance pin at SS, FF or TT on final-5 or vt-5, so the pending row for electrical is out; sign-off has not been run on it (run record The repair after routing with a slew margin).
 - Sign-off rtl: 7 of 7 on vt-4's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
@@ -82,7 +82,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair on the route's parasitics, a new global route of every net whose pins it changed, moved or resized, and a whole new detailed route from the kept guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, and cells for setup and slew to a faster threshold (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair of slew and capacitance with a 15% margin under each limit and of setup and hold, judged on the route's parasitics for the nets that it leaves as they were and on estimates from cell places for the nets that it makes or changes, stopping the flow if a pin is left over its limit; every signal wire is taken out, the whole block is routed again globally, and then in detail from those guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, the launch registers of hold paths still failing to a slower threshold, and cells for setup and slew to a faster one (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
 | `make views` | Hand-off views of the delivered database, the Vt ECO's: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF of its own extraction, and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist, GDS and extraction (flow/recon_tile/extract.tcl), and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
 | `make signoff` | Every result from the sources, the Vt ECO and the views included; the whole `signoff run` of signoff/recon_tile.toml and then of signoff/recon_tile_vt.toml, each with --record on SIGNOFF_JOBS cores (14 by default); then the scan shift simulation of the Vt ECO's netlist, the layout check (with the RVT floor), clock and region reports on its database, and the four-state simulation, each run even when one before it fails; the target fails if any of them fails and names each. On a clean checkout of aa2cb02 with every stage current it took 3 h 28 min (so-5 97 min, so-vt5 106 min) |
