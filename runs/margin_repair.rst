@@ -1,7 +1,7 @@
 The repair after routing with a slew margin
 ===========================================
 
-This record covers chain 16: make eco and its threshold swaps changed so that no pin leaves the repair near its slew limit, run on chain 15's whole route dr-11 (commits 036023c, a9c30f8 and 16ad39c), through the final stage, the Vt ECO and the views. Sign-off has not been run on chain 16.
+This record covers chain 16: make eco and its threshold swaps changed so that no pin leaves the repair near its slew limit, run on chain 15's whole route dr-11 (commits 036023c, a9c30f8 and 16ad39c), through the final stage, the Vt ECO and its views. Sign-off has not been run on chain 16.
 
 The cause
 ---------
@@ -93,5 +93,5 @@ The stage times SS, FF and TT on final-5's extraction; chain 15's run of it on f
 Not run
 -------
 
-- The views of vt-5, sign-off on chain 16 (make signoff's two configurations, about 3.5 h with nothing else running), and the project's checks on vt-5: make signoff was stopped after the Vt ECO when the session's time ran out.
+- Sign-off on chain 16 (make signoff's two configurations, about 3.5 h with nothing else running) and the project's checks on vt-5: make signoff built the views of vt-5 (views-2, SS and FF each in a session of its own) and was stopped as its first sign-off run began, when the session's time ran out.
 - make signoff from an empty build folder: chain 16 starts at make eco from chain 15's dr-11.
