@@ -164,6 +164,8 @@ check_floorplan: $(BUILD)/3_gpl.odb
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function
+	tests/fourstate/run.sh
+	tests/fourstate/selftest.sh
 	$(MAKE) gpl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_gpl.odb --out build/signoff/$(DESIGN).early
 	$(MAKE) check_floorplan

@@ -429,3 +429,59 @@ corner.sh  Three luma blocks, the last a D135 block at       Both differ from th
            whose palette 8x8 block at (0, 8) has its flags   flags pass.
            cleared, before a Paeth 8x8 block at (8, 8).
 ========== ================================================= ==================================================
+
+Four-state simulation
+---------------------
+
+The bench and sign-off's gate-level runs simulate in two states, where a signal with no driver reads as a
+constant. A line that ties a signal to that same constant can then be removed with no run changing: with the
+line that ties the source select of the edge arrays' entries past 30 to 0 removed (``upsampled`` in
+``g_direct`` of edge_array), all twelve bench runs still pass (signoff run --only bench, 15 of 15 items, on a
+copy of the sources of commit 8182762 with that line removed). tests/fourstate/run.sh simulates the tile in
+four states, where such a signal is unknown.
+
+Icarus cannot read every construct of the units, so the script first elaborates rtl/ (or the copy that RTL
+names) with Yosys into word-level Verilog with the hierarchy kept, with the SRAM models of sim/ and a model of
+the clock-gate cell. Yosys's opt runs with -keepdc: without it, opt replaces a multiplexer whose select is
+unknown by one of its inputs, and the undriven select above disappears from the elaborated netlist. Icarus then
+runs tb_fourstate (tests/fourstate/tb_fourstate.sv), which drives every input on the falling edge of core_clk
+and samples the outputs 0.4 ns before each rising edge, at a 1 ns period, with scan_en and scan_in at 0.
+
+=================== ==========================================================================================
+Check               Fails when
+=================== ==========================================================================================
+Control outputs     in_ready, out_valid or out_tag has an unknown bit in any cycle from the end of the first
+                    reset (eight cycles with every input defined) to the end of the run.
+First cycle         in_ready is not 1 in the first cycle after that reset.
+4x4 block           After 64 idle cycles, an 8-bit 4:2:0 configuration beat and one 4x4 DC_PRED luma block
+                    without residual do not give exactly four output beats within 2,000 cycles.
+Case prefix         After a second reset of four cycles, with the input beats of case filter_intra offered
+                    in order and out_ready high, one of the first 640 output beats (blocks 0 to 12, ending
+                    with the case's first 32x32 block at output beats 384 to 639, whose prediction reads
+                    entries 31 and beyond of both edge arrays) differs from out.hex in any bit, an unknown or
+                    floating bit included, or the 640 beats do not all arrive within 20,000 cycles.
+Case files          +case_dir is not given, count.hex cannot be read or gives fewer than 640 output beats,
+                    or in.hex lacks the last input beat that count.hex gives, or out.hex the 640th beat.
+Run                 Elaboration, compilation or simulation fails, or the run takes over 900 s.
+=================== ==========================================================================================
+
+tests/fourstate/selftest.sh plants one fault in each of two copies of rtl/, runs the check on both side by
+side, and fails unless each copy fails the check with the message named for it:
+
+========== ======================================================== ============================================
+Copy       Fault                                                    Message required
+========== ======================================================== ============================================
+reset      The reset of sync_fifo's occupancy (fill) removed        ERROR at ...: unknown control output
+driver     The line that ties upsampled to 0 in edge_array's        ERROR: case beat ...
+           g_direct removed
+========== ======================================================== ============================================
+
+On the sources of commit 8182762 with these scripts, the check passes in about 62 s (the 640 beats in 5,866
+cycles, no mismatch), and the self-test passes in 1 min 41 s: the reset copy gives unknown control outputs, and
+the driver copy gives mismatching beats. In a run of the check alone on the driver copy, 32 of the 640 beats
+mismatch, all in the 32x32 block from case beat 391 on, and the five printed have unknown bits in their samples.
+make ci runs the check and its self-test, and make signoff runs the check on rtl/.
+
+Limits: the check simulates Yosys's reading of the RTL, not the source text, and its data check covers the
+first 640 output beats of one case. A signal without a driver that those beats do not reach, or whose two
+candidate values agree wherever it selects, still passes.

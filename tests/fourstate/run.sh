@@ -1,7 +1,9 @@
 #!/bin/bash
-# four-state simulation of recon_tile after reset, of rtl/ or of the copy given in RTL
+# four-state simulation of recon_tile after reset, of rtl/ or of the copy given in RTL: unknown control
+# outputs after reset, one 4x4 block, then the first output beats of case filter_intra compared bit-exactly
 # Icarus cannot parse every construct of the units, and yosys first elaborates the tile
-# into word-level Verilog with the hierarchy kept
+# into word-level Verilog with the hierarchy kept; opt keeps don't-care bits (-keepdc), so that a signal
+# with no driver stays unknown in simulation and is not replaced by whichever value suits the optimiser
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -17,7 +19,7 @@ if ! TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
     hierarchy -check -top recon_tile
     proc
     bwmuxmap
-    opt -fast
+    opt -fast -keepdc
     opt_clean
     write_verilog -noattr $build/recon_tile_rtl.v" > /dev/null 2>&1; then
   grep -i 'error' "$build/elaborate.log" | head -n 20
@@ -32,7 +34,7 @@ if ! iverilog -g2012 -s tb_fourstate -o "$build/fourstate.vvp" \
   exit 1
 fi
 
-timeout 900 vvp -n "$build/fourstate.vvp" > "$build/sim.log" 2>&1
+timeout 900 vvp -n "$build/fourstate.vvp" +case_dir="$root/tests/cases/filter_intra" > "$build/sim.log" 2>&1
 status=$?
 tail -n 8 "$build/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^PASS' "$build/sim.log"; then

@@ -37,6 +37,19 @@ module tb_fourstate;
   int beats_out = 0;
   logic checking = 1'b0;
 
+  // the first CASE_BEATS output beats of a committed case, from the folder given by +case_dir=; in case
+  // filter_intra they end with its first 32x32 block (output beats 384 to 639), whose prediction reads
+  // entries 31 and beyond of both edge arrays
+  localparam int CASE_BEATS = 640;
+  localparam int CASE_CYCLES = 20000;
+  localparam int MAX_CASE_IN = 8192;
+  localparam int MAX_CASE_OUT = 8192;
+  logic [127:0] case_in [MAX_CASE_IN];
+  logic [55:0] case_out [MAX_CASE_OUT];
+  logic [31:0] case_counts [2];
+  int case_in_count = 0;
+  int case_out_count = 0;
+
   // control outputs, looked at just before every rising edge
   always @(negedge core_clk) begin
     #0.4;
@@ -121,6 +134,9 @@ module tb_fourstate;
       errors++;
       $display("ERROR: %0d output beats for a 4x4 block, expected 4", beats_out);
     end
+
+    run_case();
+
     if (errors != 0) begin
       $display("FAIL: %0d errors in %0d checked cycles", errors, checked);
       $fatal(1);
@@ -128,5 +144,86 @@ module tb_fourstate;
     $display("PASS: %0d checked cycles, %0d output beats", checked, beats_out);
     $finish;
   end
+
+  // reset, then the case's input beats with out_ready high; every output beat up to CASE_BEATS is compared
+  // with the case in all four states, so an unknown or floating bit is a mismatch
+  task automatic run_case();
+    string case_dir;
+    int fd;
+    int in_index;
+    int out_index;
+    int cycles;
+    int mismatches;
+
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      errors++;
+      $display("ERROR: no +case_dir= given");
+      return;
+    end
+    foreach (case_counts[i]) begin
+      case_counts[i] = '0;
+    end
+    fd = $fopen({case_dir, "/count.hex"}, "r");
+    if (fd == 0) begin
+      errors++;
+      $display("ERROR: cannot read %s/count.hex", case_dir);
+      return;
+    end
+    $fclose(fd);
+    $readmemh({case_dir, "/count.hex"}, case_counts);
+    case_in_count = int'(case_counts[0]);
+    case_out_count = int'(case_counts[1]);
+    if (case_in_count <= 0 || case_in_count > MAX_CASE_IN || case_out_count < CASE_BEATS || case_out_count > MAX_CASE_OUT) begin
+      errors++;
+      $display("ERROR: %s/count.hex gives %0d input and %0d output beats", case_dir, case_in_count, case_out_count);
+      return;
+    end
+    $readmemh({case_dir, "/in.hex"}, case_in, 0, case_in_count - 1);
+    $readmemh({case_dir, "/out.hex"}, case_out, 0, case_out_count - 1);
+    if ($isunknown(case_in[case_in_count - 1]) || $isunknown(case_out[CASE_BEATS - 1])) begin
+      errors++;
+      $display("ERROR: the files of %s do not hold the beats that count.hex gives", case_dir);
+      return;
+    end
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    in_index = 0;
+    out_index = 0;
+    cycles = 0;
+    mismatches = 0;
+    while (out_index < CASE_BEATS && cycles < CASE_CYCLES) begin
+      in_valid = in_index < case_in_count;
+      in_data = in_valid ? case_in[in_index] : '0;
+      #0.4;
+      cycles++;
+      if (in_valid && in_ready === 1'b1) begin
+        in_index++;
+      end
+      if (out_valid === 1'b1) begin
+        if ({out_tag, out_sample} !== case_out[out_index]) begin
+          mismatches++;
+          if (mismatches <= 5) begin
+            $display("ERROR: case beat %0d expected %h, got %h", out_index, case_out[out_index], {out_tag, out_sample});
+          end
+        end
+        out_index++;
+      end
+      @(negedge core_clk);
+    end
+    in_valid = 1'b0;
+    in_data = '0;
+
+    if (out_index < CASE_BEATS) begin
+      errors++;
+      $display("ERROR: case: %0d of the first %0d output beats in %0d cycles", out_index, CASE_BEATS, CASE_CYCLES);
+    end
+    errors += mismatches;
+    $display("case %s: %0d output beats compared in %0d cycles, %0d input beats taken, %0d mismatches",
+             case_dir, out_index, cycles, in_index, mismatches);
+  endtask
 
 endmodule

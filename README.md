@@ -58,7 +58,7 @@ The Vt ECO's database is the delivered one: make views writes every hand-off vie
 
 ## Closed and open
 
-Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1); M8 straps at half the floorplan's pitch and the clock buffers of early branches at RVT in make eco, on which sign-off's ir (1.48% and 1.57%) and clocks (port skew 40.7 ps) groups pass with 26 groups in all (so-g2); every hand-off view from the Vt ECO's database and its own extraction; scan_en timed in mode shift against the interface's budget; make signoff's complete run of both sign-off configurations with --record and the project's checks on the delivered database (so-5, so-vt5, runs/signoff.csv); CI.
+Closed: the specification and interface documents; the reference model and its generated cases; the full RTL of all five units with the seven SRAM macros; the self-checking testbench, whose twelve runs pass bit-exactly; coverage and mutants in CI; the four-state simulation of the RTL, with the first 640 output beats of case filter_intra compared bit-exactly, and its self-test, in CI; constraints for modes func and shift; synthesis with inferred clock gates, floorplan, power grid, scan insertion, placement with timing repair (within 8 ps of the period at SS); unit clock-gate enables from registers one cycle ahead, with ready held low while a unit's clock is off; the reset's single-cycle terms (in_ready, out_valid, the unit gate enables) fed from the pin on buffers of their own; inferred clock gates merged with their unit gates and every gate cloned by location to at most 48 registers; the clock tree with SRAM clocks hung ahead of their registers and chains stitched again by clock leaf, the leaves from late to early clock (cts-9); every gate enable on a balanced buffer tree, and setup and hold met after the tree on estimated parasitics (cts-7); routability-driven global placement against the capacities that the global route keeps (place-7); global route without overflow, with one tie cell per load and repair_design, setup and hold repair at SS and FF on the route's parasitics (grt-9); a whole detailed route with 2 violations left (dr-7), and first-pass routes (dr-4, dr-5) with their final databases, extraction, GDS and pictures; the first whole sign-off run with --record (on dr-5's final database, runs/signoff.csv); the repair after routing as a stage of its own (make eco), whose repair met setup and hold on a copy of dr-5's route; synthesis that keeps every RTL register under its name, on which the rtl check passes at the floorplan; the RTL freeze; the drop analysis's feed points from the floorplan's M9 straps (signoff/power_sources.toml, make power_sources); the project's scan shift simulation, layout checks (utilization, outline, pin sides, Vt mix), floorplan check and clock report, each seen to fail on a bad input; a 1.08 um gap between the stacked transpose SRAMs (0a47161); the frozen RTL's chain to the global route without overflow (grt-11); the Vt ECO as a stage of its own (make vt_eco) with its own sign-off configuration, run on dr-5's final database; the whole route of the frozen RTL without router violations (dr-8) and the whole sign-off run on it, with drc and lvs passing (so-dr8-all, runs/signoff.csv); the predictor's ready and the tile-wide idle from registers, with setup met after the tree (cts-12); clock gates split by a 30 um span as well as by count; the current RTL's chain rebuilt from an empty folder and routed in full without router violations (dr-10), with sign-off's sdc, constrained, exceptions, corners, crossings, equiv, structure, placement, grid, macros, power, parasitics and every routing and rtl item passing on it; make eco's route of every net whose pins the repair changed, moved or resized, finished with no violation (eco-2), and threshold swaps for setup and slew on its own extraction (swap-1, swap-2); the first whole sign-off run in which setup and hold pass at every corner and mode, with drc, lvs, gatesim, rtl, routing, power and every constraint group passing on the same database (so-s1); M8 straps at half the floorplan's pitch and the clock buffers of early branches at RVT in make eco, on which sign-off's ir (1.48% and 1.57%) and clocks (port skew 40.7 ps) groups pass with 26 groups in all (so-g2); every hand-off view from the Vt ECO's database and its own extraction; scan_en timed in mode shift against the interface's budget; make signoff's complete run of both sign-off configurations with --record and the project's checks on the delivered database (so-5, so-vt5, runs/signoff.csv); CI.
 
 Open (each in signoff/pending with its figure, or in the documents named):
 
@@ -71,6 +71,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
 - Corner sample on cleared flags: a block's above-left sample comes from the corner store, whose lookup falls back to its second entry without checking that entry's valid bit. AV1's own availability flags always fill one entry (4,181 random tiles and the committed cases), but a neighbour whose flags are cleared against them, as the entropy decoder could send for a palette or intra block copy block, leaves the corner at 0 (a 16x16 4:2:0 image reproduces it by hand, tests/unit/writeback/corner.sh). The interface now requires AV1's flags for every block; the RTL is unchanged, and the case is not among the committed bench cases (Verification, section Write-back entries).
+- Four-state coverage: the two-state bench cannot show a signal left without a driver where the missing line tied it to the value that two-state simulation reads anyway (the edge arrays' source select past entry 30 is one: all twelve runs pass with its line removed). The four-state simulation shows that one, but compares only the first 640 output beats of one case, so such a fault in logic that those beats do not reach still passes every test (Verification, section Four-state simulation).
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Tools
@@ -81,7 +82,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
+| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; the four-state simulation and its self-test; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair of slew and capacitance with a 15% margin under each limit and of setup and hold, judged on the route's parasitics for the nets that it leaves as they were and on estimates from cell places for the nets that it makes or changes, stopping the flow if a pin is left over its limit; every signal wire is taken out, the whole block is routed again globally, and then in detail from those guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, the launch registers of hold paths still failing to a slower threshold, and cells for setup and slew to a faster one (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
 | `make views` | Hand-off views of the delivered database, the Vt ECO's: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF of its own extraction, and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist, GDS and extraction (flow/recon_tile/extract.tcl), and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
@@ -94,7 +95,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 | `python3 model/gen_cases.py` | Writes the cases in tests/cases/ |
 | `python3 model/test_model.py`, `python3 model/check_cases.py` | The model's own checks |
 | `make -C tests/unit/NAME` | Unit benches of the edge builder, predictor, engines, transform, parser and reconstruction |
-| `tests/fourstate/run.sh` | Four-state simulation of the tile after reset in Icarus |
+| `tests/fourstate/run.sh` | Four-state simulation in Icarus of Yosys's reading of the RTL, don't-care bits kept: control outputs after reset, one 4x4 block, then the first 640 output beats of case filter_intra compared bit-exactly, so that a signal left without a driver shows as unknown samples (Verification, section Four-state simulation); `tests/fourstate/selftest.sh` plants two faults in copies of the RTL and must see each fail |
 
 build/ holds every result and is never committed. Stages rerun when the content of their inputs changes.
 
