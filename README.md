@@ -82,7 +82,7 @@ The project needs `signoff` (the sign-off command, installed on the machine; onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; the four-state simulation and its self-test; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 24 minutes at THREADS=6 on a clean checkout of 3760c4d with an empty HOME, beside a sign-off run on 4 jobs (30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
+| `make ci` | The test command that CI runs: sign-off groups lock, design, bench, coverage and mutants; the four-state simulation and its self-test; synthesis, floorplan and global placement; `signoff run --early` on the placed database; the floorplan and scan check; the scan shift simulation and its self-test on the placed netlist. It took 30 minutes at THREADS=8 (the default of .ci/run) on a clean checkout of 5cac66a with an empty HOME and nothing beside it; the four-state simulation and its self-test take about 1 and 1.7 minutes of it when timed alone (24 at THREADS=6 on 3760c4d beside a sign-off run on 4 jobs; 30 at THREADS=4 on a179707 beside the flow on 10 threads; 60 at THREADS=6 on f49049b), over the 20 that CI aims at |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Placement with the reset feeds and timing repair; gate merging (at the floorplan) and cloning, the clock tree, then the enable trees and setup and hold repair (two stages, 4_1_tree and 4_cts); global route with one tie cell per load and repair on its parasitics; detailed route and fill (ROUTE_END_ITER=N stops the router after its pass N, counted from 0, for a first look at the violations); the repair after routing (make eco: extraction, then repair of slew and capacitance with a 15% margin under each limit and of setup and hold, judged on the route's parasitics for the nets that it leaves as they were and on estimates from cell places for the nets that it makes or changes, stopping the flow if a pin is left over its limit; every signal wire is taken out, the whole block is routed again globally, and then in detail from those guides in a session of its own (flow/recon_tile/eco_route.tcl); then extraction of that route and threshold swaps on it, which move no cell and change no wire: the clock buffers of early branches to RVT, the launch registers of hold paths still failing to a slower threshold, and cells for setup and slew to a faster one (flow/recon_tile/eco_swap.tcl)); the final database, extraction, the GDS (flow/gds.sh) and its picture (flow/gds_image.py); FINAL_FROM=5_route.odb takes the route as the router left it, 5_eco.odb the repaired route alone |
 | `make views` | Hand-off views of the delivered database, the Vt ECO's: abstract LEF, Liberty at SS and FF (each corner in a session of its own), SDC, netlist with scan, SPEF of its own extraction, and GDS |
 | `make vt_eco` | The Vt ECO on the closed database (eco/vt/vt_swap.tcl): standard cells take the RVT twin of their footprint, or SLVT cells the LVT one, where setup slack at SS allows, in rounds that take back every swap that a failing setup (SS), hold (FF), slew or capacitance check blames; clock-tree cells, clock gates, ties, taps, fillers and the SRAMs keep their masters. It writes build/recon_tile/vt/final.odb with its DEF, netlist, GDS and extraction (flow/recon_tile/extract.tcl), and reports/vt_swap.txt (flavour mix, TT leakage, slack before and after); signoff/recon_tile_vt.toml is its sign-off, with a [frozen] table on the closed database |
