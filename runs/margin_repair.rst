@@ -88,7 +88,7 @@ hold at FF                       +0.1 ps            +1.2 ps
 slew or capacitance pins         0                  0
 ================================ ================== ==================
 
-The stage times SS, FF and TT on final-5's extraction; chain 15's run of it on final-4 found 19 slew or capacitance pins before its swaps and after them. The pending row for sign-off's electrical group is taken out on this reading, so the next sign-off run judges electrical on chain 16 with no row to fall back on.
+The stage times SS, FF and TT on final-5's extraction; chain 15's run of it on final-4 found 19 slew or capacitance pins before its swaps and after them. The pending row for sign-off's electrical group was taken out on this reading and later put back with so-vt5's figures, since the newest sign-off of the delivered database (vt-4) fails electrical and no sign-off run has read chain 16.
 
 Not run
 -------

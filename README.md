@@ -66,7 +66,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - 4x4 latency: 2,360 cycles against 20, counted from a block's own last coefficient beat over the 4x4 blocks whose prediction is ready: each waits behind the larger blocks before it in the transform, which the parser feeds well ahead. With the transform idle and every neighbour written long before, a 4x4 block still takes 28 to 35 cycles (a probe tile of 4x4 luma blocks; its cause has not been traced stage by stage).
 - Sign-off: make signoff on a clean checkout of aa2cb02 ran both configurations with --record (runs/signoff.csv). The base on final-4 (so-5) ends SIGNOFF OPEN with 26 groups passing, and the Vt ECO's on the delivered database vt-4 (so-vt5) with 27 (frozen among them); in both only electrical and the three goals are open, each on its pending row.
 - Register clock skew: sign-off's clocks group passes on vt-4 and final-4 (port skew 46.9 ps at SS against 50). The project's clock report gives register skew of 91 ps at SS and 53 ps at FF on vt-4 against 60 (listed in signoff/pending), so make signoff ends with that check failed; 5 of the 39 early-branch clock buffers went back to their threshold for hold, and the late end is the corner store's registers; a later tree for the early branches, or an earlier one for the late, is what it needs.
-- Electrical: sign-off reads 18 pins over the slew limit at SS on vt-4 and final-4 (so-vt5, so-5; worst 349.3 ps, 358.6 ps at FF), twelve of them the test-enable pins of the edge builder's cloned clock gates on one net that make eco's repair had buffered with no wire estimate for the new net. make eco now estimates every net that the repair makes or changes, keeps 15% under each slew and capacitance limit, and stops if a pin is left over; the threshold swaps mend hold on the new route with slower launch registers. Chain 16 (commit 16ad39c, from dr-11) is built with them through the Vt ECO, whose stage reads no slew or capacitance pin at SS, FF or TT on final-5 or vt-5, so the pending row for electrical is out; sign-off has not been run on it (run record The repair after routing with a slew margin).
+- Electrical: sign-off reads 18 pins over the slew limit at SS on vt-4 and final-4 (so-vt5, so-5; worst 349.3 ps, 358.6 ps at FF), twelve of them the test-enable pins of the edge builder's cloned clock gates on one net that make eco's repair had buffered with no wire estimate for the new net; the row in signoff/pending holds these figures. make eco now estimates every net that the repair makes or changes, keeps 15% under each slew and capacitance limit, and stops if a pin is left over; the threshold swaps mend hold on the new route with slower launch registers. Chain 16 (commit 16ad39c, from dr-11) was built with them through the Vt ECO, whose stage read no slew or capacitance pin at SS, FF or TT on final-5 or vt-5; no sign-off run has read it, and its build folder is gone from this machine, so the row stays until a make signoff run from an empty build folder shows electrical passing in both configurations (run record The repair after routing with a slew margin).
 - Sign-off rtl: 7 of 7 on vt-4's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
