@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, The grid's half-pitch M8 straps, The floorplan's M8 mesh and the delivered database, and The repair after routing with a slew margin.
+Every run of the flow that decided something, newest last. Timing is at SS in mode func, with ideal clocks before the clock tree. Overflow is the global router's total overflow. The records beside this table are Synthesis with inferred clock gates, Placement, Inverse transform: three attempts, First whole-tile bench run, RTL timing rework, Clock tree and routing, Clock gates merged and cloned, Detailed routing, Clock-gate enables from registers, Global route and its repair on the netlist with registered gate enables, Sign-off on the first-pass route, Routability-driven placement and the rebuilt chain, The whole sign-off on dr-5 and the whole route of grt-10, The chain of the frozen RTL, The whole sign-off on dr-8 and the chains of the registered ready, The registered ready's chain routed and repaired, The grid's half-pitch M8 straps, The floorplan's M8 mesh and the delivered database, The repair after routing with a slew margin, and The repaired flow from an empty build folder.
 
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================
 Run         Commit  Stage reached              WNS (ps)  TNS (ns)    Hold     Overflow DRC   Area
@@ -277,4 +277,22 @@ final-5     16ad39c final stage on swap-4      +3.29     0           +0.15      
 vt-5        16ad39c make vt_eco on final-5     +3.3      0           +1.2                    SLVT 1.6%, RVT 90.9%;
                                                                      (FF)                    leakage -60.0%; 0 slew
                                                                                              pins
+synth-12    d70f01c synthesis from an empty                                                  same sources as synth-11
+                    build folder (chain 17)
+gpl-6       d70f01c global placement, scan     -2,808    -1,600      +5.8     not run  not   7.65% routability
+                    stitched                                                           run   inflation
+place-13    d70f01c repair_timing, legalized   -5.41     -0.030      +6.0     not run  not   60% utilization
+                                                                                       run
+cts-15      d70f01c clock tree and repair      -5.69     -0.007      +3.7     not run  not   4,314 hold buffers
+                                                                                       run
+grt-15      d70f01c global route and repair    -0.65     -0.001      +1.7     0        not   2.061 m of wire
+                                                                                       run
+dr-12       d70f01c whole route of grt-15, 8                                           0     103 min on 12 threads;
+                    passes                                                                   1.698 m of wire
+eco-6       d70f01c make eco on dr-12's        +0.1      0           +3.0              0     1,133 buffers, 336
+                    extraction with a 15%                                                    resized, 0 slew pins;
+                    margin, whole new route                                                  route 6 passes, 1.702 m
+swap-5      d70f01c threshold swaps on eco-6's                       -7.6                    FLW-0106 after 63 launch
+                    extraction, stopped                              (FF)                    registers slower; 12
+                                                                                             endpoints, no database
 =========== ======= ========================== ========= =========== ======== ======== ===== =========================

@@ -6,7 +6,7 @@ recon_tile is the AV1 intra reconstruction tile of a phone AVIF image decoder. I
 
 The GDS of run final-4 (commit 97e5a55, chain 15 from an empty build folder): the whole detailed route dr-11, make eco's repair with a whole new detailed route of the repaired block (eco-4) and its threshold swaps (swap-3), streamed by the final stage; the Vt ECO's GDS (vt-4) draws the same, since the picture shows neither thresholds nor M8: M3 green, M4 red, M7 blue with the grid's M7 straps as the regular wide lines; the seven SRAMs stand against the north edge. runs/recon_tile_route.png
 
-**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree; the project's clock report reads register skew over its bound at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. The final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it (views-1) were built by make signoff on a clean checkout of 97e5a55. ``make signoff`` on a clean checkout of aa2cb02, with chain 15's build folder, found those results current by content and ran both sign-off configurations one after the other with --record, then the project's checks, in 3 h 28 min: the base configuration on final-4 (so-5) and the Vt ECO's on the delivered database vt-4 (so-vt5) each end SIGNOFF OPEN, with 26 and 27 groups passing and only electrical and the goals open on their pending rows; runs/signoff.csv holds both rows. The figures below name their run and commit; the newest layout's figures come from so-5 and so-vt5 (aa2cb02, databases of 97e5a55), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a. make eco's repair and the threshold swaps after it changed after those runs (commits 036023c to 16ad39c): the repair estimates every net that it makes or changes, keeps 15% under each slew and capacitance limit and stops the flow on a pin left over, and the swaps slow launch registers for hold. Chain 16, built with them from dr-11 in the same build folder, reaches the Vt ECO (vt-5: SLVT 1.6%, RVT 90.9%, TT leakage -60.0%, setup +3.3 ps at SS, hold +1.2 ps at FF and no slew or capacitance pin at SS, FF or TT on the stage's own timing); sign-off has not been run on it, so no figure below comes from it (run record The repair after routing with a slew margin).
+**The design is not signed off.** Its function passes every bench run bit-exactly, but throughput and the 4x4 latency miss their targets, and up to 18 pins are over the slew limit, twelve of them the test-enable pins of the edge builder's clock gates on one long net of scan_en's tree; the project's clock report reads register skew over its bound at SS. The back end runs from synthesis to a GDS that meets timing. Two RTL changes since the freeze (commit 3b37c13), each with its reason from a report, take the predictor's ready (commit a50092d) and the tile-wide idle (commit 1bd1a70) from registers. Chain 15 (commit 6ec8297's flow from an empty build folder, the floorplan's grid with M8 at 10.8 um) was routed in full with no router violation (dr-11); make eco repaired it on the route's parasitics and routed the whole block again in detail from the kept guides in a fresh session (eco-4, commit 8c54696: no violation after five passes), and its threshold swaps, which take back any early-branch clock buffer that breaks hold (swap-3, commit 97e5a55), left setup +3.5 ps at SS. The final stage (final-4), the Vt ECO (vt-4: SLVT 1.8%, RVT 88.8%, TT leakage -57.1%), its own extraction and every hand-off view from it (views-1) were built by make signoff on a clean checkout of 97e5a55. ``make signoff`` on a clean checkout of aa2cb02, with chain 15's build folder, found those results current by content and ran both sign-off configurations one after the other with --record, then the project's checks, in 3 h 28 min: the base configuration on final-4 (so-5) and the Vt ECO's on the delivered database vt-4 (so-vt5) each end SIGNOFF OPEN, with 26 and 27 groups passing and only electrical and the goals open on their pending rows; runs/signoff.csv holds both rows. The figures below name their run and commit; the newest layout's figures come from so-5 and so-vt5 (aa2cb02, databases of 97e5a55), older rows from final-g2 (commit 0ab28da), and the bench figures from commit 841fa8a. make eco's repair and the threshold swaps after it changed after those runs (commits 036023c to 16ad39c): the repair estimates every net that it makes or changes, keeps 15% under each slew and capacitance limit and stops the flow on a pin left over, and the swaps slow launch registers for hold. Chain 16, built with them from dr-11 in the same build folder, reaches the Vt ECO (vt-5: SLVT 1.6%, RVT 90.9%, TT leakage -60.0%, setup +3.3 ps at SS, hold +1.2 ps at FF and no slew or capacitance pin at SS, FF or TT on the stage's own timing); sign-off has not been run on it, so no figure below comes from it (run record The repair after routing with a slew margin). make signoff THREADS=12 on a clean checkout of d70f01c from an empty build folder (chain 17) routed the block with no violation (dr-12), repaired it and routed it again in whole with no violation (eco-6: no slew or capacitance pin on its estimate), and stopped in the threshold swaps on hold at FF (swap-5: -7.6 ps on 12 endpoints after 63 launch registers went slower), because the whole new route had routed the clock nets again and made some capture clocks up to 27 ps a stage later than the hold repair had read; so no layout built with the margin repair has reached the final stage or sign-off (run record The repaired flow from an empty build folder).
 
 The Vt ECO's database is the delivered one: make views writes every hand-off view from it and its own extraction (views-1, from vt-4). so-vt5 on it: setup +3.5 ps at SS and hold +2.5 ps at FF in both modes, frozen 24 of 24 against final-4 (no cell moved, no wire changed), ir 1.49% and 1.55%, port skew 46.9 ps at SS, drc, lvs, gatesim, rtl and routing passing. Mode shift times scan_en against a 1 ns input budget in place of holding it at 1, and so-vt5's slack group passes with it (+423.5 ps at SS to the worst SE pin). In the same make signoff run the scan shift of vt-4's netlist passes through all 16 chains (19 of 19 items), the layout check passes on vt-4 (5 of 5, RVT floor included), the region report and the four-state simulation ran, and the clock report reads register skew 91 ps at SS (fails against 60) and 53 ps at FF, so the target ends with 'project checks failed: clock_report' (run record The floorplan's M8 mesh and the delivered database).
 
@@ -34,7 +34,7 @@ The Vt ECO's database is the delivered one: make views writes every hand-off vie
 | Clock skew at the registers (project's clock report) | 60 ps | 91 ps at SS (424 ps at u_itx.g_store[1].u_transpose.wd_q[33] to 515 ps at u_edge.u_corner.b_sample[36][1], 1,382 registers over 30 ps off the mean) and 53 ps at FF on vt-4's database and extraction; 95 and 66 ps on final-g2 | scripts/clock_report.tcl on vt-4 in make signoff (aa2cb02); final-g2 (0ab28da) |
 | Global route overflow (M2 to M7) | 0 | 0 in grt-14 (M2 60%, M3 64% used, 2.030 m of wire), grt-13 (M2 61%, M3 64% used, 2.075 m of wire), grt-12, grt-11, grt-10 and grt-9; grt-4 had 50 | grt-14, 6ec8297; grt-13, a179707; grt-12, 1bd1a70 |
 | Setup and hold after global route, SS, func (route's parasitics) | 0 ps | grt-13: setup -2.48 ps, TNS -0.003 ns (the edge builder's left read select into the above-row filter), hold +2.9 ps, 81 lines of the electrical report over the slew limit; grt-12 (same commit, chain 13): -50.2 ps on one predictor lane's tap select | grt-13, a179707; grt-12, 1bd1a70 |
-| Detailed routing | no violations | dr-11 (chain 15, the floorplan's M8 mesh): 0 after 6 passes, 105 min on 12 threads, 47.8 GB peak, 1.668 m of wire; dr-10 (chain 14): 0 after 6 passes (58,974 after the first), 95 min on 12 threads with nothing beside it, 47.8 GB peak with about 16 GB in swap, 1.703 m of wire, no antenna violation; dr-8 (frozen RTL): 0 after 7 passes in 2 h 40 min; dr-9 (chain 13) stopped unfinished; dr-7 left 2 after 64 passes | dr-11, 6ec8297; dr-10, a179707; dr-8, 0a47161; dr-9, 1bd1a70 |
+| Detailed routing | no violations | dr-12 (chain 17, from an empty build folder): 0 after 8 passes, 103 min on 12 threads, 47.8 GB peak, 1.698 m of wire, no antenna violation; dr-11 (chain 15, the floorplan's M8 mesh): 0 after 6 passes, 105 min on 12 threads, 47.8 GB peak, 1.668 m of wire; dr-10 (chain 14): 0 after 6 passes (58,974 after the first), 95 min on 12 threads with nothing beside it, 47.8 GB peak with about 16 GB in swap, 1.703 m of wire, no antenna violation; dr-8 (frozen RTL): 0 after 7 passes in 2 h 40 min; dr-9 (chain 13) stopped unfinished; dr-7 left 2 after 64 passes | dr-12, d70f01c; dr-11, 6ec8297; dr-10, a179707; dr-8, 0a47161; dr-9, 1bd1a70 |
 | Setup and hold on the route before make eco (the flow's final report on its own extraction, SS, func) | 0 ps | dr-10: setup -126.0 ps, TNS -6.688 ns, all ten worst paths the predictor's lane tap selects (position to above_tap), hold +4.4 ps; dr-8 (frozen RTL): setup -119.0 ps, hold -13.0 ps | final stage on dr-10 (FINAL_FROM=5_route.odb), a179707; on dr-8, 0a47161 |
 | Repair after routing (make eco), on the route's parasitics at SS and FF | 0 ps | setup -88.1 ps to +0.004 ps (235 cells resized, 168 of them to a faster Vt), hold -28.8 ps to +3.0 ps (313 buffers), 450 buffers for slew; 2,599 nets to route again; its detailed route was not run on this first-pass route | eco-t1, make eco's repair on a copy of dr-5's route, commit f1f378c |
 | Repair after routing on the whole route (make eco), route's parasitics at SS and FF | 0 ps | eco-2 on dr-10: setup -126.0 to +0.1 ps (189 cells resized, 144 to a faster Vt), hold -5.7 to +3.0 ps (127 buffers), slew misses 1,779 to 52 (338 buffers); 2,528 nets with new, moved or resized pins routed again with no violation after five passes in 1 h 8 min (eco-1, which compared places only, stopped with DRT-1231); the final stage on it read -21.43 ps at SS on its own extraction (final-e2) | eco-2, 5383367; eco-1, 1873a96 |
@@ -66,7 +66,7 @@ Open (each in signoff/pending with its figure, or in the documents named):
 - 4x4 latency: 2,360 cycles against 20, counted from a block's own last coefficient beat over the 4x4 blocks whose prediction is ready: each waits behind the larger blocks before it in the transform, which the parser feeds well ahead. With the transform idle and every neighbour written long before, a 4x4 block still takes 28 to 35 cycles (a probe tile of 4x4 luma blocks; its cause has not been traced stage by stage).
 - Sign-off: make signoff on a clean checkout of aa2cb02 ran both configurations with --record (runs/signoff.csv). The base on final-4 (so-5) ends SIGNOFF OPEN with 26 groups passing, and the Vt ECO's on the delivered database vt-4 (so-vt5) with 27 (frozen among them); in both only electrical and the three goals are open, each on its pending row.
 - Register clock skew: sign-off's clocks group passes on vt-4 and final-4 (port skew 46.9 ps at SS against 50). The project's clock report gives register skew of 91 ps at SS and 53 ps at FF on vt-4 against 60 (listed in signoff/pending), so make signoff ends with that check failed; 5 of the 39 early-branch clock buffers went back to their threshold for hold, and the late end is the corner store's registers; a later tree for the early branches, or an earlier one for the late, is what it needs.
-- Electrical: sign-off reads 18 pins over the slew limit at SS on vt-4 and final-4 (so-vt5, so-5; worst 349.3 ps, 358.6 ps at FF), twelve of them the test-enable pins of the edge builder's cloned clock gates on one net that make eco's repair had buffered with no wire estimate for the new net; the row in signoff/pending holds these figures. make eco now estimates every net that the repair makes or changes, keeps 15% under each slew and capacitance limit, and stops if a pin is left over; the threshold swaps mend hold on the new route with slower launch registers. Chain 16 (commit 16ad39c, from dr-11) was built with them through the Vt ECO, whose stage read no slew or capacitance pin at SS, FF or TT on final-5 or vt-5; no sign-off run has read it, and its build folder is gone from this machine, so the row stays until a make signoff run from an empty build folder shows electrical passing in both configurations (run record The repair after routing with a slew margin).
+- Electrical: sign-off reads 18 pins over the slew limit at SS on vt-4 and final-4 (so-vt5, so-5; worst 349.3 ps, 358.6 ps at FF), twelve of them the test-enable pins of the edge builder's cloned clock gates on one net that make eco's repair had buffered with no wire estimate for the new net; the row in signoff/pending holds these figures. make eco now estimates every net that the repair makes or changes, keeps 15% under each slew and capacitance limit, and stops if a pin is left over; the threshold swaps mend hold on the new route with slower launch registers. Chain 16 (commit 16ad39c, from dr-11) was built with them through the Vt ECO, whose stage read no slew or capacitance pin at SS, FF or TT on final-5 or vt-5, but no sign-off run read it and its databases are gone. Chain 17 (d70f01c, from an empty build folder) stopped in the threshold swaps on hold at FF, since make eco's whole new route routes the clock nets again after the hold repair has read them; the row stays until a make signoff run shows electrical passing in both configurations (run records The repair after routing with a slew margin, The repaired flow from an empty build folder).
 - Sign-off rtl: 7 of 7 on vt-4's netlist; 129 of 98,932 compare points rest on 20,000 random cycles rather than proof.
 - The RTL is frozen from commit 3b37c13 (specification, section Floorplan). The die area that 54% starting utilization gives for its netlist is a core of 347.76 x 173.88 um in a die of 349.92 x 176.04 um (flow log of the floorplan of 3b37c13); that outline is to join the limits.
 - Mutant survivors: of the current draw, four have a reason from reading the RTL. The write-back queue's reset has neither a test nor a proven reason. In 56 survey runs no block that could start met more than five owed write-back entries, a bounded model check of 66 cycles is too short to decide, and unbounded checks (abc pdr) gave no verdict in runs of up to 35 minutes (Verification, section Write-back entries). The figure chain_cycles_per_block that catches the edge builder's extra-group mutant is 22.92, 0.08 under the bench's bound.
