@@ -64,7 +64,7 @@ after                            hold -7.6 ps at FF on 12 endpoints: the stage s
 
 A copy of the swap step that lists the hold paths at FF before that check (same inputs, 12 threads) gives the twelve: six are scan shift paths from a register's QN to the next register's SI, worst u_itx.u_engine.values[393] to values[431] at -7.6 ps and values[1272] to values[452] at -6.3 ps, two of them in u_edge.u_above.build; one is the shift path from the input scan_in[7] (-3.4 ps); five are functional, u_edge.edge_desc[5], [16], [17] and [19] into u_pred.queue (worst -3.8 ps) and u_itx.g_store[0].u_transpose.wdata[33] into wd_q[33] (-2.9 ps). Each launch register is at RVT already, so the step has no slower twin for it, and the worst path's only other cell is a hold buffer (BUFx2) at RVT. On the worst path the capture clock arrives 78 ps after the launch clock at FF (326.5 against 248.0 ps): the capture branch passes clkbuf_leaf_144_core_clk, whose stage reads 52.4 ps with its input wire, against 12 to 23 ps for the other leaf stages of both branches.
 
-The same path on dr-12's own extraction (the route before make eco, the parasitics on which make eco repaired hold; a probe with both corners loaded, 12 threads) reads +9.2 ps at FF with the launch register still at LVT: there clkbuf_leaf_144_core_clk's stage takes 25.6 ps and the capture clock arrives 50 ps after the launch clock (296.5 against 246.8 ps). The second path's capture branch passes clkbuf_leaf_143_core_clk, 25.6 ps on dr-12 and 51.7 ps after the new route (+11.9 ps there, -6.3 ps after it). make eco takes out the wires of every net but the supplies, the clock tree's among them, and routes the whole block again from a new global route; the clock nets come out of that route with other wires than the ones whose extraction the hold repair read, so a capture clock can arrive tens of picoseconds later than the repair assumed, and only the clock's side of such a path, which the swap step leaves alone except for the listed early branches, could mend it without a new route. Chain 16 met the same effect on a smaller scale (21 endpoints, worst -6.1 ps at FF before its swaps), which slower launch registers covered.
+The same path on dr-12's own extraction (the route before make eco, the parasitics on which make eco repaired hold; a probe with both corners loaded, 12 threads) reads +9.2 ps at FF with the launch register still at LVT: there clkbuf_leaf_144_core_clk's stage takes 25.6 ps and the capture clock arrives 50 ps after the launch clock (296.5 against 246.8 ps). The second path's capture branch passes clkbuf_leaf_143_core_clk, 25.6 ps on dr-12 and 51.7 ps after the new route (+11.9 ps there, -6.3 ps after it). Summed along the router's wire paths (a probe that walks each net's wire in the database), the net from delaybuf_374_core_clk to those leaf buffers measures about 44 um on dr-12 and 97 um after the new route, and the net above it (clknet_6_22__leaf_core_clk) 38 and 63 um. make eco takes out the wires of every net but the supplies, the clock tree's among them, and routes the whole block again from a new global route; the clock nets come out of that route with other wires than the ones whose extraction the hold repair read, so a capture clock can arrive tens of picoseconds later than the repair assumed, and only the clock's side of such a path, which the swap step leaves alone except for the listed early branches, could mend it without a new route. Chain 16 met the same effect on a smaller scale (21 endpoints, worst -6.1 ps at FF before its swaps), which slower launch registers covered.
 
 What the next run of the chain needs is a route after make eco that leaves the clock tree's wires as the hold repair saw them, or a hold repair that reads the clock nets as they will be routed; neither has been written or tried, and which of them fits the router (an incremental detailed route met DRT-1231 on eco-1) is open.
 
